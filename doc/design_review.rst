@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by working concrete cases
+through it: ordinary operation, limits and errors, and the budgets. A second review of the plan
+added four cases (S1 to S4). Each row gives the failing case, its severity, the change made or the
+reason for none, and the test or run that covers it. Bench runs are named by their ``+test``
+argument (Sylph-RPE verification, Bench runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - The search started 300 cycles after the last point and took 2,112 to 2,144 cycles, so the
+       lanes and the refiner ran through the next blanking.
+     - serious
+     - Fill closes 190 cycles after the last point. A second window register makes the eight passes
+       exactly 2,048 cycles. Both stages are clock-gated when idle.
+     - gate-enable check in the workload run, latency figure
+   * - R2
+     - A ``wear_ready`` registered at its pin cannot sustain one word a cycle: words repeat, are lost
+       or take every other cycle.
+     - serious
+     - ``wear_ready`` drives the output register's load enable directly.
+     - ``+test=backpressure``, ``+test=workload``
+   * - R3
+     - A ring reset that ends between flits makes the node take a data flit for a header.
+     - serious
+     - Packets are separated by an idle slot, the node resynchronizes at an idle slot after its
+       reset, and a short packet is discarded.
+     - ``+test=resets``, ``+test=ring``
+   * - R4
+     - A read in flight when the ring resets never gets its promised error reply.
+     - serious
+     - A ring reset drops requests in flight with no reply, and the core side discards a pending
+       reply. During a core reset the node answers with status reset.
+     - ``+test=resets``
+   * - R5
+     - With column 2047 corrupted the next profile's columns were dropped and the latency reached
+       6,951 cycles.
+     - serious
+     - Column 0 always closes an open profile and opens a new one. The close counts from the last
+       accepted point, and a profile without column 2047 is flagged incomplete.
+     - ``+test=edges``
+   * - R6
+     - A reset of one domain cleared the other side of a crossing FIFO while it was popping, so a table
+       write could mix two entries.
+     - serious
+     - Each side is cleared by the other domain's reset through a synchronizer, on its own clock edge.
+     - ``+test=resets`` with table read-back
+   * - R7
+     - Four macros, three gaps and 100 um margins need 3,112 um against a 3,030 um core.
+     - serious
+     - Margins of 45 to 60 um at west and east, 100 um channels only at north and south.
+     - floorplan script and the floorplan check in CI
+   * - R8
+     - A 300-cycle close let the tail of one profile overrun the skid FIFO of the next.
+     - serious
+     - The fill closes 190 cycles after the last accepted point and abandons unwritten targets.
+     - ``+test=edges`` (overrun profile followed by a full one)
+   * - R9
+     - Repair to 1.5 ns leaves every net between 1.0 and 1.5 ns to the ECO, far beyond 1,500 cells.
+     - serious
+     - The base's repair and clock tree aim below 1.0 ns, signed off at 1.5 ns.
+     - routed base report of nets over 1.0 ns and endpoints under 60 ps of hold
+   * - R10
+     - Credit budget taken from the clock pin leaves 2.5 ns for the tree.
+     - not accepted
+     - Port delays count from the mean clock arrival, so the insertion delay cancels.
+     - sign-off slack and clock checks on ``stripe_*``
+   * - R11
+     - Eight initial credits sent back to back delay the first points' credits to 5 cycles.
+     - minor
+     - Point credits take priority, initial credits use free cycles.
+     - ``+test=resets`` (credits within 3 cycles after a reset)
+   * - R12
+     - With ``n_valid`` of 0 the rotation divides by zero, and with 1 or 2 the matrix is singular.
+     - minor
+     - Below ``n_min`` (at least 3) search and refine are skipped and the nominal pose is sent with a
+       flag. The solver has a pivot threshold.
+     - ``+test=edges``
+   * - R13
+     - The tangent of a single segment carries 0.064 rad of rounding noise.
+     - minor
+     - The tangent is the chord from target k-1 to k+1.
+     - resampler model test on a circle arc
+   * - R14
+     - Nodes every 64 columns made the last 64 columns and rows extrapolate.
+     - minor
+     - Coordinates are scaled by 31/2,048 so that 31 cells span the sensor.
+     - ``+test=edges`` (grid edges), mapper unit test
+   * - R15
+     - A shared mux far from an SRAM overloads its 27.56 fF dout pin.
+     - minor
+     - Capture registers beside each macro, mux in the next stage.
+     - sign-off electrical check on SRAM outputs
+   * - R16
+     - A 12 x 12 multiply and its accumulation in one stage take about 8.4 ns plus the adder.
+     - minor
+     - More than eight partial-product rows take two stages, accumulators have their own.
+     - placed timing at ss_100C_1v60
+   * - R17
+     - LANES chosen by cell count reads as logic added to reach a size.
+     - not accepted
+     - The requirements name the lane count as the sizing parameter, and every lane widens the search.
+     - first synthesis cell counts (run records)
+   * - S1
+     - A next profile that starts 1,000 cycles late delays the previous record to 5,488 cycles, and a
+       profile that stops mid-line holds it indefinitely.
+     - serious
+     - The search hands its buffer to the refine exactly 2,250 cycles after it started, whatever the
+       fill is doing.
+     - ``+test=late``
+   * - S2
+     - Points dropped for column order returned no credit, so after a core reset at column 700 the
+       link stalls for good.
+     - serious
+     - Every captured point returns one credit in the next cycle, accepted or dropped.
+     - ``+test=resets`` (core reset at column 700)
+   * - S3
+     - An asynchronous reset assertion can reach an SRAM's address, select and write enable at
+       different times and overwrite a table word.
+     - serious
+     - The core reset asserts on a clock edge for all core logic, so every SRAM pin changes on the
+       same edge. Only the two port-valid registers clear asynchronously.
+     - ``+test=resets`` (table read-back after a core reset during a table write)
+   * - S4
+     - A short profile closing 500 cycles into a search rotated the unfinished search into the refine.
+     - serious
+     - A closed fill waits for the search, and the search is handed on only by its own 2,250-cycle
+       timer.
+     - ``+test=late`` (short profile during a search)

@@ -1,0 +1,439 @@
+Sylph-RPE interface
+===================
+
+This document gives everything that can be seen at the block's ports and registers. You can drive
+the block and check its results from it alone.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Side
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 11.111 ns
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - south
+     - ring clock, 40 ns, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - ring reset, active low
+   * - ``stripe_valid``
+     - in
+     - 1
+     - core
+     - west
+     - a stripe point is offered in this cycle
+   * - ``stripe_column``
+     - in
+     - 11
+     - core
+     - west
+     - sensor column, 0 to 2,047
+   * - ``stripe_row``
+     - in
+     - 16
+     - core
+     - west
+     - stripe centre row, unsigned 11.5 fixed point
+   * - ``stripe_intensity``
+     - in
+     - 8
+     - core
+     - west
+     - stripe intensity
+   * - ``stripe_credit``
+     - out
+     - 1
+     - core
+     - west
+     - one credit returned in each cycle that it is high
+   * - ``wear_valid``
+     - out
+     - 1
+     - core
+     - east
+     - ``wear_data`` holds a record word
+   * - ``wear_data``
+     - out
+     - 32
+     - core
+     - east
+     - record word
+   * - ``wear_ready``
+     - in
+     - 1
+     - core
+     - east
+     - the receiver takes the word in this cycle
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - ring
+     - south
+     - ring flit in
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - ring
+     - south
+     - ring flit out
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - south
+     - test mode: bypasses reset synchronizers, deselects the SRAMs (0 in functional use)
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable (0 in functional use)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     -
+     - south
+     - scan chains 0 to 14 on ``core_clk``, chain 15 on ``ring_clk``
+
+Every input is sampled on the rising edge of its clock and every output changes only after it. Port
+timing budgets are given in the specification (Sylph-RPE specification, Timing budgets).
+
+Stripe link
+-----------
+
+The front end offers at most one point per cycle, with ``stripe_valid`` high, and may offer a point
+only while it holds a credit. The engine captures every offered point and returns one credit for it
+on ``stripe_credit`` in the next cycle, whether the point is accepted or dropped. A credit therefore
+returns within 3 cycles of the point's arrival, as the front end's FIFO requires.
+
+After a core reset ends, the engine returns eight initial credits, one per cycle, in cycles that no
+point credit uses. The credit pool is eight. During a core reset ``stripe_credit`` stays low and
+offered points are lost without a credit. If the front end is not reset together with the engine it
+keeps the credits it held, so its pool can exceed eight. The engine takes a point in every cycle in
+any case, so no point is lost for that.
+
+Profiles
+~~~~~~~~
+
+A point with column 0 opens a new profile, and closes any profile still open. A point is accepted
+when a profile is open and its column is greater than the last accepted column. Gaps are allowed. Any
+other point (no profile open, a repeated or a decreasing column) is dropped and counted in ORDER_ERR,
+and its profile is flagged. A profile closes 190 cycles after its last accepted point or when the
+next column 0 arrives, whichever comes first. A profile closed without column 2047 is flagged
+incomplete. While CONTROL.run is 0 every point is credited and ignored, and no profile opens.
+
+A point whose intensity is below THRESHOLD is accepted but not used by the fit.
+
+Wear stream
+-----------
+
+Each profile that completes produces one record of 259 words: a header, 256 point words and two pose
+words, in that order. A word moves when ``wear_valid`` and ``wear_ready`` are both high at a rising
+edge of ``core_clk``. While ``wear_ready`` stays high the engine sends one word every cycle. While
+``wear_valid`` is high the word is held until it is taken. ``wear_valid`` is low during a core reset.
+
+Header
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:30
+     - tag, always 2'b10
+   * - 29:24
+     - profile sequence: the number of profiles opened since the core reset, modulo 64, counting the
+       first as 0. Dropped profiles take a number too.
+   * - 23:18
+     - flags (below)
+   * - 17:9
+     - ``n_valid``: targets written for this profile, 0 to 256
+   * - 8:0
+     - ``o_star``: signature sample aligned with target 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag bit
+     - Name
+     - Set when
+   * - 0
+     - incomplete
+     - the profile closed without column 2047
+   * - 1
+     - overrun
+     - a point found the resampler's skid FIFO full and was lost
+   * - 2
+     - order
+     - points of this profile were dropped for column order
+   * - 3
+     - few points
+     - ``n_valid`` is below N_MIN. Search and fit are skipped, the nominal pose is sent and every point
+       word is invalid.
+   * - 4
+     - singular
+     - a pivot of the normal equation fell below PIVOT_MIN in some iteration, so that iteration kept
+       the pose
+   * - 5
+     - off grid
+     - a target of the final pass fell outside the distance grid
+
+Point words
+~~~~~~~~~~~
+
+Word 1 + k carries target k (0 to 255).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:23
+     - design arc index, (o_star + k) modulo 512
+   * - 22
+     - valid: k < n_valid and the target lies inside the distance grid
+   * - 21:16
+     - zero
+   * - 15:0
+     - signed distance from the design profile, 1/64 mm, negative inside the rail; zero when not valid
+
+Pose words
+~~~~~~~~~~
+
+Word 257 holds ty in bits 31:16 and tz in bits 15:0, signed, 1/64 mm. Word 258 holds theta in bits
+31:16 as a binary angle (65,536 units a turn) and the number of valid point words in bits 15:0. The
+pose maps a measured point p to the design frame as q = R(theta) p + (ty, tz).
+
+Register ring
+-------------
+
+The ring carries 16-bit flits on ``ring_clk``, one per cycle while ``ring_*_valid`` is high. Packets
+are separated by at least one idle cycle on ``ring_in``, and the node keeps the same rule on
+``ring_out``. The ring master keeps at most one request outstanding to this node and waits for its
+reply.
+
+Header flit
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:14
+     - kind: 0 read request, 1 write request, 2 read reply, 3 write reply
+   * - 13:12
+     - status, 0 in requests. In replies: 0 ok, 1 busy, 2 reset, 3 bad address.
+   * - 11:8
+     - node id. This node answers id 5.
+   * - 7:4
+     - tag, returned in the reply
+   * - 3:0
+     - word count minus 1 (1 to 16 words)
+
+Packets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Flits
+   * - read request
+     - header, address
+   * - write request
+     - header, address, then each word as two flits, bits 31:16 first
+   * - read reply
+     - header, then each word as two flits, bits 31:16 first. A reply with an error status is the header
+       alone.
+   * - write reply
+     - header alone, sent after every word is written
+
+The address flit holds the space in bits 15:12 (0 registers, 1 calibration table, 2 signature table,
+3 distance table), zero in bits 11:10 and the first word's address in bits 9:0. A burst covers
+consecutive addresses. The calibration and distance tables are addressed by node index r x 32 + c,
+for node row r and column c of the 32 x 32 grid.
+
+A request packet whose length does not match its header is discarded whole, with no reply, and
+counted in RING_ERR. A write burst takes effect only once its last flit has arrived. Packets with
+another node id, and replies of every kind, pass to ``ring_out`` unchanged and in order.
+
+Registers
+---------
+
+Registers are 32 bits wide in space 0. Unused bits read as zero, writes to read-only registers are
+ignored, and an address with no register gets status bad address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x52504501
+     - block identifier
+   * - 0x001
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 run: profiles open only while it is 1
+   * - 0x002
+     - STATUS
+     - RO
+     - 0
+     - bit 0 busy (a profile open or any stage busy), bit 1 fill open, bit 2 search busy, bit 3 refine busy
+   * - 0x003
+     - THRESHOLD
+     - RW
+     - 16
+     - bits 7:0, lowest intensity that the fit uses
+   * - 0x004
+     - SPACING
+     - RW
+     - 48
+     - bits 15:0, arc spacing h of the targets, 1/64 mm
+   * - 0x005
+     - N_MIN
+     - RW
+     - 16
+     - bits 8:0, fewest targets for a fit; values under 3 act as 3
+   * - 0x006
+     - NOMINAL
+     - RW
+     - 0
+     - ty in bits 31:16, tz in bits 15:0: starting translation, and the pose sent with few points
+   * - 0x007
+     - SEARCH_BASE
+     - RW
+     - 0
+     - bits 8:0, first signature offset of the search window
+   * - 0x008
+     - PIVOT_MIN
+     - RW
+     - 16
+     - bits 15:0, smallest pivot that the solver accepts
+   * - 0x009
+     - DIST_ORIGIN
+     - RW
+     - 0
+     - y in bits 31:16, z in bits 15:0: world position of distance node (0, 0), 1/64 mm
+   * - 0x010
+     - PROFILES
+     - RO
+     - 0
+     - profiles opened
+   * - 0x011
+     - RECORDS
+     - RO
+     - 0
+     - records sent
+   * - 0x012
+     - DROPPED
+     - RO
+     - 0
+     - profiles lost for want of a buffer
+   * - 0x013
+     - ORDER_ERR
+     - RO
+     - 0
+     - points dropped for column order
+   * - 0x014
+     - INCOMPLETE
+     - RO
+     - 0
+     - profiles closed without column 2047
+   * - 0x015
+     - OVERRUN
+     - RO
+     - 0
+     - profiles flagged overrun
+   * - 0x016
+     - RING_ERR
+     - RO
+     - 0
+     - request packets discarded for their length
+
+Counters are 16 bits wide, wrap, and are cleared only by a core reset.
+
+Tables
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Space
+     - Table
+     - Words
+     - Word format
+   * - 1
+     - calibration grid
+     - 1,024 nodes
+     - world y in bits 31:16, z in bits 15:0, signed, 1/64 mm
+   * - 2
+     - design signature
+     - 512 samples
+     - binary angle in bits 31:16, signed curvature in bits 15:8, zero in bits 7:0
+   * - 3
+     - distance grid
+     - 1,024 nodes
+     - signed distance in bits 31:16 (1/64 mm), gy in bits 15:8 and gz in bits 7:0 (signed, 64 = 1)
+
+Calibration node (r, c) is the world position of the sensor point at column c x 2,048 / 31 and row
+r x 2,048 / 31. Distance node (r, c) lies at world y = origin y + 512 c and z = origin z + 512 r, so
+the nodes are 8 mm apart.
+
+The tables can be written and read only while the engine is stopped, that is with CONTROL.run at 0
+and STATUS.busy at 0. A table access at any other time gets status busy and changes nothing. Table
+contents survive every reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - table access while the engine runs
+     - reply status busy, nothing written or read
+   * - CONTROL.run cleared while a profile is open
+     - the open profile and the stages finish, no new profile opens, STATUS.busy falls when all are idle
+   * - any request during a core reset
+     - reply status reset
+   * - request in flight when the ring resets
+     - dropped with no reply
+   * - a column 0 with no free profile buffer
+     - a filled profile waiting for the search is discarded, else the new profile is dropped; either
+       counts in DROPPED
+   * - ``wear_ready`` low
+     - the record waits; the refine holds its buffer, and later profiles may be dropped as above

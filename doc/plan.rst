@@ -1,0 +1,279 @@
+Sylph-RPE specification
+=======================
+
+Sylph-RPE is the rail-profile engine of the track-inspection camera. It takes one laser-stripe
+profile of 2,048 points and turns it into a fitted rail pose and 256 wear distances. A new profile
+arrives every 25 us (40,000 profiles/s), and the engine keeps up with that rate indefinitely.
+
+The engine is one flat sky130hd block, ``sylph_rpe``, clocked at 90 MHz. It holds about 36,000
+standard cells and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. What is seen at its ports and
+registers is specified in the interface document (Sylph-RPE interface), which you need to drive the
+block. This document describes how the engine works inside, with its floorplan, clocks and budgets.
+
+Data flow
+---------
+
+A line is 2,048 stripe points, one per core cycle, followed by 202 cycles of blanking, so a line
+lasts 2,250 cycles (11.111 ns x 2,250 = 25 us). Three stages work on three different profiles at
+once, and three profile buffers pass between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Units
+     - Works on
+     - Duration
+   * - Fill
+     - stripe receiver, calibration mapper, resampler
+     - profile n+2, as it streams in
+     - closes 190 cycles after the last accepted point, or at the next column 0
+   * - Search
+     - correlation search
+     - profile n+1
+     - 2,048 cycles and a short drain, handed on exactly 2,250 cycles after it starts
+   * - Refine
+     - Gauss-Newton refiner, wear output
+     - profile n
+     - at most 2,048 cycles with ``wear_ready`` high, record included
+
+Each of the three buffers is free, filling, filled (waiting for the search), being searched or being
+refined. A column 0 takes a free buffer. A closed fill waits for the search and starts it in the first
+cycle that the search is free. A search passes its buffer to the refine exactly 2,250 cycles after it
+started, or later if the refine has not finished, and a finished refine frees its buffer. The search
+is therefore never cut short by a new profile, and a late profile never delays the record of an
+earlier one.
+
+With continuous streaming the fill closes 190 cycles after column 2047, which is 13 cycles before
+the next column 0 and exactly 2,250 cycles after the previous search started. The search and the
+refine then run through the next line's active columns and stop 2,048 cycles later, so their clock
+gates are off in every blanking interval.
+
+Latency
+~~~~~~~
+
+The last wear word of a profile leaves at most 190 + 2,250 + 2,048 = 4,488 cycles after the profile's
+last stripe point while ``wear_ready`` stays high. The requirement is 4,750 cycles, which leaves
+262 cycles of margin. Stage times do not depend on the data, so every profile has the same latency.
+
+Overload
+~~~~~~~~
+
+A profile is lost only when a column 0 finds no free buffer. That happens when the refine is held by
+``wear_ready`` or when profiles arrive faster than one per 2,250 cycles. A profile that is waiting,
+filled, for the search is then discarded in favour of the new one, because its record could no longer
+meet the latency. With no such profile the new one is dropped whole. Both cases count in the DROPPED
+register, every point still returns its credit, and the profile sequence numbers in the records show
+the gap.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Job
+     - Planned cells
+   * - Stripe receiver
+     - ``rpe_stripe_rx``
+     - port registers, credit return, column order check, profile boundaries
+     - 400
+   * - Calibration mapper
+     - ``rpe_cal_mapper``
+     - cell index and fraction, four node reads, bilinear y and z
+     - 4,500
+   * - Resampler
+     - ``rpe_resampler``
+     - segment length, arc length, interpolation, chord angle, curvature, buffer writes
+     - 11,000
+   * - Buffer control
+     - ``rpe_buffer_ctrl``
+     - buffer ownership, search and refine scheduling, drop decision
+     - 600
+   * - Correlation search
+     - ``rpe_corr_search``, ``rpe_corr_lane`` x LANES
+     - signature window, lanes, best offset, mean angle difference
+     - 6,000
+   * - Gauss-Newton refiner
+     - ``rpe_gn_refiner``, ``rpe_gn_solver``
+     - pose transform, distance-grid lookup, normal equation, 3x3 solve, final pass
+     - 12,000
+   * - Wear output
+     - ``rpe_wear_tx``
+     - output register and valid/ready port
+     - 800
+   * - Register ring
+     - ``rpe_ring_node``, ``rpe_ring_cdc``, ``rpe_regs``
+     - ring packets, clock-domain crossing, registers and table access
+     - 2,000
+
+SRAMs, clock gates and synchronizers stand behind the wrappers ``rpe_sram_512x32``,
+``rpe_clock_gate``, ``rpe_sync`` and ``rpe_reset_sync``. The parameter ``LANES`` sets the number of
+correlation lanes and with it the search window of 8 x LANES offsets. The requirements accept 4 to
+12 lanes. The value is chosen from the first synthesis so that the block comes nearest 36,000 cells,
+and every lane widens the search window.
+
+The unit sections at the end of this document give each unit's arithmetic exactly, as the reference
+model computes it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Contents
+     - Port 0 (read/write)
+     - Port 1 (read)
+   * - ``u_cal_even``, ``u_cal_odd``
+     - calibration nodes {y, z} by node-row parity
+     - mapper column cx, table access
+     - mapper column cx+1
+   * - ``u_prof0`` to ``u_prof2``
+     - words 0-255 target points {y, z}, words 256-511 {angle, curvature, flags}
+     - resampler writes
+     - search or refiner reads
+   * - ``u_sig``
+     - 512 design samples {angle, curvature}
+     - table access
+     - search reads
+   * - ``u_dist_even``, ``u_dist_odd``
+     - distance grid {distance, gy, gz} by node-row parity
+     - refiner column cx, table access
+     - refiner column cx+1
+
+A bilinear lookup needs two node rows, and adjacent rows always lie in different banks. Each bank
+reads column cx on port 0 and cx+1 on port 1, so all four nodes arrive in the same cycle.
+
+The macro takes its address on the rising edge and drives read data after the falling edge, about
+6.1 ns into the cycle at the slow corner with the 10% derate that applies to its typical-only timing
+view. A dout pin can drive only 27.56 fF. Every SRAM output therefore goes to a capture register
+placed beside the macro inside ``rpe_sram_512x32``, and the profile buffers' select mux follows in the
+next stage. A unit sees calibration, signature and distance data two cycles after it presents the
+address, and profile-buffer data three cycles after.
+
+Tables are written and read over the ring only while the engine is stopped. Their contents survive
+every reset.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``core_clk``
+     - 11.111 ns (90 MHz = 40,000 x 2,250)
+     - datapath, SRAMs, registers, core side of the ring crossing
+   * - ``ring_clk``
+     - 40 ns (25 MHz), asynchronous to ``core_clk``
+     - ring node and the ring side of both crossing FIFOs
+
+The ``func`` mode runs both clocks at these periods. The ``shift`` mode runs both clock ports at
+40 ns with ``scan_mode`` and ``scan_en`` high. Setup uncertainty is 0.33 ns in every mode. Hold
+uncertainty is 0.04 ns in the base revision and 0.06 ns after the timing ECO.
+
+Clock gates ``u_cg_lanes`` and ``u_cg_refiner`` (``sky130_fd_sc_hd__sdlclkp_4``) stop the correlation
+lanes and the refiner's datapath whenever their stage is idle. ``scan_en`` opens both through the
+cells' SCE pin.
+
+Both reset inputs assert asynchronously at the pin. The core reset reaches the core logic through
+``rpe_reset_sync`` with its assertion taken on a ``core_clk`` edge as well as its release. An
+asynchronous clear could otherwise reach the address, select and write enable registers of an SRAM at
+slightly different times inside the macro's setup window and overwrite a stored table word, which no
+reset is allowed to change. Only the ``stripe_credit`` and ``wear_valid`` port registers clear at once,
+so that neither port offers a transfer while the logic behind it is in reset. The ring reset asserts
+asynchronously. What each reset does alone, and each reset's minimum length, are given in the
+interface document.
+
+Scan
+~~~~
+
+The block has full scan with one clock domain per chain and at most 1,000 flops a chain. Fifteen
+chains are planned on ``core_clk`` and one on ``ring_clk``. ``scan_mode`` bypasses the reset
+synchronizers and holds every SRAM deselected. No chain ends on the first stage of a synchronizer.
+The scan flops are swapped in after the floorplan and stitched by location after a first global
+placement.
+
+Floorplan
+---------
+
+The core is a 1.5:1 rectangle. Its area is set so that the floorplan netlist (standard cells with
+scan, taps and the eight macros) fills 45% of it. Each macro is 683.1 x 416.54 um (0.2845 mm2), so
+the eight take 2.276 mm2. With about 0.47 mm2 of standard cells and taps, the core needs
+(2.276 + 0.47) / 0.45 = 6.1 mm2, which is 3.03 x 2.02 mm at 1.5:1. The outline is fixed at RTL freeze
+from the floorplan netlist's measured area.
+
+.. code-block:: text
+
+    north  [ cal_even ] [  prof0   ] [  prof1   ] [ dist_even ]
+    west   stripe regs, mapper | skid FIFO, resampler | buffer ctrl, lanes | refiner | wear regs  east
+    south  [ cal_odd  ] [  prof2   ] [   sig    ] [ dist_odd  ]
+           ring node, scan and clock pins in the south channel
+
+The macros stand in a north row and a south row of four. Four macros and three 60 um gaps take
+4 x 683.1 + 3 x 60 = 2,912 um of the 3,030 um width, which leaves about 59 um at the west and east
+edges. The rows stand about 100 um in from the north and south core edges, which leaves a band of
+about 2,020 - 2 x (416.5 + 100) = 987 um between them for the logic. The logic runs west to east in
+that band and follows the data flow. Each macro faces the band with the port that carries its stage's
+critical read: port 1 for the profile buffers, port 0 for the calibration and distance banks. The
+refiner's pose multipliers sit between ``u_dist_even`` and ``u_dist_odd``, which is the densest wiring
+in the block, so that region gets a lower placement density.
+
+The stripe link's pins stand on the west edge at the band, the wear stream's on the east edge at the
+band, and every other pin on the south edge. Signals route on met1 to met4. Met5 carries the chip's
+power grid.
+
+Power
+-----
+
+Met1 rails and met4 vertical straps form the block's grid. Met5 carries horizontal supply straps on
+the chip grid's pitch, which are the block's supply pins and cross the SRAMs' met4 supply pins. The
+static IR drop must stay within 3% of each rail. The estimate is 48 mW for the SRAMs (6 mW each) and
+about 35 mW for the logic and clock tree.
+
+Timing budgets
+--------------
+
+At the slow corner (ss, 1.60 V, 100 C) a register-to-register stage has 11.111 - 0.33 = 10.78 ns before
+setup, clock-to-output and the 5% derate, about 9.5 ns of logic and wire. A sky130hd full adder takes
+about 1.2 ns there, so a multiplier with more than eight partial-product rows takes two stages, and
+an accumulator has a stage of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside the block
+     - Left inside the block
+   * - West stripe link, in and credit out
+     - 65% of the period, 7.222 ns
+     - 11.111 - 7.222 - 0.33 = 3.56 ns before setup, so the port registers sit at the west pins
+   * - East wear stream
+     - 5.0 ns each way
+     - 5.78 ns, enough for ``wear_ready`` to reach the output register's load enable
+   * - South ring
+     - 20 ns each way on ``ring_clk``
+     - 19.67 ns
+   * - Every port in ``shift``
+     - 20 ns
+     - 19.67 ns
+
+Port delays count from the mean clock arrival at the block's registers, so the tree's insertion delay
+cancels and only each port register's offset from the mean counts. Every port path starts or ends at a
+register at its pin, except ``wear_ready``. A registered ready cannot sustain one word a cycle on a
+valid/ready port, so ``wear_ready`` drives the output register's load enable directly.
+
+ECO readiness
+-------------
+
+The timing ECO raises hold uncertainty to 0.06 ns and lowers the maximum transition to 1.0 ns, with
+SRAMs, pins, power grid and clock tree frozen, at most 1,500 cells added or resized and no cell moved
+more than 10 um. The base is signed off at 1.5 ns and 0.04 ns, but its electrical repair and its clock
+tree aim below 1.0 ns, because a clock net cannot be mended once the tree is frozen. Each routed base
+reports how many nets exceed 1.0 ns and how many endpoints hold by less than 0.06 ns.
