@@ -114,10 +114,10 @@ Ports
      - scan shift enable (0 in functional use)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 16, 16
+     - 24, 24
      -
      - south
-     - scan chains 0 to 14 on ``core_clk``, chain 15 on ``ring_clk``
+     - scan chains 0 to 21 on ``core_clk``, chains 22 and 23 on ``ring_clk``
 
 Every input is sampled on the rising edge of its clock and every output changes only after it. Port
 timing budgets are given in the specification (Sylph-RPE specification, Timing budgets).
@@ -201,7 +201,7 @@ Header
        the pose
    * - 5
      - off grid
-     - a target of the final pass fell outside the distance grid
+     - a target fell outside the distance grid in the fifth iteration
 
 Point words
 ~~~~~~~~~~~
@@ -216,11 +216,15 @@ Word 1 + k carries target k (0 to 255).
    * - 31:23
      - design arc index, (o_star + k) modulo 512
    * - 22
-     - valid: k < n_valid and the target lies inside the distance grid
+     - valid: k < n_valid and the target lay inside the distance grid in the fifth iteration
    * - 21:16
      - zero
    * - 15:0
      - signed distance from the design profile, 1/64 mm, negative inside the rail; zero when not valid
+
+The header leaves before the final pass, so the grid check of the fifth iteration decides the valid
+bits and the off-grid flag. A valid target that the last pose step moves off the grid reads the
+distance of the grid's edge cell.
 
 Pose words
 ~~~~~~~~~~

@@ -194,8 +194,10 @@ interface document.
 Scan
 ~~~~
 
-The block has full scan with one clock domain per chain and at most 1,000 flops a chain. Fifteen
-chains are planned on ``core_clk`` and one on ``ring_clk``. ``scan_mode`` bypasses the reset
+The block has full scan with one clock domain per chain and at most 1,000 flops a chain. Twenty-two
+chains are planned on ``core_clk`` and two on ``ring_clk``, whose domain holds about 1,300 flops
+in the ring node's packet buffers. The first synthesis gave about 19,100 registers, so the core
+chains average about 800 flops. ``scan_mode`` bypasses the reset
 synchronizers and holds every SRAM deselected. No chain ends on the first stage of a synchronizer.
 The scan flops are swapped in after the floorplan and stitched by location after a first global
 placement.

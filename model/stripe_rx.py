@@ -1,6 +1,13 @@
 """Stripe receiver reference model"""
 
 CLOSE_CYCLES = 190
+
+# Pipeline latencies between a point's capture and the search start
+RX_LATENCY = 2
+MAPPER_LATENCY = 10
+RESAMPLER_LATENCY = 1
+START_LATENCY = 1
+CLOSE_TIMEOUT = CLOSE_CYCLES - RX_LATENCY - MAPPER_LATENCY - RESAMPLER_LATENCY - START_LATENCY
 INITIAL_CREDITS = 8
 LAST_COLUMN = 2047
 
@@ -59,7 +66,7 @@ def step(regs, valid, point, run):
     offered = regs.port_valid and run
     accept = offered and (column == 0 or (regs.open and column > regs.last_column))
     drop = offered and not accept
-    timeout = regs.open and not accept and regs.idle == CLOSE_CYCLES - 1
+    timeout = regs.open and not accept and regs.idle == CLOSE_TIMEOUT - 1
     new_profile = accept and column == 0
 
     out.valid = int(accept)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Stripe receiver model self-test"""
 
-from stripe_rx import receive
+from stripe_rx import CLOSE_TIMEOUT, receive
 
 
 def points(start, columns, gaps=None):
@@ -31,18 +31,18 @@ def main():
     result = receive(points(0, [0, 1, 2, 3]), cycles=40)
     passed &= check("point credits first", result["credits"], list(range(2, 14)))
 
-    # Accept a full line and close 190 cycles after its last point
+    # Accept a full line and close CLOSE_TIMEOUT cycles after its last point
     result = receive(points(100, range(2048)))
     profile = result["profiles"][0]
     passed &= check("full line", (len(profile["points"]), profile["open_cycle"],
                                   profile["close_cycle"], profile["incomplete"],
-                                  profile["order_err"]), (2048, 102, 2339, 0, 0))
+                                  profile["order_err"]), (2048, 102, 2149 + CLOSE_TIMEOUT, 0, 0))
 
-    # Accept a point 190 cycles after the last one, drop one 191 cycles after
-    result = receive(points(0, [0, 5, 6], gaps=[20, 189, 190]))
+    # Accept a point CLOSE_TIMEOUT cycles after the last one, drop one a cycle later
+    result = receive(points(0, [0, 5, 6], gaps=[20, CLOSE_TIMEOUT - 1, CLOSE_TIMEOUT]))
     profile = result["profiles"][0]
     passed &= check("close boundary", ([p[0] for p in profile["points"]], result["drops"]),
-                    ([0, 5], [403]))
+                    ([0, 5], [2 * CLOSE_TIMEOUT + 23]))
 
     # Close and open in one cycle at a repeated column 0
     result = receive(points(0, [0, 1, 0, 2047]))

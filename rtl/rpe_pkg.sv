@@ -11,8 +11,19 @@ package rpe_pkg;
     localparam int INITIAL_CREDITS = 8;
     localparam int ITERATIONS     = 5;
 
-    // Scan chains: fifteen on core_clk, one on ring_clk
-    localparam int SCAN_CHAINS    = 16;
+    // Latencies ahead of the search, from a point's capture edge at the pins
+    localparam int RX_LATENCY        = 2;
+    localparam int MAPPER_LATENCY    = 10;
+    localparam int RESAMPLER_LATENCY = 1;
+    localparam int START_LATENCY     = 1;
+
+    // The receiver closes a profile early by those latencies, so that in continuous streaming
+    // search_start comes CLOSE_CYCLES after the capture of the last point.
+    localparam int CLOSE_TIMEOUT = CLOSE_CYCLES - RX_LATENCY - MAPPER_LATENCY - RESAMPLER_LATENCY -
+                                   START_LATENCY;
+
+    // Scan chains: twenty-two on core_clk, two on ring_clk
+    localparam int SCAN_CHAINS    = 24;
 
     // Ring node
     localparam logic [3:0] NODE_ID = 4'h5;

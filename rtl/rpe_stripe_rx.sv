@@ -87,7 +87,7 @@ module rpe_stripe_rx
     assign accept      = offered && (port_column == 11'd0 || (profile_open && port_column > last_column));
     assign drop        = offered && !accept;
     assign new_profile = accept && port_column == 11'd0;
-    assign timeout     = profile_open && !accept && idle_cycles == 8'(CLOSE_CYCLES - 1);
+    assign timeout     = profile_open && !accept && idle_cycles == 8'(CLOSE_TIMEOUT - 1);
 
     // Track the open profile
     always_ff @(posedge clk or negedge rst_n) begin

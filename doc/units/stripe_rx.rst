@@ -114,16 +114,19 @@ With ``run`` high, a captured point is handled as follows:
 * Every other point is dropped: a point with no profile open, and a repeated or decreasing
   column. A drop raises ``order_drop``, and it sets the order flag of the open profile, if any.
 
-The last accepted column is 0 after a column 0. A profile closes when 190 cycles pass without an
-accepted point, so ``pt_close`` is high 190 cycles after the ``pt_valid`` of the profile's last
-point. A point captured up to 190 cycles after the last accepted one is still decided while the
-profile is open. A column 0 closes the profile at once. At the close, ``pt_incomplete`` is high
+The last accepted column is 0 after a column 0. A profile closes when 176 cycles (``CLOSE_TIMEOUT``)
+pass without an accepted point, so ``pt_close`` is high 176 cycles after the ``pt_valid`` of the
+profile's last point. The 176 cycles are the 190 of the fill close less the 14 cycles that the
+receiver, the mapper, the resampler's input register and buffer control add before the search
+starts. The search of a continuously streamed profile therefore starts exactly 190 cycles after its
+last point reached the pins, 13 cycles before the next column 0. A point captured up to 176 cycles
+after the last accepted one is still decided while the profile is open. A column 0 closes the profile at once. At the close, ``pt_incomplete`` is high
 when the last accepted column is not 2047, and ``pt_order_err`` is high when a point was dropped
 while the profile was open, including a point dropped in the closing cycle itself.
 
 The ``run`` input is sampled in the decision cycle, one edge after the capture. A point decided
 while ``run`` is low is credited and ignored. It is neither accepted nor counted, and a column 0
-opens and closes nothing. An open profile then closes by the 190-cycle rule.
+opens and closes nothing. An open profile then closes by the 176-cycle rule.
 
 .. list-table:: Example, points captured at edges 0 to 2,047 with columns 0 to 2,047
    :header-rows: 1
