@@ -15,7 +15,7 @@ FILL_DELAY = 11
 # From the search_start pulse to search_done at 8 lanes (2,084 + LANES), and from the
 # refine_start pulse to refine_done with wear_ready high.
 SEARCH_CYCLES = 2092
-REFINE_CYCLES = 1946
+REFINE_CYCLES = 1999
 
 
 class BufferControl:

@@ -28,9 +28,9 @@ FOUR_OVER_PI = 41722
 STEP_MAX = (1 << 15) - 1
 
 # Schedule, in edges of the core clock from the edge that takes refine_start
-FIRST_ISSUE = 7
-ITERATION_CYCLES = 332
-WORD_LATENCY = 21
+FIRST_ISSUE = 16
+ITERATION_CYCLES = 341
+WORD_LATENCY = 19
 RECORD_WORDS = 1 + TARGETS + 2
 
 
@@ -282,7 +282,7 @@ def done_cycle(few_points):
     if few_points:
         return RECORD_WORDS + 2
     last_issue = FIRST_ISSUE + ITERATIONS * ITERATION_CYCLES + TARGETS - 1
-    return last_issue + WORD_LATENCY + 3
+    return last_issue + WORD_LATENCY + 4
 
 
 def decode_node(word):

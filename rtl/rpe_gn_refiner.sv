@@ -38,11 +38,12 @@ module rpe_gn_refiner
     output logic        refiner_enable
 );
 
-    localparam int LAUNCH_CYCLES = 5;
-    localparam int FIFO_DEPTH    = 24;
-    localparam int LAST_STAGE    = 22;
+    localparam int FIRST_LAUNCH  = 14;
+    localparam int NEXT_LAUNCH   = 1;
+    localparam int FIFO_DEPTH    = 20;
+    localparam int LAST_STAGE    = 19;
     localparam int STAGE_GRID    = 9;
-    localparam int STAGE_WORD    = 18;
+    localparam int STAGE_WORD    = 16;
     localparam logic [17:0] GRID_SPAN = 18'd15872;
 
     // Refine control
@@ -52,8 +53,9 @@ module rpe_gn_refiner
     logic        finish;
     logic        pose_load;
     logic        launch_event;
+    logic        offset_load;
     logic        sincos_start;
-    logic [2:0]  launch_timer;
+    logic [3:0]  launch_timer;
     logic [2:0]  pass;
     logic        check_pass;
     logic        record_pass;
@@ -64,11 +66,11 @@ module rpe_gn_refiner
     logic        solver_start;
     logic        solver_done;
     logic        solver_singular;
+    logic [2:0]  solver_step_valid;
     logic        accumulate_fresh;
     logic        accumulate;
 
     logic [LAST_STAGE:0] tag_valid;
-    logic [LAST_STAGE:0] tag_last;
 
     logic [8:0]  n_valid;
     logic [8:0]  o_star;
@@ -117,17 +119,21 @@ module rpe_gn_refiner
         end
     end
 
-    // Start sine and cosine after each pose change, and issue the pass's first target five
-    // cycles later, so that its point meets the new values at the pose multipliers
+    // Start sine and cosine with the first pose and after each theta step. Issue the first
+    // pass's first target 15 cycles after the pose load, so that its point meets the new values
+    // at the pose multipliers. A later pass issues right after its solve, because the theta step
+    // comes 20 cycles before the solve ends and its sine and cosine are ready by then.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pass         <= '0;
+            offset_load  <= 1'b0;
             sincos_start <= 1'b0;
             launch_timer <= '0;
             issue_active <= 1'b0;
             issue_count  <= '0;
         end else begin
-            sincos_start <= launch_event;
+            offset_load  <= launch_event;
+            sincos_start <= (pose_load && !few_mode) || solver_step_valid[2];
             if (accept) begin
                 pass <= 3'd1;
             end else if (solver_done) begin
@@ -135,12 +141,12 @@ module rpe_gn_refiner
             end
 
             if (launch_event) begin
-                launch_timer <= 3'(LAUNCH_CYCLES);
+                launch_timer <= solver_done ? 4'(NEXT_LAUNCH) : 4'(FIRST_LAUNCH);
             end else if (launch_timer != '0) begin
-                launch_timer <= launch_timer - 3'd1;
+                launch_timer <= launch_timer - 4'd1;
             end
 
-            if (launch_timer == 3'd1) begin
+            if (launch_timer == 4'd1) begin
                 issue_active <= 1'b1;
                 issue_count  <= '0;
             end else if (issue) begin
@@ -157,14 +163,14 @@ module rpe_gn_refiner
         if (!rst_n) begin
             prof_rd_en       <= 1'b0;
             tag_valid        <= '0;
-            tag_last         <= '0;
             solver_start     <= 1'b0;
             accumulate_fresh <= 1'b0;
         end else begin
             prof_rd_en   <= issue;
             tag_valid    <= {tag_valid[LAST_STAGE-1:0], issue};
-            tag_last     <= {tag_last[LAST_STAGE-1:0], issue && (issue_count == 9'(TARGETS - 1))};
-            solver_start <= tag_valid[LAST_STAGE] && tag_last[LAST_STAGE] && !record_pass;
+            // Start the solve with a pass's last target. An iteration pass issues without gaps,
+            // so its last target is the only one with an empty slot behind it.
+            solver_start <= tag_valid[LAST_STAGE] && !tag_valid[LAST_STAGE-1] && !record_pass;
             if (launch_event) begin
                 accumulate_fresh <= 1'b1;
             end else if (accumulate) begin
@@ -187,14 +193,14 @@ module rpe_gn_refiner
     logic signed [16:0] offset_z;
     logic signed [15:0] cos;
     logic signed [15:0] sin;
-    logic signed [15:0] step_y;
-    logic signed [15:0] step_z;
-    logic signed [15:0] step_theta;
-    logic signed [16:0] ty_next;
-    logic signed [16:0] tz_next;
+    logic signed [15:0] step;
+    logic signed [16:0] translation_next;
+    logic signed [15:0] translation_saturated;
 
-    assign ty_next = 17'(ty) - 17'(step_y);
-    assign tz_next = 17'(tz) - 17'(step_z);
+    // Take each step as the solver sends it: theta first, then ty and tz
+    assign translation_next      = 17'(solver_step_valid[1] ? tz : ty) - 17'(step);
+    assign translation_saturated = (translation_next > 17'sd32767) ? 16'sd32767
+                                 : (translation_next < -17'sd32768) ? -16'sd32768 : 16'(translation_next);
 
     // Saturate the translation, and let theta wrap
     always_ff @(posedge refiner_clk) begin
@@ -202,15 +208,21 @@ module rpe_gn_refiner
             ty    <= settings.nominal_ty;
             tz    <= settings.nominal_tz;
             theta <= few_mode ? 16'd0 : theta0;
-        end else if (solver_done) begin
-            ty    <= (ty_next > 17'sd32767) ? 16'sd32767 : (ty_next < -17'sd32768) ? -16'sd32768 : 16'(ty_next);
-            tz    <= (tz_next > 17'sd32767) ? 16'sd32767 : (tz_next < -17'sd32768) ? -16'sd32768 : 16'(tz_next);
-            theta <= theta - step_theta;
+        end else begin
+            if (solver_step_valid[0]) begin
+                ty <= translation_saturated;
+            end
+            if (solver_step_valid[1]) begin
+                tz <= translation_saturated;
+            end
+            if (solver_step_valid[2]) begin
+                theta <= theta - step;
+            end
         end
     end
 
     always_ff @(posedge refiner_clk) begin
-        if (sincos_start) begin
+        if (offset_load) begin
             offset_y <= 17'(ty) - 17'($signed(settings.dist_origin_y));
             offset_z <= 17'(tz) - 17'($signed(settings.dist_origin_z));
         end
@@ -228,6 +240,7 @@ module rpe_gn_refiner
     logic               eligible_q [STAGE_WORD+1];
     logic signed [15:0] point_y;
     logic signed [15:0] point_z;
+    logic signed [16:0] point_sum;
 
     always_ff @(posedge refiner_clk) begin
         eligible_q[0] <= issue_count < n_valid;
@@ -237,60 +250,59 @@ module rpe_gn_refiner
     end
 
     always_ff @(posedge refiner_clk) begin
-        point_y <= prof_rd_data[31:16];
-        point_z <= prof_rd_data[15:0];
+        point_y   <= prof_rd_data[31:16];
+        point_z   <= prof_rd_data[15:0];
+        point_sum <= 17'($signed(prof_rd_data[31:16])) + 17'($signed(prof_rd_data[15:0]));
     end
 
-    // Pose multipliers
-    logic signed [31:0] cos_y;
-    logic signed [31:0] sin_z;
-    logic signed [31:0] sin_y;
-    logic signed [31:0] cos_z;
-
-    rpe_gn_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_pose_cos_y (
-        .clk     (refiner_clk),
-        .a       (point_y),
-        .b       (cos),
-        .product (cos_y)
-    );
-
-    rpe_gn_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_pose_sin_z (
-        .clk     (refiner_clk),
-        .a       (point_z),
-        .b       (sin),
-        .product (sin_z)
-    );
-
-    rpe_gn_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_pose_sin_y (
-        .clk     (refiner_clk),
-        .a       (point_y),
-        .b       (sin),
-        .product (sin_y)
-    );
-
-    rpe_gn_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_pose_cos_z (
-        .clk     (refiner_clk),
-        .a       (point_z),
-        .b       (cos),
-        .product (cos_z)
-    );
-
-    // Rotated point, carried to the Jacobian stage
-    logic signed [32:0] rotated_y_sum;
-    logic signed [32:0] rotated_z_sum;
-    logic signed [16:0] rotated_y_q [7:STAGE_WORD];
-    logic signed [16:0] rotated_z_q [7:STAGE_WORD];
-
-    assign rotated_y_sum = 33'(cos_y) - 33'(sin_z) + 33'sd8192;
-    assign rotated_z_sum = 33'(sin_y) + 33'(cos_z) + 33'sd8192;
+    // Pose multipliers.
+    // The rotation takes three products instead of four:
+    // cos py - sin pz = cos (py + pz) - pz (cos + sin) and
+    // sin py + cos pz = cos (py + pz) + py (sin - cos).
+    logic signed [16:0] cos_plus_sin;
+    logic signed [16:0] sin_minus_cos;
+    logic signed [32:0] common_product;
+    logic signed [32:0] y_product;
+    logic signed [32:0] z_product;
 
     always_ff @(posedge refiner_clk) begin
-        rotated_y_q[7] <= 17'(rotated_y_sum >>> 14);
-        rotated_z_q[7] <= 17'(rotated_z_sum >>> 14);
-        for (int s = 8; s <= STAGE_WORD; s++) begin
-            rotated_y_q[s] <= rotated_y_q[s-1];
-            rotated_z_q[s] <= rotated_z_q[s-1];
-        end
+        cos_plus_sin  <= 17'(cos) + 17'(sin);
+        sin_minus_cos <= 17'(sin) - 17'(cos);
+    end
+
+    rpe_gn_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_pose_common (
+        .clk     (refiner_clk),
+        .a       (point_sum),
+        .b       (cos),
+        .product (common_product)
+    );
+
+    rpe_gn_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_pose_y (
+        .clk     (refiner_clk),
+        .a       (sin_minus_cos),
+        .b       (point_y),
+        .product (y_product)
+    );
+
+    rpe_gn_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_pose_z (
+        .clk     (refiner_clk),
+        .a       (cos_plus_sin),
+        .b       (point_z),
+        .product (z_product)
+    );
+
+    // Rotated point
+    logic signed [32:0] rotated_y_sum;
+    logic signed [32:0] rotated_z_sum;
+    logic signed [16:0] rotated_y;
+    logic signed [16:0] rotated_z;
+
+    assign rotated_y_sum = 33'(common_product) - 33'(z_product) + 33'sd8192;
+    assign rotated_z_sum = 33'(common_product) + 33'(y_product) + 33'sd8192;
+
+    always_ff @(posedge refiner_clk) begin
+        rotated_y <= 17'(rotated_y_sum >>> 14);
+        rotated_z <= 17'(rotated_z_sum >>> 14);
     end
 
     // Grid position
@@ -298,8 +310,8 @@ module rpe_gn_refiner
     logic signed [17:0] grid_v;
 
     always_ff @(posedge refiner_clk) begin
-        grid_u <= 18'(rotated_y_q[7]) + 18'(offset_y);
-        grid_v <= 18'(rotated_z_q[7]) + 18'(offset_z);
+        grid_u <= 18'(rotated_y) + 18'(offset_y);
+        grid_v <= 18'(rotated_z) + 18'(offset_z);
     end
 
     // Grid check, clamp to the edge cell, and node addresses
@@ -323,16 +335,14 @@ module rpe_gn_refiner
     assign row_half_odd  = cell_row >> 1;
     assign next_column   = cell_column + 5'd1;
 
-    logic       inside_q [STAGE_GRID:STAGE_WORD];
-    logic [8:0] fraction_y_q [STAGE_GRID:11];
-    logic [8:0] fraction_z_q [STAGE_GRID:11];
-    logic       row_odd_q [STAGE_GRID:11];
+    logic        inside_q [STAGE_GRID:STAGE_WORD];
+    logic [13:0] clamped_u_q [STAGE_GRID:STAGE_WORD-1];
+    logic [13:0] clamped_v_q [STAGE_GRID:STAGE_WORD-1];
 
     always_ff @(posedge refiner_clk) begin
         inside_q[STAGE_GRID]     <= inside_u && inside_v;
-        fraction_y_q[STAGE_GRID] <= clamped_u[8:0];
-        fraction_z_q[STAGE_GRID] <= clamped_v[8:0];
-        row_odd_q[STAGE_GRID]    <= cell_row[0];
+        clamped_u_q[STAGE_GRID]  <= clamped_u;
+        clamped_v_q[STAGE_GRID]  <= clamped_v;
         dist_even_p0_addr        <= {row_half_even[3:0], cell_column};
         dist_even_p1_addr        <= {row_half_even[3:0], next_column};
         dist_odd_p0_addr         <= {row_half_odd[3:0], cell_column};
@@ -340,10 +350,9 @@ module rpe_gn_refiner
         for (int s = STAGE_GRID + 1; s <= STAGE_WORD; s++) begin
             inside_q[s] <= inside_q[s-1];
         end
-        for (int s = STAGE_GRID + 1; s <= 11; s++) begin
-            fraction_y_q[s] <= fraction_y_q[s-1];
-            fraction_z_q[s] <= fraction_z_q[s-1];
-            row_odd_q[s]    <= row_odd_q[s-1];
+        for (int s = STAGE_GRID + 1; s < STAGE_WORD; s++) begin
+            clamped_u_q[s] <= clamped_u_q[s-1];
+            clamped_v_q[s] <= clamped_v_q[s-1];
         end
     end
 
@@ -362,15 +371,17 @@ module rpe_gn_refiner
     end
 
     // Bank select: row cr comes from the bank of its parity, row cr + 1 from the other
+    logic        row_odd;
     logic [31:0] node_low_left;
     logic [31:0] node_low_right;
     logic [31:0] node_high_left;
     logic [31:0] node_high_right;
 
-    assign node_low_left   = row_odd_q[11] ? dist_odd_p0_rdata : dist_even_p0_rdata;
-    assign node_low_right  = row_odd_q[11] ? dist_odd_p1_rdata : dist_even_p1_rdata;
-    assign node_high_left  = row_odd_q[11] ? dist_even_p0_rdata : dist_odd_p0_rdata;
-    assign node_high_right = row_odd_q[11] ? dist_even_p1_rdata : dist_odd_p1_rdata;
+    assign row_odd         = clamped_v_q[11][9];
+    assign node_low_left   = row_odd ? dist_odd_p0_rdata : dist_even_p0_rdata;
+    assign node_low_right  = row_odd ? dist_odd_p1_rdata : dist_even_p1_rdata;
+    assign node_high_left  = row_odd ? dist_even_p0_rdata : dist_odd_p0_rdata;
+    assign node_high_right = row_odd ? dist_even_p1_rdata : dist_odd_p1_rdata;
 
     // Interpolation of distance and gradient
     logic signed [15:0] distance;
@@ -383,8 +394,8 @@ module rpe_gn_refiner
         .low_right  (node_low_right[31:16]),
         .high_left  (node_high_left[31:16]),
         .high_right (node_high_right[31:16]),
-        .fraction_y (fraction_y_q[11]),
-        .fraction_z (fraction_z_q[11]),
+        .fraction_y (clamped_u_q[12][8:0]),
+        .fraction_z (clamped_v_q[14][8:0]),
         .value      (distance)
     );
 
@@ -394,8 +405,8 @@ module rpe_gn_refiner
         .low_right  (node_low_right[15:8]),
         .high_left  (node_high_left[15:8]),
         .high_right (node_high_right[15:8]),
-        .fraction_y (fraction_y_q[11]),
-        .fraction_z (fraction_z_q[11]),
+        .fraction_y (clamped_u_q[12][8:0]),
+        .fraction_z (clamped_v_q[14][8:0]),
         .value      (grad_y)
     );
 
@@ -405,47 +416,51 @@ module rpe_gn_refiner
         .low_right  (node_low_right[7:0]),
         .high_left  (node_high_left[7:0]),
         .high_right (node_high_right[7:0]),
-        .fraction_y (fraction_y_q[11]),
-        .fraction_z (fraction_z_q[11]),
+        .fraction_y (clamped_u_q[12][8:0]),
+        .fraction_z (clamped_v_q[14][8:0]),
         .value      (grad_z)
     );
 
-    // Lever-arm products for J2
-    logic signed [28:0] lever_z;
-    logic signed [28:0] lever_y;
-
-    rpe_gn_multiplier #(.A_WIDTH(17), .B_WIDTH(12)) u_lever_z (
-        .clk     (refiner_clk),
-        .a       (rotated_y_q[STAGE_WORD]),
-        .b       (grad_z),
-        .product (lever_z)
-    );
-
-    rpe_gn_multiplier #(.A_WIDTH(17), .B_WIDTH(12)) u_lever_y (
-        .clk     (refiner_clk),
-        .a       (rotated_z_q[STAGE_WORD]),
-        .b       (grad_y),
-        .product (lever_y)
-    );
-
-    // Residual and weight, carried beside the lever products
-    logic signed [11:0] residual_q [2];
-    logic signed [11:0] grad_y_q [2];
-    logic signed [11:0] grad_z_q [2];
-    logic               weight_q [2];
+    // Rotated point again, for the lever arm.
+    // It is rebuilt from the clamped grid position, which is narrower to carry. The two differ
+    // only for a target outside the grid, whose J2 gets weight 0.
+    logic signed [16:0] lever_arm_y;
+    logic signed [16:0] lever_arm_z;
 
     always_ff @(posedge refiner_clk) begin
-        residual_q[0] <= (distance > 16'sd2047) ? 12'sd2047 : (distance < -16'sd2048) ? -12'sd2048 : 12'(distance);
-        grad_y_q[0]   <= grad_y;
-        grad_z_q[0]   <= grad_z;
-        weight_q[0]   <= eligible_q[STAGE_WORD] && inside_q[STAGE_WORD];
-        residual_q[1] <= residual_q[0];
-        grad_y_q[1]   <= grad_y_q[0];
-        grad_z_q[1]   <= grad_z_q[0];
-        weight_q[1]   <= weight_q[0];
+        lever_arm_y <= 17'({4'd0, clamped_u_q[STAGE_WORD-1]}) - offset_y;
+        lever_arm_z <= 17'({4'd0, clamped_v_q[STAGE_WORD-1]}) - offset_z;
     end
 
-    // Jacobian and residual operands, zero for a target of weight 0
+    // Lever-arm half products for J2, six partial-product rows each
+    logic signed [23:0] lever_z_low;
+    logic signed [22:0] lever_z_high;
+    logic signed [23:0] lever_y_low;
+    logic signed [22:0] lever_y_high;
+
+    always_ff @(posedge refiner_clk) begin
+        lever_z_low  <= lever_arm_y * $signed({1'b0, grad_z[5:0]});
+        lever_z_high <= lever_arm_y * $signed(grad_z[11:6]);
+        lever_y_low  <= lever_arm_z * $signed({1'b0, grad_y[5:0]});
+        lever_y_high <= lever_arm_z * $signed(grad_y[11:6]);
+    end
+
+    // Residual and weight, carried beside the lever products
+    logic signed [11:0] residual_q;
+    logic signed [11:0] grad_y_q;
+    logic signed [11:0] grad_z_q;
+    logic               weight_q;
+
+    always_ff @(posedge refiner_clk) begin
+        residual_q <= (distance > 16'sd2047) ? 12'sd2047 : (distance < -16'sd2048) ? -12'sd2048 : 12'(distance);
+        grad_y_q   <= grad_y;
+        grad_z_q   <= grad_z;
+        weight_q   <= eligible_q[STAGE_WORD] && inside_q[STAGE_WORD] && tag_valid[STAGE_WORD];
+    end
+
+    // Jacobian and residual operands, zero for a target of weight 0.
+    // An empty slot also has weight 0, so the normal-equation sums hold between passes
+    // without a load enable.
     logic signed [29:0] lever_sum;
     logic signed [16:0] lever_shifted;
     logic signed [11:0] jacobian_y;
@@ -453,16 +468,17 @@ module rpe_gn_refiner
     logic signed [11:0] jacobian_theta;
     logic signed [11:0] residual;
 
-    assign lever_sum     = 30'(lever_z) - 30'(lever_y) + 30'sd4096;
+    assign lever_sum     = (30'(lever_z_high) <<< 6) + 30'(lever_z_low)
+                         - (30'(lever_y_high) <<< 6) - 30'(lever_y_low) + 30'sd4096;
     assign lever_shifted = 17'(lever_sum >>> 13);
 
     always_ff @(posedge refiner_clk) begin
-        if (weight_q[1]) begin
-            jacobian_y     <= grad_y_q[1];
-            jacobian_z     <= grad_z_q[1];
+        if (weight_q) begin
+            jacobian_y     <= grad_y_q;
+            jacobian_z     <= grad_z_q;
             jacobian_theta <= (lever_shifted > 17'sd2047) ? 12'sd2047
                             : (lever_shifted < -17'sd2048) ? -12'sd2048 : 12'(lever_shifted);
-            residual       <= residual_q[1];
+            residual       <= residual_q;
         end else begin
             jacobian_y     <= '0;
             jacobian_z     <= '0;
@@ -488,8 +504,7 @@ module rpe_gn_refiner
         .jacobian_z     (jacobian_z),
         .jacobian_theta (jacobian_theta),
         .residual       (residual),
-        .accumulate     (accumulate),
-        .first          (accumulate_fresh),
+        .first          (accumulate_fresh && accumulate),
         .a00            (a00),
         .a01            (a01),
         .a02            (a02),
@@ -518,9 +533,8 @@ module rpe_gn_refiner
         .b2          (b2),
         .done        (solver_done),
         .singular    (solver_singular),
-        .step_y      (step_y),
-        .step_z      (step_z),
-        .step_theta  (step_theta)
+        .step_valid  (solver_step_valid),
+        .step        (step)
     );
 
     // Grid check of pass 5, kept for the valid bits and flag 5 of the record
@@ -610,7 +624,9 @@ module rpe_gn_refiner
 
     assign output_free = !rec_valid || rec_ready;
     assign point_word  = (next_word != 9'd0) && (next_word <= 9'(TARGETS));
-    assign word_ready  = !point_word || few_mode || !fifo_empty;
+    // Hold the header until the first point word is queued
+    // The receiver then sees the whole record on consecutive cycles while wear_ready is high.
+    assign word_ready  = few_mode || (next_word > 9'(TARGETS)) || !fifo_empty;
     assign load_word   = record_active && (next_word <= 9'(TARGETS + 2)) && output_free && word_ready;
     assign fifo_pop    = load_word && point_word && !few_mode;
     assign finish      = rec_valid && rec_ready && (next_word == 9'(RECORD_WORDS));

@@ -13,16 +13,12 @@ module rpe_gn_sincos (
     logic signed [20:0] y;
     logic signed [19:0] z;
     logic               flip;
-    logic [3:0]         count;
+    logic [4:0]         count;
 
-    logic [3:0]         even_step;
-    logic [3:0]         odd_step;
-    logic signed [20:0] x_mid;
-    logic signed [20:0] y_mid;
-    logic signed [19:0] z_mid;
-    logic signed [20:0] x_next;
-    logic signed [20:0] y_next;
-    logic signed [19:0] z_next;
+    logic [3:0]         rotation;
+    logic signed [20:0] x_shifted;
+    logic signed [20:0] y_shifted;
+    logic signed [19:0] atan;
     logic signed [20:0] cos_round;
     logic signed [20:0] sin_round;
 
@@ -47,30 +43,11 @@ module rpe_gn_sincos (
         endcase
     endfunction
 
-    // Two rotations per cycle
-    assign even_step = {count[2:0], 1'b0};
-    assign odd_step  = {count[2:0], 1'b1};
-
-    always_comb begin
-        if (!z[19]) begin
-            x_mid = x - (y >>> even_step);
-            y_mid = y + (x >>> even_step);
-            z_mid = z - atan_step(even_step);
-        end else begin
-            x_mid = x + (y >>> even_step);
-            y_mid = y - (x >>> even_step);
-            z_mid = z + atan_step(even_step);
-        end
-        if (!z_mid[19]) begin
-            x_next = x_mid - (y_mid >>> odd_step);
-            y_next = y_mid + (x_mid >>> odd_step);
-            z_next = z_mid - atan_step(odd_step);
-        end else begin
-            x_next = x_mid + (y_mid >>> odd_step);
-            y_next = y_mid - (x_mid >>> odd_step);
-            z_next = z_mid + atan_step(odd_step);
-        end
-    end
+    // One rotation per cycle
+    assign rotation  = count[3:0];
+    assign x_shifted = x >>> rotation;
+    assign y_shifted = y >>> rotation;
+    assign atan      = atan_step(rotation);
 
     // Fold the left half-plane onto the right one by adding half a turn, which leaves bit 15
     // equal to bit 14, and negate the results at the end
@@ -81,23 +58,29 @@ module rpe_gn_sincos (
             y     <= '0;
             z     <= {angle[14], angle[14:0], 4'd0};
             count <= '0;
-        end else if (!count[3]) begin
-            x     <= x_next;
-            y     <= y_next;
-            z     <= z_next;
-            count <= count + 4'd1;
+        end else if (!count[4]) begin
+            if (!z[19]) begin
+                x <= x - y_shifted;
+                y <= y + x_shifted;
+                z <= z - atan;
+            end else begin
+                x <= x + y_shifted;
+                y <= y - x_shifted;
+                z <= z + atan;
+            end
+            count <= count + 5'd1;
         end
     end
 
-    // Round to 14 fraction bits
+    // Round to 14 fraction bits.
+    // The results follow the rotations without a load enable. They are wrong only while the
+    // rotations run, before a pass, when the pose multipliers are idle.
     assign cos_round = (x + 21'sd8) >>> 4;
     assign sin_round = (y + 21'sd8) >>> 4;
 
     always_ff @(posedge clk) begin
-        if (count == 4'd8) begin
-            cos <= flip ? -cos_round[15:0] : cos_round[15:0];
-            sin <= flip ? -sin_round[15:0] : sin_round[15:0];
-        end
+        cos <= flip ? -cos_round[15:0] : cos_round[15:0];
+        sin <= flip ? -sin_round[15:0] : sin_round[15:0];
     end
 
 endmodule

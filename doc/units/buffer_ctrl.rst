@@ -112,15 +112,15 @@ receiver 4,387 cycles after the edge that captured the profile's last stripe poi
    * - ``refine_start`` to the refiner's first edge
      - 1
    * - refine and record, last word taken at the wear port
-     - 1,946
+     - 1,998
    * - total
-     - 4,387
+     - 4,439
 
 The receiver's timeout, ``CLOSE_TIMEOUT`` in ``rpe_pkg``, is the 190 cycles of the fill close less
 the 14 cycles of the pipeline ahead of the search, so ``search_start`` comes exactly 190 cycles after
 the last point's capture. The total is inside the plan's bound of 190 + 2,250 + 2,048 = 4,488
-cycles, because the refine ends 102 cycles inside its 2,048, and inside the specification's 4,750.
-The search ends 2,092 cycles after ``search_start`` at 8 lanes and the refine 1,946 cycles after
+cycles, because the refine ends 50 cycles inside its 2,048, and inside the specification's 4,750.
+The search ends 2,092 cycles after ``search_start`` at 8 lanes and the refine 1,999 cycles after
 ``refine_start``, so neither stage holds up a handoff.
 
 A profile that closes while the search is busy waits for it, and its latency grows by the wait. This
@@ -129,7 +129,7 @@ to 2,250 cycles.
 
 In continuous streaming ``search_start`` comes 13 cycles before the capture of the next line's
 column 0. The correlation lanes run from 6 to 2,055 cycles after ``search_start`` and the refiner
-for 1,946 cycles from the edge after ``refine_start``. Both clock gates are therefore off through
+for 1,998 cycles from the edge after ``refine_start``. Both clock gates are therefore off through
 each line's blanking, except its last 7 cycles for the lanes and its last 12 for the refiner, where
 their stages start.
 

@@ -14,8 +14,8 @@ record.
 ``rpe_gn_solver`` solves the normal equation, ``rpe_gn_sincos`` forms sine and cosine,
 ``rpe_gn_bilinear`` interpolates one grid quantity, ``rpe_gn_normal`` accumulates the normal
 equation, ``rpe_gn_divider`` divides in the solver and ``rpe_gn_multiplier`` is the two-stage
-multiplier that all of them use. The control runs on the free core clock. Everything else runs on
-``refiner_clk``, the output of ``u_cg_refiner``.
+multiplier of the pose rotation and the solver. The control runs on the free core clock.
+Everything else runs on ``refiner_clk``, the output of ``u_cg_refiner``.
 
 Ports
 -----
@@ -130,7 +130,8 @@ signs swap for z < 0. ATAN[i] is atan(2^-i) / 2 pi x 2^20, rounded::
     131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5
 
 Then cos = (x + 8) >> 4 and sin = (y + 8) >> 4. The
-results lie within 1.3 LSB of the true values. Two rotations are done per cycle.
+results lie within 1.3 LSB of the true values. One rotation is done per cycle, so the results are
+ready 17 cycles after the start.
 
 Point evaluation
 ----------------
@@ -201,11 +202,38 @@ of m less 15, or 0 if that is negative. Then:
 7. With h = Ln - Ld + sB - sA - 6, the step magnitude is 32,767 for h >= 0 and otherwise
    min(32,767, (Q + 2^(-h-1)) >> -h). It takes the sign of n_i, and it is 0 when n_i is 0.
 
-The solver shares two 17 x 17 multipliers between the cofactors, the determinant, the numerators
-and the pivot products, and runs three 18-step restoring dividers side by side. It takes 47 cycles.
+The solver has one 17 x 17 multiplier for all 27 products and one restoring divider that forms
+two quotient bits a cycle. Each operand is taken from the normal-equation sums or the cofactor
+registers at full width and shifted on its way into the operand register, so no scaled copy of A,
+b or the cofactors is kept. sA is taken from a00, a11 and a22 alone, which gives the same shift as
+all six entries, because A is a Gram matrix and no off-diagonal entry is longer than the larger of
+its two diagonal entries. The twelve cofactor products are ordered so that every right operand is
+a matrix entry that the left operand register holds or has just held, and each cofactor is summed
+in its own register. The determinant, the pivot products and the numerators follow, n2 first. The
+three divisions run in turn, theta first, so that the sine and cosine of the new theta are formed
+while the translation steps are divided.
 
-The steps are then subtracted from the pose: ty = sat(ty - step0, 16), tz = sat(tz - step1, 16)
-and theta = theta - step2, modulo 65,536.
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle of the solve
+     - Step
+   * - 1 to 13
+     - cofactor products, a00 pivot product
+   * - 16
+     - sC, pivots a00 and C22 / a00
+   * - 17 to 30
+     - determinant, det / C22 pivot product, n2, n0 and n1, n2 mantissa times 4/pi
+   * - 33 to 42
+     - theta quotient and step
+   * - 43 to 52
+     - ty quotient and step
+   * - 53 to 62
+     - tz quotient and step
+
+The solve takes 63 cycles. Each step is subtracted from the pose in the cycle after the solver
+sends it: theta = theta - step2, modulo 65,536, then ty = sat(ty - step0, 16) and
+tz = sat(tz - step1, 16).
 
 Record
 ------
@@ -259,7 +287,7 @@ e moves through the pipeline as follows.
    * - e
      - profile buffer address
    * - e + 4
-     - point captured
+     - point and py + pz captured
    * - e + 5, e + 6
      - rotation products (the pose multipliers)
    * - e + 7
@@ -270,21 +298,32 @@ e moves through the pipeline as follows.
      - grid check, clamp, cell, distance-grid addresses
    * - e + 12
      - nodes captured after the bank select, node differences
-   * - e + 13 to e + 15
-     - first interpolation: products, then top and bottom - top
-   * - e + 16 to e + 18
-     - second interpolation: product, then d, gy and gz
-   * - e + 19, e + 20
-     - lever products gz ry and gy rz, residual saturated
-   * - e + 21
+   * - e + 13, e + 14
+     - first interpolation: half products, then top and bottom - top
+   * - e + 15, e + 16
+     - second interpolation: half products, then d, gy and gz; lever arms ry and rz
+   * - e + 17
+     - lever half products of gz ry and gy rz, residual saturated
+   * - e + 18
      - J0, J1, J2 and r, zero for weight 0
-   * - e + 22
-     - normal-equation half products
-   * - e + 23
+   * - e + 19
+     - normal-equation half products and squares
+   * - e + 20
      - accumulation
 
-The accumulators add both half products of each term in one three-input addition, which is the
-only logic in that stage.
+The rotation takes three products, cos (py + pz), py (sin - cos) and pz (cos + sin), with
+ry from cos (py + pz) - pz (cos + sin) and rz from cos (py + pz) + py (sin - cos). These sums equal
+those of step 1 exactly. The sum and difference of cos and sin are registered once per pose.
+
+Each interpolation and lever product is formed as two half products on the low and high bits of
+its fraction or gradient, and the next stage adds them into its own sum. The lever arms of J2 are
+rebuilt at e + 16 as the clamped grid position less the grid offset, which is narrower to carry
+than the rotated point. The two differ only for a target outside the grid, which has weight 0.
+
+The diagonal terms a00, a11 and a22 are squared in one stage, because a squarer has at most seven
+partial-product rows. The other six accumulators add both half products of each term in one
+three-input addition, which is the only logic in that stage. An empty slot carries zero operands,
+like a target of weight 0, so the sums hold between passes without a load enable.
 
 .. list-table::
    :header-rows: 1
@@ -294,34 +333,46 @@ only logic in that stage.
    * - 1
      - pose loaded from theta0 and NOMINAL
    * - 2
-     - sine and cosine started (ready at edge 11)
-   * - 7 + 332 (i - 1)
+     - sine and cosine started (ready at edge 19, their sum and difference at edge 20), grid
+       offsets (ty - origin) loaded
+   * - 16 + 341 (i - 1)
      - pass i (1 to 6) issues its first target
-   * - E + 278
+   * - E + 275
      - last target of the pass starting at E accumulated
-   * - E + 279 to E + 325
-     - solve (47 cycles)
-   * - E + 326
-     - pose updated, flag 4 set for a singular system
-   * - E + 327
-     - sine and cosine of the new theta started, grid offsets (ty - origin) loaded
-   * - 1662, 1663
-     - header loaded and taken
-   * - 1667
+   * - E + 276 to E + 338
+     - solve (63 cycles)
+   * - E + 319
+     - theta updated
+   * - E + 320
+     - sine and cosine of the new theta started (ready at edge E + 337)
+   * - E + 329
+     - ty updated
+   * - E + 339
+     - tz updated, flag 4 set for a singular system
+   * - E + 340
+     - grid offsets loaded
+   * - 1721
      - pass 6 issues its first target
-   * - 1943, 1944, 1945
+   * - 1738
+     - first point word queued in the output FIFO
+   * - 1739, 1740
+     - header loaded and taken
+   * - 1996, 1997, 1998
      - last point word and the two pose words taken, ``refine_done`` raised and
-       ``refiner_enable`` lowered at 1945
-   * - 1946
+       ``refiner_enable`` lowered at 1998
+   * - 1999
      - first edge that sees ``refine_done`` high
 
-With ``rec_ready`` high the refine thus ends at edge 1,946, 102 cycles inside its 2,048. Each
-iteration spends 76 cycles beyond its 256 reads: 23 to drain, 47 to solve and 6 from the pose
-update to the next read, which overlaps the last four cycles of sine and cosine. In pass 6 the point
-word leaves the pipeline at e + 19 into a 24-entry output FIFO, is loaded into ``rec_data`` at
-e + 20 and is taken at e + 21. A target is issued in pass 6 only while fewer than 24 words are
-issued and not yet loaded into ``rec_data``. A stalled ``rec_ready`` therefore stops the issue and
-loses nothing, and with ``rec_ready`` high the issue never waits.
+With ``rec_ready`` high the refine thus ends at edge 1,999, 49 cycles inside its 2,048. Each
+iteration spends 85 cycles beyond its 256 reads: 20 to drain, 63 to solve and 2 from the last step
+to the next read. The first pass waits 15 cycles after the pose load for its sine and cosine. In
+pass 6 the point word leaves the pipeline at e + 17 into a 20-entry output FIFO, is loaded into
+``rec_data`` at e + 19 and is taken at e + 20. The header waits in the refiner until the first point
+word is queued, so that the 259 words leave on consecutive cycles while ``rec_ready`` is high. A
+target is issued in pass 6 only while fewer than 20 words are issued and not yet loaded into
+``rec_data``. Each word holds its place for 19 cycles, so 20 entries let pass 6 issue a target every
+cycle with ``rec_ready`` high. A stalled
+``rec_ready`` stops the issue and loses nothing.
 
 A few-points refine loads the header at edge 1 and sends one word a cycle, so ``refine_done`` is
 first seen high at edge 261. ``rec_ready`` low delays the record and ``refine_done``.
@@ -329,11 +380,11 @@ first seen high at edge 261. ``rec_ready`` low delays the record and ``refine_do
 Placement
 ---------
 
-The four pose multipliers (``u_pose_cos_y``, ``u_pose_sin_z``, ``u_pose_sin_y`` and
-``u_pose_cos_z``) and the bank select that feeds the interpolators should be placed between
-``u_dist_even`` and ``u_dist_odd``. Each bank's two read ports and the four address registers then
-stay within reach of the same stage, and the distance-grid read data reaches the node capture stage
-(e + 12) in one cycle from the capture registers beside the macros.
+The three pose multipliers (``u_pose_common``, ``u_pose_y`` and ``u_pose_z``) and the bank select
+that feeds the interpolators should be placed between ``u_dist_even`` and ``u_dist_odd``. Each
+bank's two read ports and the four address registers then stay within reach of the same stage, and
+the distance-grid read data reaches the node capture stage (e + 12) in one cycle from the capture
+registers beside the macros.
 
 Clocks and reset
 ----------------
