@@ -1,0 +1,643 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import functools
+import math
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import resampler, rpe_model
+
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+COMMAND = " ".join(["python3", "tests/gen_cases.py"] + sys.argv[1:])
+
+UNIT = 64.0
+COLUMNS = 2048
+NODES = 32
+NODE_SPACING = 2048.0 / 31.0
+DIST_PITCH = 8.0
+
+# Rail head outline, right (gauge) half from the crown top. Plausible dimensions chosen for these
+# tests, not taken from any rail standard.
+CROWN_RADIUS = 300.0
+CROWN_TURN = 2.0
+SHOULDER_RADIUS = 80.0
+SHOULDER_TURN = 11.0
+GAUGE_RADIUS = 13.0
+FLANK_SLOPE = 1.0 / 20.0
+FLANK_LENGTH = 22.0
+LOWER_RADIUS = 5.0
+UNDERSIDE_SLOPE = 1.0 / 4.0
+UNDERSIDE_LENGTH = 12.0
+FILLET_RADIUS = 15.0
+WEB_LENGTH = 300.0
+
+# Camera over the gauge side, looking down at 35 degrees
+VIEW_ANGLE = math.radians(35.0)
+HALF_WIDTH = 36.0
+HALF_DEPTH = 40.0
+PERSPECTIVE = -0.12
+DISTORTION = 0.02
+SKEW = 0.004
+
+# Distance grid origin (mm), with the head in the upper part of the grid
+DIST_ORIGIN_MM = (-124.0, -232.0)
+
+OUTLINE_STEP = 0.02
+
+
+def turtle(start, heading, pieces, step=OUTLINE_STEP):
+    points = [np.array(start, dtype=float)]
+    position = np.array(start, dtype=float)
+    for piece in pieces:
+        if piece[0] == "line":
+            length = piece[1]
+            count = max(1, int(math.ceil(length / step)))
+            direction = np.array([math.cos(heading), math.sin(heading)])
+            for i in range(1, count + 1):
+                points.append(position + direction * length * i / count)
+            position = points[-1].copy()
+        else:
+            radius, turn = piece[1], piece[2]
+            count = max(1, int(math.ceil(abs(turn) * radius / step)))
+            sign = 1.0 if turn > 0 else -1.0
+            center = position + sign * radius * np.array([-math.sin(heading), math.cos(heading)])
+            start_angle = heading - sign * math.pi / 2
+            for i in range(1, count + 1):
+                angle = start_angle + turn * i / count
+                points.append(center + radius * np.array([math.cos(angle), math.sin(angle)]))
+            position = points[-1].copy()
+            heading += turn
+    return np.array(points), heading
+
+
+def half_outline():
+    flank_heading = -math.pi / 2 + math.atan(FLANK_SLOPE)
+    underside_heading = -math.pi + math.atan(UNDERSIDE_SLOPE)
+    crown = math.radians(CROWN_TURN)
+    shoulder = math.radians(SHOULDER_TURN)
+    gauge = flank_heading - (-crown - shoulder)
+    pieces = [
+        ("arc", CROWN_RADIUS, -crown),
+        ("arc", SHOULDER_RADIUS, -shoulder),
+        ("arc", GAUGE_RADIUS, gauge),
+        ("line", FLANK_LENGTH),
+        ("arc", LOWER_RADIUS, underside_heading - flank_heading),
+        ("line", UNDERSIDE_LENGTH),
+        ("arc", FILLET_RADIUS, -math.pi / 2 - underside_heading),
+        ("line", WEB_LENGTH),
+    ]
+    points, _ = turtle((0.0, 0.0), 0.0, pieces)
+    return points
+
+
+@functools.cache
+def design_outline():
+    right = half_outline()
+    left = right[::-1] * np.array([-1.0, 1.0])
+    outline = np.vstack([left[:-1], right])
+    outline.flags.writeable = False
+    return outline
+
+
+def arc_lengths(points):
+    steps = np.hypot(*np.diff(points, axis=0).T)
+    return np.concatenate([[0.0], np.cumsum(steps)])
+
+
+def outward_normals(points):
+    tangent = np.gradient(points, axis=0)
+    tangent /= np.hypot(tangent[:, 0], tangent[:, 1])[:, None]
+    return np.stack([-tangent[:, 1], tangent[:, 0]], axis=1)
+
+
+# Head wear
+
+WEAR_PATCHES = (
+    # (centre y mm, half width mm, depth mm): running surface and gauge corner
+    (6.0, 12.0, 0.6),
+    (31.0, 6.0, 1.5),
+)
+
+
+def wear_depth(points, patches, scale=1.0):
+    depth = np.zeros(len(points))
+    upper = points[:, 1] > -16.0
+    for centre, half_width, peak in patches:
+        offset = np.abs(points[:, 0] - centre) / half_width
+        bump = np.where(offset < 1.0, 0.5 * (1.0 + np.cos(np.pi * np.minimum(offset, 1.0))), 0.0)
+        depth = np.maximum(depth, peak * scale * bump * upper)
+    return depth
+
+
+def worn_outline(outline, scale=1.0):
+    depth = wear_depth(outline, WEAR_PATCHES, scale)
+    return outline - outward_normals(outline) * depth[:, None], depth
+
+
+# Sensor to world mapping
+
+COLUMN_AXIS = np.array([math.cos(VIEW_ANGLE), -math.sin(VIEW_ANGLE)])
+ROW_AXIS = np.array([-math.sin(VIEW_ANGLE), -math.cos(VIEW_ANGLE)])
+
+
+def sensor_to_world(column, row):
+    a = (np.asarray(column, dtype=float) - 1024.0) / 1024.0
+    b = (np.asarray(row, dtype=float) - 1024.0) / 1024.0
+    radius2 = a * a + b * b
+    a2 = a * (1.0 + DISTORTION * radius2) + SKEW * b
+    b2 = b * (1.0 + DISTORTION * radius2)
+    scale = 1.0 + PERSPECTIVE * b2
+    along = HALF_WIDTH * a2 / scale
+    depth = HALF_DEPTH * b2 / scale
+    y = along * COLUMN_AXIS[0] + depth * ROW_AXIS[0]
+    z = along * COLUMN_AXIS[1] + depth * ROW_AXIS[1]
+    return y, z
+
+
+def world_to_sensor(y, z):
+    y = np.asarray(y, dtype=float)
+    z = np.asarray(z, dtype=float)
+    along = y * COLUMN_AXIS[0] + z * COLUMN_AXIS[1]
+    depth = y * ROW_AXIS[0] + z * ROW_AXIS[1]
+    b2 = depth / (HALF_DEPTH - PERSPECTIVE * depth)
+    a2 = along * (1.0 + PERSPECTIVE * b2) / HALF_WIDTH
+
+    # Undo the distortion by fixed-point iteration
+    a, b = a2.copy(), b2.copy()
+    for _ in range(30):
+        radius2 = a * a + b * b
+        b = b2 / (1.0 + DISTORTION * radius2)
+        a = (a2 - SKEW * b) / (1.0 + DISTORTION * radius2)
+    return a * 1024.0 + 1024.0, b * 1024.0 + 1024.0
+
+
+# Stripe points
+
+def rotation(theta):
+    c, s = math.cos(theta), math.sin(theta)
+    return np.array([[c, -s], [s, c]])
+
+
+def measured_outline(design_points, pose):
+    theta, ty, tz = pose
+    return (design_points - np.array([ty, tz])) @ rotation(theta)
+
+
+def first_hits(world_points):
+    columns, rows = world_to_sensor(world_points[:, 0], world_points[:, 1])
+    u0, u1 = columns[:-1], columns[1:]
+    low = np.maximum(np.ceil(np.minimum(u0, u1)), 0).astype(int)
+    high = np.minimum(np.floor(np.maximum(u0, u1)), COLUMNS - 1).astype(int)
+    counts = np.where((high >= low) & (u0 != u1), high - low + 1, 0)
+
+    # Expand every segment into the columns it crosses and keep the row nearest the camera
+    segment = np.repeat(np.arange(len(u0)), counts)
+    step = np.arange(counts.sum()) - np.repeat(np.cumsum(counts) - counts, counts)
+    column = low[segment] + step
+    fraction = (column - u0[segment]) / (u1[segment] - u0[segment])
+    row = rows[:-1][segment] + fraction * (rows[1:][segment] - rows[:-1][segment])
+    hits = np.full(COLUMNS, np.inf)
+    np.minimum.at(hits, column, row)
+    return hits
+
+
+def profile_points(pose, wear_scale, rng):
+    outline = design_outline()
+    head = outline[outline[:, 1] > -60.0]
+    worn, _ = worn_outline(head, wear_scale)
+    hits = first_hits(measured_outline(worn, pose))
+
+    points = []
+    for column in range(COLUMNS):
+        row = hits[column]
+        if np.isfinite(row) and 0.0 <= row < COLUMNS:
+            row_fixed = int(round((row + rng.normal(0.0, 0.05)) * 32.0))
+            intensity = int(rng.integers(140, 231))
+        else:
+            row_fixed = int(rng.integers(0, 1 << 16))
+            intensity = int(rng.integers(0, 9))
+        points.append((column, min(max(row_fixed, 0), 0xFFFF), intensity))
+    return points
+
+
+# Tables
+
+def to_units(value):
+    return int(round(value * UNIT))
+
+
+def calibration_nodes():
+    nodes = []
+    for r in range(NODES):
+        row = []
+        for c in range(NODES):
+            y, z = sensor_to_world(c * NODE_SPACING, r * NODE_SPACING)
+            row.append((to_units(float(y)), to_units(float(z))))
+        nodes.append(row)
+    return nodes
+
+
+def closed_outline():
+    outline = design_outline()
+    return np.vstack([outline, outline[:1]])
+
+
+def signed_distance(query, polygon):
+    start = polygon[:-1]
+    edge = polygon[1:] - start
+    length2 = np.maximum((edge ** 2).sum(axis=1), 1e-12)
+    distances = np.empty(len(query))
+    gradients = np.empty((len(query), 2))
+    for i, point in enumerate(query):
+        fraction = np.clip(((point - start) * edge).sum(axis=1) / length2, 0.0, 1.0)
+        nearest = start + edge * fraction[:, None]
+        gap = np.hypot(*(point - nearest).T)
+        j = int(np.argmin(gap))
+
+        # Count crossings of a ray towards +y for the inside test
+        y0, z0 = start[:, 0], start[:, 1]
+        y1, z1 = polygon[1:, 0], polygon[1:, 1]
+        spans = (z0 > point[1]) != (z1 > point[1])
+        crossing_y = y0 + (point[1] - z0) * (y1 - y0) / np.where(z1 != z0, z1 - z0, 1.0)
+        inside = np.count_nonzero(spans & (crossing_y > point[0])) % 2 == 1
+
+        direction = point - nearest[j]
+        norm = math.hypot(*direction)
+        if norm < 1e-9:
+            tangent = edge[j] / math.sqrt(length2[j])
+            direction = np.array([-tangent[1], tangent[0]])
+        else:
+            direction = direction / norm
+        distances[i] = -gap[j] if inside else gap[j]
+        gradients[i] = -direction if inside else direction
+    return distances, gradients
+
+
+def distance_nodes(origin_mm=DIST_ORIGIN_MM):
+    polygon = closed_outline()[::5]
+    query = np.array([(origin_mm[0] + DIST_PITCH * c, origin_mm[1] + DIST_PITCH * r)
+                      for r in range(NODES) for c in range(NODES)])
+    distances, gradients = signed_distance(query, polygon)
+    nodes = []
+    for r in range(NODES):
+        row = []
+        for c in range(NODES):
+            i = r * NODES + c
+            distance = max(-32768, min(32767, to_units(distances[i])))
+            gy = max(-128, min(127, int(round(gradients[i][0] * 64.0))))
+            gz = max(-128, min(127, int(round(gradients[i][1] * 64.0))))
+            row.append((distance, gy, gz))
+        nodes.append(row)
+    return nodes
+
+
+# Case settings
+
+SPACING = 25
+NOMINAL_MM = (7.0, -17.0)
+LANES = 8
+WINDOW_CENTRE = 72
+NOMINAL_SAMPLE = 60
+CADENCE = 2250
+
+
+def base_settings(lanes=LANES):
+    return rpe_model.Settings(
+        threshold=16,
+        spacing=SPACING,
+        n_min=16,
+        nominal_ty=to_units(NOMINAL_MM[0]),
+        nominal_tz=to_units(NOMINAL_MM[1]),
+        search_base=search_base(lanes),
+        pivot_min=16,
+        dist_origin_y=to_units(DIST_ORIGIN_MM[0]),
+        dist_origin_z=to_units(DIST_ORIGIN_MM[1]),
+    )
+
+
+def search_base(lanes):
+    return WINDOW_CENTRE - 4 * lanes
+
+
+def nominal_pose(theta_degrees=0.0, dy=0.0, dz=0.0):
+    return (math.radians(theta_degrees), NOMINAL_MM[0] + dy, NOMINAL_MM[1] + dz)
+
+
+def signature_origin():
+    """Design arc length (mm) of signature sample 0."""
+    outline = design_outline()
+    arcs = arc_lengths(outline)
+    first = first_point_design(nominal_pose(), 1.0)
+    return arcs[nearest_index(outline, first)] - NOMINAL_SAMPLE * SPACING / UNIT
+
+
+def nearest_index(outline, point):
+    return int(np.argmin(np.hypot(*(outline - point).T)))
+
+
+def first_point_design(pose, wear_scale):
+    rng = np.random.default_rng(0)
+    points = profile_points(pose, wear_scale, rng)
+    for column, row, intensity in points:
+        if intensity >= 16:
+            y, z = sensor_to_world(column, row / 32.0)
+            p = np.array([float(y), float(z)])
+            return rotation(pose[0]) @ p + np.array(pose[1:])
+    return None
+
+
+# Cases
+
+class Case:
+    def __init__(self, name, purpose, settings):
+        self.name = name
+        self.purpose = purpose
+        self.settings = settings
+        self.points = []
+        self.truths = []
+
+    def send(self, points, start):
+        for offset, (column, row, intensity) in enumerate(points):
+            self.points.append((start + offset, column, row, intensity))
+        return start + len(points) - 1
+
+
+def true_sample(pose, wear_scale, origin):
+    outline = design_outline()
+    first = first_point_design(pose, wear_scale)
+    arcs = arc_lengths(outline)
+    return (arcs[nearest_index(outline, first)] - origin) / (SPACING / UNIT)
+
+
+def random_pose(rng, origin, limit_degrees=3.0, limit_mm=8.0):
+    # Keep o* inside the narrowest search window with a margin of four samples
+    low = WINDOW_CENTRE - 16 + 4
+    high = WINDOW_CENTRE + 16 - 4
+    while True:
+        pose = nominal_pose(rng.uniform(-limit_degrees, limit_degrees),
+                            rng.uniform(-limit_mm, limit_mm), rng.uniform(-limit_mm, limit_mm))
+        wear_scale = rng.uniform(0.5, 1.5)
+        sample = true_sample(pose, wear_scale, origin)
+        if low <= sample <= high:
+            return pose, wear_scale, sample
+
+
+def profile_case(case, rng, origin, pose, wear_scale, start, edit=None):
+    points = profile_points(pose, wear_scale, rng)
+    if edit:
+        points = edit(points)
+    sample = true_sample(pose, wear_scale, origin)
+    case.truths.append({"pose": pose, "wear": wear_scale, "sample": sample})
+    return case.send(points, start)
+
+
+def dark(points, first, last):
+    return [(c, r, 3 if first <= c <= last else i) for c, r, i in points]
+
+
+def bright_only(points, columns):
+    return [(c, r, i if c in columns else 3) for c, r, i in points]
+
+
+def build_cases(origin, lanes):
+    rng = np.random.default_rng(20261225)
+    cases = []
+
+    # Workload at the line cadence
+    case = Case("workload",
+                "ten profiles at the 2,250-cycle cadence, random pose and wear",
+                base_settings(lanes))
+    for n in range(10):
+        pose, wear_scale, _ = random_pose(rng, origin)
+        profile_case(case, rng, origin, pose, wear_scale, n * CADENCE)
+    cases.append(case)
+
+    # Profile boundaries
+    case = Case("missing_2047",
+                "column 2047 lost, then a full profile",
+                base_settings(lanes))
+    profile_case(case, rng, origin, nominal_pose(1.0, 2.0, -1.0), 1.0, 0, lambda p: p[:-1])
+    profile_case(case, rng, origin, nominal_pose(-1.0, -2.0, 1.0), 1.0, CADENCE)
+    cases.append(case)
+
+    case = Case("missing_0",
+                "full profile, one without column 0 (never opens), full profile",
+                base_settings(lanes))
+    profile_case(case, rng, origin, nominal_pose(0.5, 1.0, 2.0), 1.0, 0)
+    profile_case(case, rng, origin, nominal_pose(-0.5, 1.0, 2.0), 1.0, CADENCE + 1, lambda p: p[1:])
+    profile_case(case, rng, origin, nominal_pose(1.5, -1.0, 2.0), 1.0, 2 * CADENCE)
+    cases.append(case)
+
+    case = Case("duplicate",
+                "column 1000 sent twice, then a full profile",
+                base_settings(lanes))
+    profile_case(case, rng, origin, nominal_pose(2.0, 0.0, -3.0), 1.2, 0,
+                 lambda p: p[:1001] + p[1000:])
+    profile_case(case, rng, origin, nominal_pose(-2.0, 0.0, 3.0), 0.8, CADENCE)
+    cases.append(case)
+
+    # Long segments
+    case = Case("tail_overrun",
+                "columns 1400-2046 dark, so the last segment spans many targets, "
+                "and the next column 0 at once",
+                base_settings(lanes))
+    last = profile_case(case, rng, origin, nominal_pose(0.0, 3.0, -3.0), 1.0, 0,
+                        lambda p: dark(p, 1400, 2046))
+    last = profile_case(case, rng, origin, nominal_pose(1.0, -3.0, 3.0), 1.0, last + 1)
+    profile_case(case, rng, origin, nominal_pose(-1.0, 0.0, 0.0), 1.0, last - 2047 + CADENCE)
+    cases.append(case)
+
+    case = Case("skid_overrun",
+                "columns 500-1700 dark, so one segment fills the skid FIFO",
+                base_settings(lanes))
+    profile_case(case, rng, origin, nominal_pose(), 1.0, 0, lambda p: dark(p, 500, 1700))
+    profile_case(case, rng, origin, nominal_pose(0.5, 0.5, 0.5), 1.0, CADENCE)
+    cases.append(case)
+
+    # Profiles faster than the buffers rotate
+    case = Case("burst",
+                "six profiles of every third column, 700 cycles apart, then a full profile",
+                base_settings(lanes))
+    start = 0
+    for n in range(6):
+        last = profile_case(case, rng, origin, nominal_pose(0.5 * n - 1.0, 1.0, -1.0), 1.0, start,
+                            lambda p: p[:-1:3] + p[-1:])
+        start = last + 700 - 683
+    profile_case(case, rng, origin, nominal_pose(), 1.0, start - 700 + CADENCE)
+    cases.append(case)
+
+    # Few valid points
+    case = Case("few_points",
+                "all dark, one bright point, two bright points, then a full profile",
+                base_settings(lanes))
+    pose = nominal_pose()
+    profile_case(case, rng, origin, pose, 1.0, 0, lambda p: bright_only(p, ()))
+    profile_case(case, rng, origin, pose, 1.0, CADENCE, lambda p: bright_only(p, (1024,)))
+    profile_case(case, rng, origin, pose, 1.0, 2 * CADENCE, lambda p: bright_only(p, (1000, 1030)))
+    profile_case(case, rng, origin, nominal_pose(-0.5, 1.0, -1.0), 1.0, 3 * CADENCE)
+    cases.append(case)
+
+    # Calibration grid edges
+    case = Case("edges",
+                "columns 0 and 2047 on the rail, rows near 0, two sweeps across the sensor",
+                base_settings(lanes))
+    profile_case(case, rng, origin, nominal_pose(0.0, -1.0, -1.0), 1.0, 0)
+    profile_case(case, rng, origin, nominal_pose(0.0, -8.0, -12.0), 1.0, CADENCE)
+    sweep_up = [(c, (c * 0xFFFF) // 2047, 200) for c in range(COLUMNS)]
+    sweep_down = [(c, 0xFFFF - (c * 0xFFFF) // 2047, 200) for c in range(COLUMNS)]
+    case.send(sweep_up, 2 * CADENCE)
+    case.truths.append(None)
+    case.send(sweep_down, 3 * CADENCE)
+    case.truths.append(None)
+    cases.append(case)
+
+    # Distance grid bounds
+    for name, offset, purpose in (
+            ("off_grid_part", 110.0, "NOMINAL ty 110 mm off, part of the targets off the grid"),
+            ("off_grid_all", 200.0, "NOMINAL ty 200 mm off, every target off the grid")):
+        settings = base_settings(lanes)
+        settings.nominal_ty = to_units(NOMINAL_MM[0] + offset)
+        case = Case(name, purpose, settings)
+        profile_case(case, rng, origin, nominal_pose(1.0, 1.0, 1.0), 1.0, 0)
+        cases.append(case)
+
+    return cases
+
+
+# Design signature
+
+def design_signature(origin):
+    outline = design_outline()
+    arcs = arc_lengths(outline)
+    spacing_mm = SPACING / UNIT
+    positions = origin + spacing_mm * np.arange(-2, rpe_model.SIGNATURE_LEN + 1)
+    ys = np.interp(positions, arcs, outline[:, 0])
+    zs = np.interp(positions, arcs, outline[:, 1])
+    targets = [(to_units(y), to_units(z)) for y, z in zip(ys, zs)]
+
+    # Form angle and curvature with the resampler's own functions
+    angles = [resampler.chord_angle(targets[k + 1][0] - targets[k - 1][0],
+                                    targets[k + 1][1] - targets[k - 1][1])
+              for k in range(1, len(targets) - 1)]
+    exponent, reciprocal = resampler.spacing_scale(SPACING)
+    signature = []
+    for sample in range(rpe_model.SIGNATURE_LEN):
+        angle = angles[sample + 1]
+        step = rpe_model.to_signed(angle - angles[sample], 16)
+        signature.append((angle, resampler.curvature(step, exponent, reciprocal)))
+    return signature
+
+
+# Output files
+
+def header(what):
+    return "// generated by %s (%s), do not edit\n" % (COMMAND, what)
+
+
+def write_words(name, words, digits, what):
+    path = os.path.join(CASES_DIR, name)
+    with open(path, "w") as stream:
+        stream.write(header(what))
+        for word in words:
+            stream.write("%0*X\n" % (digits, word))
+    print("  %-12s %6d words  %8d bytes" % (name, len(words), os.path.getsize(path)))
+
+
+def point_word(cycle, column, row, intensity):
+    return (cycle << 40) | (column << 24) | (row << 8) | intensity
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases into tests/cases.")
+    parser.add_argument("--lanes", type=int, default=LANES, help="correlation lanes of the design")
+    lanes = parser.parse_args().lanes
+    os.makedirs(CASES_DIR, exist_ok=True)
+
+    print("building tables")
+    origin = signature_origin()
+    tables = rpe_model.Tables(calibration_nodes(), design_signature(origin), distance_nodes())
+
+    print("building cases")
+    cases = build_cases(origin, lanes)
+
+    points, expected, timing, index, lines = [], [], [], [], []
+    for case in cases:
+        cycles = [point[0] for point in case.points]
+        if any(later <= earlier for earlier, later in zip(cycles, cycles[1:])):
+            raise SystemExit("case %s sends two points in one cycle" % case.name)
+        result = rpe_model.run(case.points, tables, case.settings, lanes)
+        records = result.records
+        counters = result.counters
+        print("  %-16s %6d points %3d records" % (case.name, len(case.points), len(records)))
+        registers = case.settings.register_words()
+        last_cycle = case.points[-1][0]
+        deadlines = [r.deadline for r in records] + [last_cycle + rpe_model.LATENCY_LIMIT]
+        run_length = max(deadlines) + 64
+
+        index.append([len(points), len(case.points), len(timing) // 2, len(records), run_length,
+                      registers["THRESHOLD"], registers["SPACING"], registers["N_MIN"],
+                      registers["NOMINAL"], registers["SEARCH_BASE"], registers["PIVOT_MIN"],
+                      registers["DIST_ORIGIN"],
+                      (counters["PROFILES"] << 16) | counters["RECORDS"],
+                      (counters["DROPPED"] << 16) | counters["ORDER_ERR"],
+                      (counters["INCOMPLETE"] << 16) | counters["OVERRUN"],
+                      0])
+        points.extend(point_word(*p) for p in case.points)
+        for record in records:
+            expected.extend(record.words)
+            if record.deadline < record.refine_done:
+                print("    warning: record %d ends after its deadline" % record.sequence)
+            timing.extend([record.last_point_cycle, record.deadline])
+        lines.append(describe(len(index) - 1, case, index[-1], records))
+
+    print("writing %s" % CASES_DIR)
+    write_words("cal.hex", tables.calibration_words(), 8, "calibration grid, node index r*32+c")
+    write_words("dist.hex", tables.distance_words(), 8, "distance grid, node index r*32+c")
+    write_words("sig.hex", tables.signature_words(), 8, "design signature, sample index")
+    write_words("points.hex", points, 16, "stripe points {cycle, column, row, intensity}")
+    write_words("expect.hex", expected, 8, "expected wear record words")
+    write_words("records.hex", timing, 8, "last point cycle and deadline of each record")
+    flat = [len(cases), lanes] + [0] * 14 + [word for descriptor in index for word in descriptor]
+    write_words("index.hex", flat, 8, "case descriptors")
+
+    with open(os.path.join(CASES_DIR, "index.txt"), "w") as stream:
+        stream.write("# generated by %s, do not edit\n" % COMMAND)
+        stream.write("# lanes %d, %d cases\n" % (lanes, len(cases)))
+        stream.write("\n".join(lines) + "\n")
+    print("done")
+
+
+def describe(number, case, descriptor, records):
+    text = ["", "case %d %s: %s" % (number, case.name, case.purpose),
+            "  points %d from %d, records %d from %d, run length %d cycles"
+            % (descriptor[1], descriptor[0], descriptor[3], descriptor[2], descriptor[4]),
+            "  registers " + " ".join("%s=%08X" % item
+                                      for item in case.settings.register_words().items()),
+            "  counters PROFILES %d RECORDS %d DROPPED %d ORDER_ERR %d INCOMPLETE %d OVERRUN %d"
+            % tuple(half for word in descriptor[12:15] for half in (word >> 16, word & 0xFFFF))]
+    for n, truth in enumerate(case.truths):
+        if truth is None:
+            text.append("  profile %d: synthetic sweep, no rail" % n)
+            continue
+        theta, ty, tz = truth["pose"]
+        text.append("  profile %d: true pose theta %+.3f deg ty %+.3f mm tz %+.3f mm, "
+                    "wear x%.2f, o* about %.1f"
+                    % (n, math.degrees(theta), ty, tz, truth["wear"], truth["sample"]))
+    for record in records:
+        text.append("  record seq %d: flags %02X n_valid %d o* %d theta %d ty %d tz %d, "
+                    "last point %d, refine done by %d (latency %d), deadline %d"
+                    % (record.sequence, record.flags, record.n_valid, record.o_star, record.theta,
+                       record.ty, record.tz, record.last_point_cycle, record.refine_done,
+                       record.refine_done - record.last_point_cycle, record.deadline))
+    return "\n".join(text)
+
+
+if __name__ == "__main__":
+    main()
