@@ -14,7 +14,8 @@ SEARCH_PERIOD = 2250
 REFINE_LIMIT = 2048
 OUTPUT_MARGIN = 16
 
-# The receiver's markers and points follow the capture at the pins by two cycles
+# The receiver's markers and points follow the capture at the pins by two cycles. Profiles keep the
+# capture cycles, and the buffer rotation gets the receiver's own.
 RECEIVER_DELAY = 2
 
 FLAG_INCOMPLETE = 0
@@ -161,12 +162,7 @@ def schedule(profiles, refine_cycles, lanes, n_min):
         markers.append({"open_cycle": profile["open_cycle"] + RECEIVER_DELAY,
                         "close_cycle": None if close is None else close + RECEIVER_DELAY})
     search_cycles = corr_search.done_cycle(TARGETS, n_min, lanes)
-    slots = buffer_ctrl.schedule(markers, search_cycles=search_cycles, refine_cycles=refine_cycles)
-    for slot in slots:
-        for key in ("search_start", "refine_start", "refine_done"):
-            if slot[key] is not None:
-                slot[key] -= RECEIVER_DELAY
-    return slots
+    return buffer_ctrl.schedule(markers, search_cycles=search_cycles, refine_cycles=refine_cycles)
 
 
 # Fill

@@ -465,12 +465,10 @@ def build_cases(origin, lanes):
     case = Case("burst",
                 "six profiles of every third column, 700 cycles apart, then a full profile",
                 base_settings(lanes))
-    start = 0
     for n in range(6):
-        last = profile_case(case, rng, origin, nominal_pose(0.5 * n - 1.0, 1.0, -1.0), 1.0, start,
-                            lambda p: p[:-1:3] + p[-1:])
-        start = last + 700 - 683
-    profile_case(case, rng, origin, nominal_pose(), 1.0, start - 700 + CADENCE)
+        profile_case(case, rng, origin, nominal_pose(0.5 * n - 1.0, 1.0, -1.0), 1.0, 700 * n,
+                     lambda p: p[:-1:3] + p[-1:])
+    profile_case(case, rng, origin, nominal_pose(), 1.0, 5 * 700 + CADENCE)
     cases.append(case)
 
     # Few valid points
