@@ -306,6 +306,12 @@ LANES = 8
 WINDOW_CENTRE = 72
 NOMINAL_SAMPLE = 60
 CADENCE = 2250
+FINE_SPACING = 6
+COARSE_SPACING = 2048
+LENGTH_GAP = 3
+CHORD_GAPS = (9, 14, 21, 30)
+EDGE_NOMINAL_MM = (18.0, -36.0)
+CROWN_HALF_WIDTH = 12.0
 
 
 def base_settings(lanes=LANES):
@@ -404,6 +410,17 @@ def dark(points, first, last):
 
 def bright_only(points, columns):
     return [(c, r, i if c in columns else 3) for c, r, i in points]
+
+
+def crown_only(points, pose, half_width=CROWN_HALF_WIDTH):
+    # Darken every column whose point lies off the crown in the design frame
+    theta, ty, tz = pose
+    kept = []
+    for c, r, i in points:
+        y, z = sensor_to_world(c, r / 32.0)
+        design_y = (rotation(theta) @ np.array([float(y), float(z)]))[0] + ty
+        kept.append((c, r, i if abs(design_y) < half_width else 3))
+    return kept
 
 
 def build_cases(origin, lanes):
@@ -506,7 +523,81 @@ def build_cases(origin, lanes):
         profile_case(case, rng, origin, nominal_pose(1.0, 1.0, 1.0), 1.0, 0)
         cases.append(case)
 
+    # Spacing under 8 units, so the curvature scale takes its shortest shift
+    settings = base_settings(lanes)
+    settings.spacing = FINE_SPACING
+    case = Case("fine_spacing",
+                "SPACING %d, two profiles at the line cadence" % FINE_SPACING,
+                settings)
+    profile_case(case, rng, origin, nominal_pose(1.0, 1.0, -1.0), 1.0, 0)
+    profile_case(case, rng, origin, nominal_pose(-1.5, -2.0, 1.0), 1.0, CADENCE)
+    cases.append(case)
+
+    # Column 0 while the last profile's points are still in the resampler
+    case = Case("back_to_back",
+                "profiles with no blanking: column 0 %d cycles after a bright column 2047, "
+                "then dark profiles %s cycles after the last bright point"
+                % (LENGTH_GAP, ", ".join(str(gap) for gap in CHORD_GAPS)),
+                base_settings(lanes))
+    start = 0
+    for gap in CHORD_GAPS:
+        last = profile_case(case, rng, origin, nominal_pose(0.0, -1.0, -1.0), 1.0, start)
+        last = profile_case(case, rng, origin, nominal_pose(0.5, -1.0, -1.0), 1.0, last + LENGTH_GAP)
+        last = profile_case(case, rng, origin, nominal_pose(), 1.0, last + gap,
+                            lambda p: bright_only(p, ()))
+        start = last - 2047 + 2 * CADENCE
+    cases.append(case)
+
+    # Spacing of 32 mm, so three targets and the longest shift
+    settings = base_settings(lanes)
+    settings.spacing = COARSE_SPACING
+    settings.n_min = 3
+    case = Case("coarse_spacing",
+                "SPACING %d and N_MIN 3, one profile of three targets" % COARSE_SPACING,
+                settings)
+    profile_case(case, rng, origin, nominal_pose(1.0, 1.0, -1.0), 1.0, 0)
+    cases.append(case)
+
+    # Search result taken as the pose
+    # Crown points alone give the normal equation no lateral pivot, so with PIVOT_MIN at its top
+    # every solve is singular and the record keeps the angle that the search found.
+    settings = base_settings(lanes)
+    settings.pivot_min = 0xFFFF
+    case = Case("pose_kept",
+                "crown points only and PIVOT_MIN 0xFFFF, so every solve is singular and the record "
+                "keeps the search's angle, with the best offset in lane 2 of the second pass",
+                settings)
+    for n, degrees in enumerate((2.5, 3.0)):
+        pose = nominal_pose(degrees, 1.0, -1.0)
+        profile_case(case, rng, origin, pose, 1.0, n * CADENCE,
+                     lambda p, pose=pose: crown_only(p, pose))
+    cases.append(case)
+
+    # Final pass past the distance grid's top edge
+    settings = base_settings(lanes)
+    settings.nominal_ty = to_units(EDGE_NOMINAL_MM[0])
+    settings.nominal_tz = to_units(EDGE_NOMINAL_MM[1])
+    case = Case("grid_top",
+                "straight sweep with NOMINAL (%g, %g) mm, so that targets inside the grid in pass 5 "
+                "are past its top edge in the final pass" % EDGE_NOMINAL_MM,
+                settings)
+    case.send([(c, (c * 0xFFFF) // 2047, 200) for c in range(COLUMNS)], 0)
+    case.truths.append(None)
+    cases.append(case)
+
     return cases
+
+
+def place_window(case, tables, lanes, lane=2, passes=1):
+    """Move SEARCH_BASE until the first profile's best offset lies in the given lane and pass."""
+    for _ in range(4):
+        result = rpe_model.run(case.points, tables, case.settings, lanes)
+        o_star = result.records[0].o_star
+        offset = (o_star - case.settings.search_base) % rpe_model.SIGNATURE_LEN
+        if offset == passes * lanes + lane:
+            return
+        case.settings.search_base = (o_star - passes * lanes - lane) % rpe_model.SIGNATURE_LEN
+    raise SystemExit("case %s: no search window puts the best offset in lane %d" % (case.name, lane))
 
 
 # Design signature
@@ -553,9 +644,13 @@ def point_word(cycle, column, row, intensity):
 
 
 def main():
+    global CASES_DIR
     parser = argparse.ArgumentParser(description="Write the test cases into tests/cases.")
     parser.add_argument("--lanes", type=int, default=LANES, help="correlation lanes of the design")
-    lanes = parser.parse_args().lanes
+    parser.add_argument("--out", default=CASES_DIR, help="directory for the case files")
+    arguments = parser.parse_args()
+    lanes = arguments.lanes
+    CASES_DIR = arguments.out
     os.makedirs(CASES_DIR, exist_ok=True)
 
     print("building tables")
@@ -564,6 +659,9 @@ def main():
 
     print("building cases")
     cases = build_cases(origin, lanes)
+    for case in cases:
+        if case.name == "pose_kept":
+            place_window(case, tables, lanes)
 
     points, expected, timing, index, lines = [], [], [], [], []
     for case in cases:
@@ -625,9 +723,13 @@ def describe(number, case, descriptor, records):
             text.append("  profile %d: synthetic sweep, no rail" % n)
             continue
         theta, ty, tz = truth["pose"]
-        text.append("  profile %d: true pose theta %+.3f deg ty %+.3f mm tz %+.3f mm, "
-                    "wear x%.2f, o* about %.1f"
-                    % (n, math.degrees(theta), ty, tz, truth["wear"], truth["sample"]))
+        line = ("  profile %d: true pose theta %+.3f deg ty %+.3f mm tz %+.3f mm, wear x%.2f"
+                % (n, math.degrees(theta), ty, tz, truth["wear"]))
+
+        # Give o* only where the signature's spacing holds
+        if case.settings.spacing == SPACING:
+            line += ", o* about %.1f" % truth["sample"]
+        text.append(line)
     for record in records:
         text.append("  record seq %d: flags %02X n_valid %d o* %d theta %d ty %d tz %d, "
                     "last point %d, refine done by %d (latency %d), deadline %d"

@@ -126,7 +126,7 @@ worn head at R(theta) p + (ty, tz). The standard wear has two raised-cosine patc
 the outward normal: 0.6 mm deep and 24 mm wide centred at y = 6 mm on the running surface, and
 1.5 mm deep and 12 mm wide centred at y = 31 mm on the gauge corner. A case may scale both.
 
-.. list-table:: Register settings of every case
+.. list-table:: Register settings, unless the case list gives another value
    :header-rows: 1
 
    * - Register
@@ -196,6 +196,31 @@ the eight credits that the front end holds.
    * - off_grid_all
      - 1
      - NOMINAL ty 200 mm off, so every target lies outside it
+   * - fine_spacing
+     - 2
+     - SPACING 6, under 8 units, so the curvature scale takes its shortest shift and the skid FIFO
+       overruns
+   * - back_to_back
+     - 12
+     - four groups of three profiles with no blanking. The second profile's column 0 comes 3 cycles
+       after a bright column 2047, so the last segments are still being measured. The third profile
+       is dark and opens 9, 14, 21 or 30 cycles after the second one's last point, while its last
+       chords are still in the angle pipeline. Nothing of a closed profile may reach the next one,
+       so the dark profile keeps n_valid 0.
+   * - coarse_spacing
+     - 1
+     - SPACING 2048 (32 mm) and N_MIN 3, so the profile has three targets and the curvature scale
+       takes its longest shift
+   * - pose_kept
+     - 2
+     - crown points only and PIVOT_MIN 0xFFFF. Every solve is then singular, so the record keeps the
+       search's angle. SEARCH_BASE is moved until the first profile's best offset lies in lane 2 of
+       the second pass.
+   * - grid_top
+     - 1
+     - a straight sweep with NOMINAL (18, -36) mm, which does not converge. 170 targets that were
+       inside the distance grid in pass 5 lie past its top edge in the final pass and read the edge
+       cell.
 
 Files
 -----
@@ -271,10 +296,11 @@ registers, set CONTROL.run and send each point so that it is captured at its cyc
 Regenerating
 ------------
 
-Run ``python3 tests/gen_cases.py`` from the repository root, or add ``--lanes N`` for another lane
-count. It takes a few seconds and rewrites every file in ``tests/cases/``. The output depends only
-on the unit models and the fixed seeds, so you need to regenerate only after a model changes, and
-the change in ``expect.hex`` then shows what the model change did to the records.
+Run ``python3 tests/gen_cases.py`` from the repository root. It takes a few seconds and rewrites
+every file in ``tests/cases/``. Add ``--lanes N`` for another lane count, or ``--out DIR`` to
+write the files elsewhere. The output depends only on the unit models and the fixed seeds, so you
+need to regenerate only after a model changes, and the change in ``expect.hex`` then shows what the
+model change did to the records.
 
 Self-test
 ---------
@@ -311,6 +337,7 @@ the 1.5 mm of gauge-corner wear is reported as about 0.85 mm.
 Limits of the cases
 -------------------
 
-The fits of the overrun profile in skid_overrun, of the two sweeps in edges and of off_grid_part
-are meaningless by design. Their records still follow the model bit for bit. The cases never hold ``wear_ready`` low,
-and they never reset the engine or clear CONTROL.run mid-stream.
+The fits of the overrun profile in skid_overrun, of the two sweeps in edges, of off_grid_part,
+fine_spacing, pose_kept and grid_top are meaningless by design. Their records still follow the
+model bit for bit. The cases never hold ``wear_ready`` low, and they never reset the engine or
+clear CONTROL.run mid-stream.
