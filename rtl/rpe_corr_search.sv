@@ -344,10 +344,25 @@ module rpe_corr_search
         end
     end
 
+    // Select the scanned lane by compare, so no index reads past the last lane
+    logic [23:0] scanned_curvature;
+    logic [23:0] scanned_angle;
+
+    always_comb begin
+        scanned_curvature = curvature_sum[0];
+        scanned_angle     = angle_sum[0];
+        for (int lane = 1; lane < LANES; lane++) begin
+            if (scan_lane == 4'(lane)) begin
+                scanned_curvature = curvature_sum[lane];
+                scanned_angle     = angle_sum[lane];
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (scan_active) begin
-            candidate_curvature <= curvature_sum[scan_lane];
-            candidate_angle     <= angle_sum[scan_lane];
+            candidate_curvature <= scanned_curvature;
+            candidate_angle     <= scanned_angle;
         end
     end
 

@@ -631,8 +631,17 @@ module rpe_gn_refiner
     assign fifo_pop    = load_word && point_word && !few_mode;
     assign finish      = rec_valid && rec_ready && (next_word == 9'(RECORD_WORDS));
     assign arc_index   = o_star + next_word - 9'd1;
-    assign fifo_head   = fifo_words[fifo_read_ptr];
     assign header      = {RECORD_TAG, seq, off_grid_flag, singular_flag, flags_in, n_valid, o_star};
+
+    // Select the FIFO head by compare, so no index reads past the last entry
+    always_comb begin
+        fifo_head = fifo_words[0];
+        for (int entry = 1; entry < FIFO_DEPTH; entry++) begin
+            if (fifo_read_ptr == 5'(entry)) begin
+                fifo_head = fifo_words[entry];
+            end
+        end
+    end
 
     always_comb begin
         if (next_word == 9'd0) begin
