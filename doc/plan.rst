@@ -113,10 +113,23 @@ SRAMs, clock gates and synchronizers stand behind the wrappers ``rpe_sram_512x32
 ``rpe_clock_gate``, ``rpe_sync`` and ``rpe_reset_sync``. The parameter ``LANES`` sets the number of
 correlation lanes and with it the search window of 8 x LANES offsets. The requirements accept 4 to
 12 lanes. The value is chosen from the first synthesis so that the block comes nearest 36,000 cells,
-and every lane widens the search window.
+and every lane widens the search window. The first synthesis with 8 lanes gave 69,957 cells at the
+slow corner, with about 750 cells a lane, so the block is far above the estimate at any lane count
+and ``LANES`` is 4, the smallest accepted value. The search window is then 32 offsets wide.
 
-The unit sections at the end of this document give each unit's arithmetic exactly, as the reference
-model computes it.
+Each unit has a section of its own in ``doc/units``, which gives its arithmetic and its cycle
+behaviour exactly as the reference model computes them:
+
+* Stripe receiver
+* Calibration mapper
+* Resampler
+* Buffer control
+* Correlation search
+* Gauss-Newton refiner
+* Wear output
+* Register ring
+* Integration (structure, read latencies, resets)
+* Engine model and test cases
 
 Memories
 --------

@@ -2,7 +2,7 @@
 module sylph_rpe
     import rpe_pkg::*;
 #(
-    parameter int LANES = 8
+    parameter int LANES = 4
 ) (
     input  logic                   core_clk,
     input  logic                   core_rst_n,
