@@ -315,7 +315,9 @@ ignored, and an address with no register gets status bad address.
      - STATUS
      - RO
      - 0
-     - bit 0 busy (a profile open or any stage busy), bit 1 fill open, bit 2 search busy, bit 3 refine busy
+     - bit 0 busy (a profile open or any stage busy), bit 1 fill open, bit 2 search busy (from the
+       search start until its handoff to the refine, 2,250 cycles or more), bit 3 refine busy (from
+       the handoff until the record's last word is taken)
    * - 0x003
      - THRESHOLD
      - RW
@@ -419,6 +421,48 @@ the nodes are 8 mm apart.
 The tables can be written and read only while the engine is stopped, that is with CONTROL.run at 0
 and STATUS.busy at 0. A table access at any other time gets status busy and changes nothing. Table
 contents survive every reset.
+
+Resets
+------
+
+Both reset pins are active low and may be asserted at any time, with or without their clocks
+running. Each reset must meet its minimum length. Both clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles (178 ns)
+     - the ring side must see the core reset through a two-flop synchronizer (up to three
+       ``ring_clk`` edges) and clear its side of both crossing FIFOs on the next edge, 160 ns, before
+       the core side leaves reset
+   * - ``ring_rst_n``
+     - 1 ``ring_clk`` cycle (40 ns)
+     - the ring logic clears at once, and the synchronized ring reset is held for two more ring
+       cycles, which the core side sees within three ``core_clk`` edges
+
+When both resets are asserted together each must meet its own minimum, and they may be released in
+either order.
+
+A core reset alone loses every profile in the engine, returns the registers and counters to their
+reset values and clears CONTROL.run, so the engine stays stopped until the ring master sets it
+again. ``stripe_credit`` and ``wear_valid`` go low as soon as the pin falls and stay low until the
+reset ends. Points offered during the reset get no credit, and a record cut by the reset is not
+completed. The core logic itself clears on the second ``core_clk`` edge after the pin falls, so that
+every register that drives an SRAM pin changes on the same edge. The ring node keeps forwarding and
+answers its own requests with status reset. Requests are served again within three ring cycles after
+the core's reset ends. The core logic leaves reset just after the second ``core_clk`` edge that samples
+``core_rst_n`` high. The receiver captures points from the third such edge on, and returns the eight
+initial credits from two edges after that (the fifth to the twelfth edge, where no point credit takes
+the cycle).
+
+A ring reset alone leaves the engine running and loses no profile. The ring node drops every
+request in flight with no reply and ignores flits until it has seen an idle slot after the reset.
+``ring_out_valid`` is low during the reset. A table write in progress may be left with a leading part
+of its burst written, every written word at its own address.
 
 Where requests meet
 -------------------
