@@ -22,38 +22,42 @@ argument (Sylph-RPE verification, Bench runs).
      - serious
      - Fill closes 190 cycles after the last point. A second window register makes the eight passes
        exactly 2,048 cycles. Both stages are clock-gated when idle.
-     - gate-enable check in the workload run, latency figure
+     - gate-enable check (``make check-gate-idle``) on the workload, latency figure of
+       ``+test=workload``
    * - R2
      - A ``wear_ready`` registered at its pin cannot sustain one word a cycle: words repeat, are lost
        or take every other cycle.
      - serious
      - ``wear_ready`` drives the output register's load enable directly.
-     - ``+test=backpressure``, ``+test=workload``
+     - ``+test=backpressure`` (random ``wear_ready``), ``+test=workload`` (one word a cycle)
    * - R3
      - A ring reset that ends between flits makes the node take a data flit for a header.
      - serious
      - Packets are separated by an idle slot, the node resynchronizes at an idle slot after its
        reset, and a short packet is discarded.
-     - ``+test=resets``, ``+test=ring``
+     - ``+test=reset_ring`` (a ring reset ending at each flit of a write, then an access in the
+       first ring cycle), ``+test=ring`` (malformed packets)
    * - R4
      - A read in flight when the ring resets never gets its promised error reply.
      - serious
      - A ring reset drops requests in flight with no reply, and the core side discards a pending
        reply. During a core reset the node answers with status reset.
-     - ``+test=resets``
+     - ``+test=reset_core`` (a ring request in flight during a core reset), ``+test=reset_ring``
+       (ring reset in mid-reply)
    * - R5
      - With column 2047 corrupted the next profile's columns were dropped and the latency reached
        6,951 cycles.
      - serious
      - Column 0 always closes an open profile and opens a new one. The close counts from the last
        accepted point, and a profile without column 2047 is flagged incomplete.
-     - ``+test=edges``
+     - ``+test=edges`` (cases missing_2047, missing_0, duplicate)
    * - R6
      - A reset of one domain cleared the other side of a crossing FIFO while it was popping, so a table
        write could mix two entries.
      - serious
      - Each side is cleared by the other domain's reset through a synchronizer, on its own clock edge.
-     - ``+test=resets`` with table read-back
+     - ``+test=reset_cdc`` (each reset in each cycle of a table write and read, then the table read
+       back)
    * - R7
      - Four macros, three gaps and 100 um margins need 3,112 um against a 3,030 um core.
      - serious
@@ -63,7 +67,7 @@ argument (Sylph-RPE verification, Bench runs).
      - A 300-cycle close let the tail of one profile overrun the skid FIFO of the next.
      - serious
      - The fill closes 190 cycles after the last accepted point and abandons unwritten targets.
-     - ``+test=edges`` (overrun profile followed by a full one)
+     - ``+test=edges`` (case tail_overrun)
    * - R9
      - Repair to 1.5 ns leaves every net between 1.0 and 1.5 ns to the ECO, far beyond 1,500 cells.
      - serious
@@ -78,13 +82,13 @@ argument (Sylph-RPE verification, Bench runs).
      - Eight initial credits sent back to back delay the first points' credits to 5 cycles.
      - minor
      - Point credits take priority, initial credits use free cycles.
-     - ``+test=resets`` (credits within 3 cycles after a reset)
+     - ``+test=reset_core`` (points from the first initial credit, each credited within 3 cycles)
    * - R12
      - With ``n_valid`` of 0 the rotation divides by zero, and with 1 or 2 the matrix is singular.
      - minor
      - Below ``n_min`` (at least 3) search and refine are skipped and the nominal pose is sent with a
        flag. The solver has a pivot threshold.
-     - ``+test=edges``
+     - ``+test=edges`` (case few_points: no bright point, one and two)
    * - R13
      - The tangent of a single segment carries 0.064 rad of rounding noise.
      - minor
@@ -94,7 +98,7 @@ argument (Sylph-RPE verification, Bench runs).
      - Nodes every 64 columns made the last 64 columns and rows extrapolate.
      - minor
      - Coordinates are scaled by 31/2,048 so that 31 cells span the sensor.
-     - ``+test=edges`` (grid edges), mapper unit test
+     - ``+test=edges`` (case edges: columns 0 and 2047, row sweeps), mapper unit bench
    * - R15
      - A shared mux far from an SRAM overloads its 27.56 fF dout pin.
      - minor
@@ -116,23 +120,23 @@ argument (Sylph-RPE verification, Bench runs).
      - serious
      - The search hands its buffer to the refine exactly 2,250 cycles after it started, whatever the
        fill is doing.
-     - ``+test=late``
+     - ``+test=late`` (profile 1,000 cycles late, profile stopping mid-line)
    * - S2
      - Points dropped for column order returned no credit, so after a core reset at column 700 the
        link stalls for good.
      - serious
      - Every captured point returns one credit in the next cycle, accepted or dropped.
-     - ``+test=resets`` (core reset at column 700)
+     - ``+test=reset_core`` (core reset at column 700)
    * - S3
      - An asynchronous reset assertion can reach an SRAM's address, select and write enable at
        different times and overwrite a table word.
      - serious
      - The core reset asserts on a clock edge for all core logic, so every SRAM pin changes on the
        same edge. Only the two port-valid registers clear asynchronously.
-     - ``+test=resets`` (table read-back after a core reset during a table write)
+     - ``+test=reset_cdc`` (core reset in each cycle of a table write, then the table read back)
    * - S4
      - A short profile closing 500 cycles into a search rotated the unfinished search into the refine.
      - serious
      - A closed fill waits for the search, and the search is handed on only by its own 2,250-cycle
        timer.
-     - ``+test=late`` (short profile during a search)
+     - ``+test=late`` (short profile closing 500 cycles into a search)
