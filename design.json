@@ -13,6 +13,8 @@
     "rtl/rpe_stripe_rx.sv",
     "rtl/rpe_cal_mapper.sv",
     "rtl/rpe_resampler_scale.sv",
+    "rtl/rpe_resampler_length_cordic.sv",
+    "rtl/rpe_resampler_angle_cordic.sv",
     "rtl/rpe_resampler_divider.sv",
     "rtl/rpe_resampler_fifo.sv",
     "rtl/rpe_resampler.sv",
@@ -27,35 +29,15 @@
     "rtl/rpe_gn_solver.sv",
     "rtl/rpe_gn_refiner.sv",
     "rtl/rpe_wear_tx.sv",
-    "rtl/rpe_resampler_angle_cordic.sv",
-    "rtl/rpe_resampler_length_cordic.sv",
     "rtl/sylph_rpe.sv"
   ],
   "inc": [],
   "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 11.111,
-      "target_ns": 11.111
-    },
-    {
-      "port": "ring_clk",
-      "period_ns": 40.0,
-      "target_ns": 40.0
-    }
+    {"port": "core_clk", "period_ns": 11.111, "target_ns": 11.111},
+    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "ring_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "sylph_rpe_tb",
     "files": [
@@ -67,42 +49,29 @@
       "tb/sylph_rpe_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=ring",
       "+test=backpressure +seed=2",
+      "+test=backpressure +seed=7",
       "+test=edges",
       "+test=late",
       "+test=reset_core",
       "+test=reset_ring +seed=3",
-      "+test=reset_cdc +seed=4",
-      "+test=reset_both +seed=5"
+      "+test=reset_cdc +seed=4 +ring_ns=40.29",
+      "+test=reset_cdc +seed=9 +ring_ns=39.83",
+      "+test=reset_both +seed=5",
+      "+test=reset_both +seed=6 +ring_ns=40.17"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rpe_model.py",
-  "macros": [
-    "sky130_sram_2kbyte_1rw1r_32x512_8"
-  ],
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
   "platform": "sky130hd",
-  "flow": {
-    "config": "flow/settings.tcl",
-    "sdc": [
-      "constraints/sylph_rpe_func.sdc",
-      "constraints/sylph_rpe_shift.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_profile_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/sylph_rpe_func.sdc", "constraints/sylph_rpe_shift.sdc"]},
+  "goal": {"figure": "bench_profile_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
 }

@@ -145,13 +145,17 @@ def four_state(command, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Prepare and run the Sylph-RPE testbench.")
+    parser = argparse.ArgumentParser(description="Prepare and run the Sylph-RPE testbench.",
+                                     epilog="The simulation command follows --, for run and four-state.")
     parser.add_argument("step", choices=["prepare", "run", "four-state"])
     parser.add_argument("--only", nargs="*", default=[], help="runs whose plusargs contain one of these words")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
-    parser.add_argument("command", nargs=argparse.REMAINDER, help="after --: the simulation command")
-    options = parser.parse_args()
-    command = [word for word in options.command if word != "--"]
+    arguments = sys.argv[1:]
+    command = []
+    if "--" in arguments:
+        split = arguments.index("--")
+        arguments, command = arguments[:split], arguments[split + 1:]
+    options = parser.parse_args(arguments)
 
     if options.step == "prepare":
         prepare()

@@ -43,8 +43,7 @@ module rpe_tb_ring_master
     longint unsigned incoming_cycle = 0;
     int unsigned     replies = 0;
     int unsigned     cut_packets = 0;
-
-    int unsigned idle_random = 1;
+    int unsigned     idle_random = 1;
 
     initial begin
         ring_in_valid = 1'b0;
@@ -82,7 +81,7 @@ module rpe_tb_ring_master
     end
 
     task automatic receive();
-        if (ring_out_valid === 1'bx || (ring_out_valid === 1'b1 && $isunknown(ring_out_data))) begin
+        if ($isunknown(ring_out_valid) || (ring_out_valid === 1'b1 && $isunknown(ring_out_data))) begin
             if (ring_rst_n === 1'b1) begin
                 fail("ring_out_valid or ring_out_data unknown");
             end

@@ -23,17 +23,18 @@ module rpe_tb_stripe_driver
     int              expected_pool = 0;
     int              initial_credits = 0;
     int              initial_due = 0;
+    longint unsigned initial_edges[$];
     bit              recovering = 1'b0;
     longint unsigned outstanding[$];
     longint unsigned reset_rise_edge = 0;
     logic            reset_sample = 1'b0;
     bit              sent_previous = 1'b0;
     int unsigned     points_sent = 0;
+    int unsigned     credit_pulses = 0;
     int unsigned     points_lost = 0;
     int unsigned     late_points = 0;
     int unsigned     stalled_points = 0;
     int unsigned     credit_errors = 0;
-    longint unsigned last_arrival = 0;
     int unsigned     noise_random = 7;
 
     initial begin
@@ -60,8 +61,11 @@ module rpe_tb_stripe_driver
             stripe_row       <= 16'(random_next(noise_random));
             stripe_intensity <= 8'(random_next(noise_random));
             sent_previous    = 1'b0;
-        end else begin
+        end else if (checking) begin
             drive_link();
+        end else begin
+            stripe_valid  <= 1'b0;
+            sent_previous = 1'b0;
         end
     end
 
@@ -70,8 +74,7 @@ module rpe_tb_stripe_driver
     // taken as one of the initial credits. A point that finds no credit is an error, except after a
     // core reset took credits away and before the eight initial credits are back.
     task automatic drive_link();
-        logic [34:0]     point;
-        longint unsigned arrival;
+        logic [34:0] point;
 
         if (core_rst_n === 1'b1 && reset_sample !== 1'b1) begin
             reset_rise_edge = core_cycle;
@@ -100,10 +103,12 @@ module rpe_tb_stripe_driver
 
         if (stripe_credit === 1'b1 && core_rst_n === 1'b1) begin
             credits++;
+            credit_pulses++;
             if (outstanding.size() > 0) begin
                 void'(outstanding.pop_front());
             end else begin
                 initial_credits++;
+                initial_edges.push_back(core_cycle);
                 if (initial_credits > CREDIT_POOL) begin
                     fail($sformatf("credit %0d with no point waiting after the core reset", initial_credits));
                 end else begin
@@ -125,13 +130,11 @@ module rpe_tb_stripe_driver
 
         if (arrival_queue.size() > 0 && arrival_queue[0] <= core_cycle + 1) begin
             if (credits > 0) begin
-                arrival = core_cycle + 1;
-                point   = point_queue.pop_front();
+                point = point_queue.pop_front();
                 void'(arrival_queue.pop_front());
                 credits--;
                 points_sent++;
                 sent_previous    = 1'b1;
-                last_arrival     = arrival;
                 stripe_valid     <= 1'b1;
                 stripe_column    <= point[34:24];
                 stripe_row       <= point[23:8];

@@ -156,7 +156,6 @@ module rpe_tb_wear_monitor
     // Pick the expectation that a header answers
     function automatic void start_record(logic [31:0] header);
         int position;
-        int sequence_number;
 
         current_record      = -2;
         current_sequence    = int'(header[29:24]);
@@ -199,7 +198,7 @@ module rpe_tb_wear_monitor
             void'(expect_flags.pop_front());
         end
         current_record     = expect_record.pop_front();
-        sequence_number    = expect_sequence.pop_front();
+        void'(expect_sequence.pop_front());
         current_last_point = expect_last_point.pop_front();
         current_deadline   = expect_deadline.pop_front();
         current_flags      = expect_flags.pop_front();

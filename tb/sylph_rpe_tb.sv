@@ -10,14 +10,17 @@ module sylph_rpe_tb;
     real  ring_period = 40.0;
     logic core_clk = 1'b0;
     logic ring_clk = 1'b0;
-    logic core_rst_n = 1'b0;
-    logic ring_rst_n = 1'b0;
+    logic core_rst_n = 1'b1;
+    logic ring_rst_n = 1'b1;
 
-    // Minimum reset lengths and the cycles after release before each side takes a transfer
-    real core_reset_ns = 200.0;
-    real ring_reset_ns = 200.0;
+    // Minimum reset lengths, 16 core cycles and one ring cycle, set once the periods are known
+    real core_reset_ns = 178.0;
+    real ring_reset_ns = 40.0;
+
+    // The receiver takes points from the third core edge that samples core_rst_n high, and the
+    // ring node answers within three ring cycles after either reset ends
     int  core_settle_cycles = 2;
-    int  ring_settle_cycles = 3;
+    int  ring_settle_cycles = 4;
 
     // Port signals
     logic        stripe_valid;
@@ -102,12 +105,12 @@ module sylph_rpe_tb;
     // Stop a run that hangs
     always @(posedge core_clk) begin
         if (!finished && core_cycle > watchdog_cycles) begin
-            fail($sformatf("watchdog: %s still running after %0d core cycles", test_name, watchdog_cycles));
+            errors++;
+            $display("ERROR %s: watchdog, still running after %0d core cycles", run_name, watchdog_cycles);
             finish_run();
         end
     end
 
-    // ------------------------------------------------------------------
     // Common steps
 
     task automatic wait_core(input int cycles);
@@ -161,6 +164,7 @@ module sylph_rpe_tb;
         @(posedge core_clk);
         #1;
         pulse_core_reset(length_ns, front_end);
+        wait_ring(ring_settle_cycles);
     endtask
 
     task automatic ring_reset(input real length_ns);
@@ -277,9 +281,9 @@ module sylph_rpe_tb;
             fail($sformatf("CONTROL reads %08h after run was set", ring.read_buffer[0]));
         end
         for (int i = 0; i < 7 && status == STATUS_OK; i++) begin
-            if (ring.read_buffer[setting_address(i) - REG_CONTROL] !== setting(c, i)) begin
+            if (ring.read_buffer[int'(setting_address(i) - REG_CONTROL)] !== setting(c, i)) begin
                 fail($sformatf("register %03h reads %08h, written %08h", setting_address(i),
-                               ring.read_buffer[setting_address(i) - REG_CONTROL], setting(c, i)));
+                               ring.read_buffer[int'(setting_address(i) - REG_CONTROL)], setting(c, i)));
             end
         end
     endtask
@@ -289,18 +293,34 @@ module sylph_rpe_tb;
                                   input logic [15:0] dropped, input logic [15:0] order_errors,
                                   input logic [15:0] incomplete, input logic [15:0] overrun, input string where);
         int          status;
-        logic [15:0] expected[6];
+        logic [15:0] values[6];
         string       names[6];
-        expected = '{profiles, records, dropped, order_errors, incomplete, overrun};
-        names    = '{"PROFILES", "RECORDS", "DROPPED", "ORDER_ERR", "INCOMPLETE", "OVERRUN"};
+        values = '{profiles, records, dropped, order_errors, incomplete, overrun};
+        names  = '{"PROFILES", "RECORDS", "DROPPED", "ORDER_ERR", "INCOMPLETE", "OVERRUN"};
         ring.transact(KIND_READ, SPACE_REGS, REG_PROFILES, 6, 1'b1, status);
         ring.expect_status(status, STATUS_OK, "read the counters");
         for (int i = 0; i < 6; i++) begin
-            if (ring.read_buffer[i] !== {16'd0, expected[i]}) begin
+            if (ring.read_buffer[i] !== {16'd0, values[i]}) begin
                 fail($sformatf("%s: %s reads %0d, expected %0d", where, names[i], ring.read_buffer[i],
-                               expected[i]));
+                               values[i]));
             end
         end
+    endtask
+
+    // Compare every register with its reset value
+    task automatic check_reset_values(input string where);
+        ring.check_register(REG_ID, ID_VALUE, {"ID ", where});
+        ring.check_register(REG_CONTROL, 32'd0, {"CONTROL ", where});
+        ring.check_register(REG_STATUS, 32'd0, {"STATUS ", where});
+        ring.check_register(REG_THRESHOLD, 32'd16, {"THRESHOLD ", where});
+        ring.check_register(REG_SPACING, 32'd48, {"SPACING ", where});
+        ring.check_register(REG_N_MIN, 32'd16, {"N_MIN ", where});
+        ring.check_register(REG_NOMINAL, 32'd0, {"NOMINAL ", where});
+        ring.check_register(REG_SEARCH_BASE, 32'd0, {"SEARCH_BASE ", where});
+        ring.check_register(REG_PIVOT_MIN, 32'd16, {"PIVOT_MIN ", where});
+        ring.check_register(REG_DIST_ORIGIN, 32'd0, {"DIST_ORIGIN ", where});
+        check_counters(16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, where);
+        ring.check_register(REG_RING_ERR, 32'd0, {"RING_ERR ", where});
     endtask
 
     task automatic read_counter(input logic [9:0] address, output int value);
@@ -309,7 +329,6 @@ module sylph_rpe_tb;
         value = int'(data);
     endtask
 
-    // ------------------------------------------------------------------
     // Profiles taken from a case
 
     int profile_start[$];
@@ -401,7 +420,6 @@ module sylph_rpe_tb;
         start_engine(c);
     endtask
 
-    // ------------------------------------------------------------------
     // Status sampling for the blanking check
 
     longint unsigned line_first[$];
@@ -448,7 +466,6 @@ module sylph_rpe_tb;
         poller_running = 1'b0;
     endtask
 
-    // ------------------------------------------------------------------
     // Runs
 
     // Sustained workload
@@ -537,20 +554,8 @@ module sylph_rpe_tb;
         random_state = random_seed(run_seed, 11);
         power_up();
 
-        // Check reset values
         note("register reset values");
-        ring.check_register(REG_ID, ID_VALUE, "ID");
-        ring.check_register(REG_CONTROL, 32'd0, "CONTROL");
-        ring.check_register(REG_STATUS, 32'd0, "STATUS");
-        ring.check_register(REG_THRESHOLD, 32'd16, "THRESHOLD");
-        ring.check_register(REG_SPACING, 32'd48, "SPACING");
-        ring.check_register(REG_N_MIN, 32'd16, "N_MIN");
-        ring.check_register(REG_NOMINAL, 32'd0, "NOMINAL");
-        ring.check_register(REG_SEARCH_BASE, 32'd0, "SEARCH_BASE");
-        ring.check_register(REG_PIVOT_MIN, 32'd16, "PIVOT_MIN");
-        ring.check_register(REG_DIST_ORIGIN, 32'd0, "DIST_ORIGIN");
-        check_counters(16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, "after reset");
-        ring.check_register(REG_RING_ERR, 32'd0, "RING_ERR");
+        check_reset_values("after power-up");
 
         // Write and read back every writable register, unused bits included
         note("register write and read-back");
@@ -780,6 +785,10 @@ module sylph_rpe_tb;
         wear.wait_records(4 * LINE_CYCLES);
         wear.check_all_arrived();
         note($sformatf("%0d records, %0d dropped with random ready", wear.records_done, wear.records_dropped));
+        if (wear.records_done + 2 < profiles) begin
+            fail($sformatf("only %0d of %0d profiles recorded with wear_ready high 70%% of the time",
+                           wear.records_done, profiles));
+        end
 
         // Hold ready low across three lines so that a profile must be dropped, then recover
         note("wear_ready held low");
@@ -788,8 +797,10 @@ module sylph_rpe_tb;
         low_to   = base + 4 * LINE_CYCLES;
         for (int k = 0; k < profiles; k++) begin
             longint unsigned start_edge;
+            bit              recovered;
             start_edge = base + k * LINE_CYCLES;
-            void'(send_profile(c, k, start_edge, start_edge < low_to + LINE_CYCLES, start_edge >= low_to + LINE_CYCLES));
+            recovered  = start_edge >= low_to + LINE_CYCLES;
+            void'(send_profile(c, k, start_edge, !recovered, recovered));
         end
         wait_until(low_from);
         wear.ready_percent = 0;
@@ -886,6 +897,7 @@ module sylph_rpe_tb;
         longint unsigned base;
         longint unsigned first_edge;
         logic [31:0]     data;
+        bit              timely;
 
         power_up();
         load_tables();
@@ -928,10 +940,10 @@ module sylph_rpe_tb;
             @(posedge core_clk);
         end
         core_reset(core_reset_ns);
-        wait_core(core_settle_cycles + 2);
         if (wear.records_cut == 0) begin
             fail("the core reset in mid-record cut no record");
         end
+        check_reset_values("after a core reset");
         stripe.check_pool("after the reset in mid-record");
 
         // Reset with a ring request in flight, then requests during a long reset
@@ -952,17 +964,19 @@ module sylph_rpe_tb;
                     core_reset(core_reset_ns);
                 end
             join
-            wait_core(core_settle_cycles + 2);
         end
-        note("requests during a core reset");
+        note("requests and foreign packets during a core reset");
         @(posedge core_clk);
         #1;
         core_rst_n = 1'b0;
+        ring.send_foreign('{request_header(KIND_READ, 4'd2, 4'd1, 1), address_flit(SPACE_REGS, REG_ID)});
+        ring.send_foreign('{request_header(KIND_READ_REPLY, NODE_ID, 4'd6, 1), 16'h1234, 16'h5678});
+        ring.wait_forwarded(100);
         ring.read_word(SPACE_REGS, REG_ID, data, STATUS_RESET);
         ring.write_word(SPACE_SIGNATURE, 10'd3, 32'h0BAD_0BAD, STATUS_RESET);
         ring.read_word(SPACE_SIGNATURE, 10'd3, data, STATUS_RESET);
         core_rst_n = 1'b1;
-        wait_core(core_settle_cycles + 2);
+        wait_ring(ring_settle_cycles);
         ring.read_word(SPACE_SIGNATURE, 10'd3, data, STATUS_OK);
         if (data !== signature[3]) begin
             fail($sformatf("signature word 3 reads %08h after a write during a reset, expected %08h", data,
@@ -970,30 +984,77 @@ module sylph_rpe_tb;
         end
 
         // Points from the first edge after the reset ends, from a front end that kept its credits
-        note("points in the first cycle after a core reset");
+        // Points at the first two edges after the pin rises, and at the second alone, tell the
+        // credits of the point at the second edge apart from the eight initial credits.
+        note("points in the first cycles after a core reset");
         start_engine(c);
         base = core_cycle + 16;
         void'(send_profile(c, 5, base));
         wait_until(base + 900);
-        @(posedge core_clk);
-        first_edge = first_edge_after(core_reset_ns);
-        stripe.flush();
-        for (int column = 0; column < 24; column++) begin
-            stripe.queue_point(first_edge + column, 11'(column), 16'h4000, 8'd200);
-        end
-        #1;
-        fork
-            pulse_core_reset(core_reset_ns);
-            begin
-                wait_core(1);
-                ring.transact(KIND_READ, SPACE_REGS, REG_CONTROL, 1, 1'b1, status);
-                if (status != STATUS_OK && status != STATUS_RESET) begin
-                    fail($sformatf("read across a core reset: status %0d", status));
+        for (int trial = 0; trial < 3; trial++) begin
+            int unsigned pulses;
+            int          wanted;
+            @(posedge core_clk);
+            first_edge = first_edge_after(core_reset_ns);
+            stripe.flush();
+            for (int column = 0; column < 24; column++) begin
+                if (trial == 0 || column >= trial) begin
+                    stripe.queue_point(first_edge + column, 11'(column), 16'h4000, 8'd200);
                 end
             end
-        join
-        stripe.wait_idle(200);
-        stripe.check_pool("after points in the first cycle after a reset");
+            #1;
+            pulses = stripe.credit_pulses;
+            fork
+                pulse_core_reset(core_reset_ns);
+                begin
+                    wait_core(1);
+                    ring.transact(KIND_READ, SPACE_REGS, REG_CONTROL, 1, 1'b1, status);
+                    if (status != STATUS_OK && status != STATUS_RESET) begin
+                        fail($sformatf("read across a core reset: status %0d", status));
+                    end
+                end
+            join
+            wait_until(first_edge + 60);
+            wanted = CREDIT_POOL + 24 - trial - ((core_settle_cycles > trial) ? core_settle_cycles - trial : 0);
+            if (stripe.credit_pulses - pulses != wanted) begin
+                fail($sformatf("%0d credits, expected %0d, for points from edge %0d after a reset ended before %0d",
+                               stripe.credit_pulses - pulses, wanted, first_edge + trial, first_edge));
+            end
+        end
+        stripe.check_pool("after points in the first cycles after a reset");
+
+        // With no points the initial credits come at the fifth to the twelfth edge after the reset
+        note("initial credits after a core reset");
+        @(posedge core_clk);
+        first_edge = first_edge_after(core_reset_ns);
+        #1;
+        stripe.initial_edges.delete();
+        pulse_core_reset(core_reset_ns, 1'b1);
+        wait_until(first_edge + 20);
+        timely = stripe.initial_edges.size() == CREDIT_POOL;
+        foreach (stripe.initial_edges[i]) begin
+            if (stripe.initial_edges[i] != first_edge + 4 + i) begin
+                timely = 1'b0;
+            end
+        end
+        if (!timely) begin
+            fail($sformatf("%0d initial credits, the first at edge %0d, expected edges %0d to %0d",
+                           stripe.initial_edges.size(), stripe.initial_edges.size() > 0 ? stripe.initial_edges[0] : 0,
+                           first_edge + 4, first_edge + 11));
+        end
+
+        // A front end reset with the engine sends from its first credit, and every point is
+        // credited within three cycles while the initial credits fill the free cycles
+        note("points from the first initial credit");
+        core_reset(core_reset_ns, 1'b1);
+        start_engine(c);
+        base = core_cycle + 1;
+        for (int column = 0; column < COLUMNS; column++) begin
+            stripe.queue_point(base + column, 11'(column), 16'h4000, 8'd200);
+        end
+        stripe.wait_idle(2 * COLUMNS);
+        wear.forget_expected();
+        stripe.check_pool("after points from the first initial credit");
 
         // Normal profiles after all of it
         note("profiles after the resets");
@@ -1018,7 +1079,6 @@ module sylph_rpe_tb;
         int              packet_at;
         logic [31:0]     data;
         logic [31:0]     decoy;
-        logic [15:0]     flits[$];
         longint unsigned base;
         int unsigned     random_state;
 
@@ -1030,26 +1090,29 @@ module sylph_rpe_tb;
             return;
         end
 
-        // The write's data words look like a write header and its address, so a node that takes a
-        // data flit for a header writes signature word 200.
+        // The write's data words look like a write header and its address
         decoy = {request_header(KIND_WRITE, NODE_ID, 4'h3, 1), address_flit(SPACE_SIGNATURE, 10'd200)};
-        flits = '{request_header(KIND_WRITE, NODE_ID, 4'h2, 3), address_flit(SPACE_SIGNATURE, 10'd300),
-                  decoy[31:16], decoy[15:0], 16'hFACE, 16'hCAFE, decoy[31:16], decoy[15:0]};
         reset_cycles = int'($ceil(ring_reset_ns / ring_period));
 
-        // Release the reset just before flit k is taken, for every k up to two flits past the
-        // synchronizer, so that the node's own release falls on every flit of the packet
+        // Release the reset just before flit k is taken, from three flits before the packet to
+        // its last flit, so that the node's own release falls on every flit of the packet
+        // A header taken whole after the reset may be served, but then the whole write must be
+        // done and answered. A data flit taken for a header would write signature word 200. The
+        // write has 8 flits.
         note("ring reset ending at each flit of a write");
-        for (int k = 0; k < flits.size() + ring_settle_cycles && k < reset_cycles + flits.size() - 1; k++) begin
+        for (int k = -3; k < 8; k++) begin
             assert_at = (k + 1 > reset_cycles) ? k + 1 - reset_cycles : 0;
             packet_at = assert_at + reset_cycles - 1 - k;
+            ring.write_buffer[0] = decoy;
+            ring.write_buffer[1] = 32'hFACE_CAFE;
+            ring.write_buffer[2] = decoy;
             @(posedge ring_clk);
             #1;
             fork
                 begin
                     wait_ring(packet_at);
                     #1;
-                    ring.send_malformed(flits, 60);
+                    ring.transact(KIND_WRITE, SPACE_SIGNATURE, 10'd300, 3, 1'b0, status, 60);
                 end
                 begin
                     wait_ring(assert_at);
@@ -1060,14 +1123,25 @@ module sylph_rpe_tb;
                     ring_rst_n = 1'b1;
                 end
             join
+            wait_ring(ring_settle_cycles);
             ring.read_word(SPACE_SIGNATURE, 10'd200, data, STATUS_OK);
             if (data !== signature[200]) begin
                 fail($sformatf("reset ending at flit %0d: signature word 200 reads %08h", k, data));
             end
             for (int i = 0; i < 3; i++) begin
                 ring.read_word(SPACE_SIGNATURE, 10'(300 + i), data, STATUS_OK);
-                if (data !== signature[300 + i]) begin
-                    fail($sformatf("reset ending at flit %0d: signature word %0d reads %08h", k, 300 + i, data));
+                if (status == STATUS_OK && data !== ring.write_buffer[i]) begin
+                    fail($sformatf("reset ending at flit %0d: write answered but word %0d reads %08h", k, 300 + i,
+                                   data));
+                end
+                if (status != STATUS_OK && data !== signature[300 + i]) begin
+                    fail($sformatf("reset ending at flit %0d: write dropped but word %0d reads %08h", k, 300 + i,
+                                   data));
+                end
+            end
+            if (status == STATUS_OK) begin
+                for (int i = 0; i < 3; i++) begin
+                    ring.write_word(SPACE_SIGNATURE, 10'(300 + i), signature[300 + i], STATUS_OK);
                 end
             end
         end
@@ -1149,12 +1223,14 @@ module sylph_rpe_tb;
     endtask
 
     // Each reset in each cycle of a table write and a table read crossing the clocks
+    // A write cut by a reset may leave a leading part of its burst written, each word at its own
+    // address, and a write answered ok must be whole.
     task automatic test_reset_cdc();
         int              status;
         int              span;
-        logic [31:0]     data;
-        logic [31:0]     current;
-        logic [31:0]     fresh;
+        int              written;
+        logic [31:0]     current[4];
+        logic [31:0]     fresh[4];
         longint unsigned start_cycle;
         int unsigned     random_state;
 
@@ -1162,25 +1238,31 @@ module sylph_rpe_tb;
         power_up();
         load_tables();
 
-        // Measure one write from its first flit to its reply
+        // Measure one burst write from its first flit to its reply
+        for (int i = 0; i < 4; i++) begin
+            current[i] = signature[60 + i];
+            ring.write_buffer[i] = current[i];
+        end
         @(posedge ring_clk);
+        #1;
         start_cycle = core_cycle;
-        ring.write_word(SPACE_SIGNATURE, 10'd50, signature[50], STATUS_OK);
+        ring.transact(KIND_WRITE, SPACE_SIGNATURE, 10'd60, 4, 1'b1, status);
         span = int'(ring.reply_cycle - start_cycle) + 4;
-        note($sformatf("a write takes %0d core cycles to its reply", span - 4));
-        current = signature[50];
+        note($sformatf("a burst write takes %0d core cycles to its reply", span - 4));
 
         for (int which = 0; which < 2; which++) begin
             note($sformatf("%s reset in each cycle of a table write and a table read", which == 0 ? "core" : "ring"));
             for (int offset = 0; offset < span; offset++) begin
-                fresh = random_next(random_state);
+                for (int i = 0; i < 4; i++) begin
+                    fresh[i] = random_next(random_state);
+                    ring.write_buffer[i] = fresh[i];
+                end
 
                 // Write
-                ring.write_buffer[0] = fresh;
                 @(posedge ring_clk);
                 #1;
                 fork
-                    ring.transact(KIND_WRITE, SPACE_SIGNATURE, 10'd50, 1, 1'b0, status, 80);
+                    ring.transact(KIND_WRITE, SPACE_SIGNATURE, 10'd60, 4, 1'b0, status, 80);
                     begin
                         wait_core(offset);
                         #1;
@@ -1196,21 +1278,30 @@ module sylph_rpe_tb;
                 end
                 wait_ring(ring_settle_cycles);
                 wait_core(core_settle_cycles);
-                ring.read_word(SPACE_SIGNATURE, 10'd50, data, STATUS_OK);
-                if (data !== current && data !== fresh) begin
-                    fail($sformatf("%s reset %0d cycles into a write: word reads %08h, old %08h, new %08h",
-                                   which == 0 ? "core" : "ring", offset, data, current, fresh));
+                ring.transact(KIND_READ, SPACE_SIGNATURE, 10'd60, 4, 1'b1, written);
+                written = 0;
+                for (int i = 0; i < 4; i++) begin
+                    if (ring.read_buffer[i] === fresh[i] && written == i) begin
+                        written++;
+                    end else if (ring.read_buffer[i] !== current[i]) begin
+                        fail($sformatf("%s reset %0d cycles into a write: word %0d reads %08h, old %08h, new %08h",
+                                       which == 0 ? "core" : "ring", offset, 60 + i, ring.read_buffer[i], current[i],
+                                       fresh[i]));
+                    end
                 end
-                if (status == STATUS_OK && data !== fresh) begin
-                    fail($sformatf("write acknowledged but not done with a reset %0d cycles in", offset));
+                if (status == STATUS_OK && written != 4) begin
+                    fail($sformatf("write answered ok with a reset %0d cycles in, but %0d of 4 words written",
+                                   offset, written));
                 end
-                current = data;
+                for (int i = 0; i < 4; i++) begin
+                    current[i] = ring.read_buffer[i];
+                end
 
                 // Read
                 @(posedge ring_clk);
                 #1;
                 fork
-                    ring.transact(KIND_READ, SPACE_SIGNATURE, 10'd51, 1, 1'b0, status, 80);
+                    ring.transact(KIND_READ, SPACE_SIGNATURE, 10'd40, 4, 1'b0, status, 80);
                     begin
                         wait_core(offset);
                         #1;
@@ -1224,9 +1315,11 @@ module sylph_rpe_tb;
                 if (which == 0 && status == STATUS_NONE) begin
                     fail($sformatf("no reply to a read with a core reset %0d cycles in", offset));
                 end
-                if (status == STATUS_OK && ring.read_buffer[0] !== signature[51]) begin
-                    fail($sformatf("read with a reset %0d cycles in returned %08h, expected %08h", offset,
-                                   ring.read_buffer[0], signature[51]));
+                for (int i = 0; i < 4 && status == STATUS_OK; i++) begin
+                    if (ring.read_buffer[i] !== signature[40 + i]) begin
+                        fail($sformatf("read with a reset %0d cycles in returned %08h for word %0d, expected %08h",
+                                       offset, ring.read_buffer[i], 40 + i, signature[40 + i]));
+                    end
                 end
                 wait_ring(ring_settle_cycles);
                 wait_core(core_settle_cycles);
@@ -1238,11 +1331,11 @@ module sylph_rpe_tb;
         for (int address = 0; address < 512; address += 16) begin
             ring.transact(KIND_READ, SPACE_SIGNATURE, 10'(address), 16, 1'b1, status);
             ring.expect_status(status, STATUS_OK, "read back the signature table");
-            for (int i = 0; i < 16; i++) begin
-                data = (address + i == 50) ? current : signature[address + i];
-                if (status == STATUS_OK && ring.read_buffer[i] !== data) begin
-                    fail($sformatf("signature word %0d reads %08h after the reset sweep, expected %08h", address + i,
-                                   ring.read_buffer[i], data));
+            for (int i = 0; i < 16 && status == STATUS_OK; i++) begin
+                if (ring.read_buffer[i] !== ((address + i >= 60 && address + i < 64) ? current[address + i - 60]
+                                                                                       : signature[address + i])) begin
+                    fail($sformatf("signature word %0d reads %08h after the reset sweep", address + i,
+                                   ring.read_buffer[i]));
                 end
             end
         end
@@ -1262,11 +1355,11 @@ module sylph_rpe_tb;
         core_rst_n = 1'b1;
         ring_rst_n = 1'b1;
         wait_core(600);
-        noise = 1'b0;
         @(posedge ring_clk);
         #1;
         core_rst_n = 1'b0;
         ring_rst_n = 1'b0;
+        noise      = 1'b0;
         stripe.reset_pool();
         ring.clear();
         wear.forget_expected();
@@ -1334,44 +1427,58 @@ module sylph_rpe_tb;
         stripe.check_pool("after both resets in traffic");
     endtask
 
-    // Control outputs known from the first edges of the power-up reset
+    // Control outputs known from the first edge after the reset pins fall
+    // The design runs unreset for a while first, so that a simulator in four states starts the
+    // reset from unknown registers.
     task automatic test_xcheck();
         int edges;
-        edges = 0;
+        core_rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        checking   = 1'b0;
+        wait_core(20);
+        @(posedge ring_clk);
+        #1;
         core_rst_n = 1'b0;
         ring_rst_n = 1'b0;
+        checking   = 1'b1;
+        edges      = 0;
         fork
             begin
-                repeat (3) @(posedge core_clk);
                 while (edges < 400) begin
                     @(posedge core_clk);
                     edges++;
                     if ($isunknown(stripe_credit) || $isunknown(wear_valid)) begin
-                        fail($sformatf("stripe_credit %b, wear_valid %b", stripe_credit, wear_valid));
+                        fail($sformatf("stripe_credit %b, wear_valid %b at core edge %0d after the reset pin fell",
+                                       stripe_credit, wear_valid, edges));
                     end
                 end
             end
             begin
-                repeat (3) @(posedge ring_clk);
                 while (edges < 400) begin
                     @(posedge ring_clk);
                     if ($isunknown(ring_out_valid)) begin
-                        fail("ring_out_valid unknown");
+                        fail("ring_out_valid unknown after the reset pin fell");
                     end
                 end
             end
-            power_up();
+            begin
+                #(core_reset_ns);
+                @(posedge ring_clk);
+                #1;
+                core_rst_n = 1'b1;
+                ring_rst_n = 1'b1;
+                wait_ring(ring_settle_cycles);
+                stripe.wait_credits(CREDIT_POOL, 200);
+                ring.check_register(REG_ID, ID_VALUE, "ID");
+                ring.check_register(REG_STATUS, 32'd0, "STATUS");
+            end
         join
-        ring.check_register(REG_ID, ID_VALUE, "ID");
-        ring.check_register(REG_STATUS, 32'd0, "STATUS");
     endtask
 
-    // ------------------------------------------------------------------
     // Run selection
 
     initial begin
-        int seed;
-        int c;
+        int  seed;
         real phase;
 
         if (!$value$plusargs("test=%s", test_name)) begin
@@ -1383,9 +1490,14 @@ module sylph_rpe_tb;
         if (!$value$plusargs("period_ns=%f", core_period)) begin
             core_period = 11.111;
         end
+        if (!$value$plusargs("ring_ns=%f", ring_period)) begin
+            ring_period = 40.0;
+        end
         if (!$value$plusargs("cases=%s", directory)) begin
             directory = "tests/cases";
         end
+        core_reset_ns = $ceil(16.0 * core_period);
+        ring_reset_ns = ring_period;
         run_seed = seed;
         run_name = $sformatf("%s/%0d", test_name, seed);
         stripe.settle_cycles = core_settle_cycles;
@@ -1410,14 +1522,20 @@ module sylph_rpe_tb;
             fail("test cases could not be loaded");
             finish_run();
         end
-        note($sformatf("%0d test cases, core clock %0.3f ns, ring clock %0.1f ns", case_count, core_period,
+        note($sformatf("%0d test cases, core clock %0.3f ns, ring clock %0.2f ns", case_count, core_period,
                        ring_period));
 
         case (test_name)
             "workload":     begin watchdog_cycles = 200000; test_workload(); end
             "ring":         begin watchdog_cycles = 200000; test_ring(); end
             "backpressure": begin watchdog_cycles = 200000; test_backpressure(); end
-            "edges":        begin watchdog_cycles = 400000; test_edges(); end
+            "edges": begin
+                watchdog_cycles = 100000;
+                for (int k = 0; k < case_count; k++) begin
+                    watchdog_cycles += run_length(k) + 4000;
+                end
+                test_edges();
+            end
             "late":         begin watchdog_cycles = 200000; test_late(); end
             "reset_core":   begin watchdog_cycles = 200000; test_reset_core(); end
             "reset_ring":   begin watchdog_cycles = 200000; test_reset_ring(); end
