@@ -1,0 +1,127 @@
+Sylph-RPE verification
+======================
+
+The top-level testbench ``sylph_rpe_tb`` drives the block only at its ports, as the interface
+document (Sylph-RPE interface) describes them, and checks every wear record word against the
+reference model's expectation in ``tests/cases``. It loads the calibration, signature and distance
+tables over the register ring, writes the settings of each case, sets CONTROL.run and streams the
+stripe points of the case at their cycles.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - File
+     - Job
+   * - ring master
+     - ``tb/rpe_tb_ring_master.sv``
+     - sends requests with an idle slot after each packet and one request outstanding, checks
+       every reply, passes foreign packets and expects them back unchanged and in order
+   * - stripe driver
+     - ``tb/rpe_tb_stripe_driver.sv``
+     - sends each point at its cycle while it holds a credit, and checks that every point is
+       credited within 3 cycles and that a core reset returns exactly eight initial credits
+   * - wear monitor
+     - ``tb/rpe_tb_wear_monitor.sv``
+     - drives ``wear_ready``, holds the valid/ready rules, and matches each record by its profile
+       sequence against the expected words, every word once and in order
+   * - case data
+     - ``tb/rpe_tb_cases.sv``
+     - reads the hex files of ``tests/cases``
+   * - runs
+     - ``tb/sylph_rpe_tb.sv``
+     - clocks, resets, the runs, the watchdog and the verdict
+
+Each run prints its progress, ends with ``BENCH PASS`` or ``BENCH FAIL``, and stops at a watchdog
+if it hangs. A failed check prints the run, the core cycle and, for a record, the profile sequence,
+the word and both values.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``+test=workload``
+     - ten profiles at the 2,250-cycle cadence with ``wear_ready`` high. Prints ``FIGURE
+       profile_cycles`` (mean cycles between record completions) and ``FIGURE latency_cycles``
+       (longest time from a profile's last point to its last wear word), and gives the activity for
+       power. Each record must end before the blanking of the line in which it is refined, and
+       STATUS must show the refine idle in every blanking.
+   * - ``+test=ring``
+     - reset values, every register and all three tables written and read back, refused table
+       access while running, forwarding, malformed packets counted in RING_ERR
+   * - ``+test=backpressure``
+     - ``wear_ready`` random in every cycle, then held low for three lines so that profiles are
+       dropped, then the recovery
+   * - ``+test=edges``
+     - every case of ``tests/cases`` but the workload, each from a core reset: missing and
+       duplicated columns, overruns, few points, grid edges and targets off the grid
+   * - ``+test=late``
+     - a profile 1,000 cycles late, a short profile closing 500 cycles into a search, and a
+       profile that stops mid-line
+   * - ``+test=reset_core``
+     - a core reset at column 700, in mid-record and with a request in flight, requests and
+       forwarding during a reset, points from the first edges after it
+   * - ``+test=reset_ring``
+     - a ring reset ending at each flit of a write, in mid-reply and with profiles streaming, and a
+       request in the first ring cycle after it
+   * - ``+test=reset_cdc``
+     - each reset in each core cycle of a table write and a table read crossing the clocks, with
+       the table read back
+   * - ``+test=reset_both``
+     - both resets together from an arbitrary state and in mid-traffic, with the tables kept
+
+Resets are applied at their minimum lengths, 16 core cycles and one ring cycle. A run with
+``+ring_ns`` moves the ring clock by less than 1% so that the two clocks drift through their
+phases.
+
+Running the testbench
+---------------------
+
+The sign-off command runs every run of ``design.json`` in the simulator. To run them yourself,
+prepare the file list and the run-time copies of the kit's SRAM and clock-gate models, then give
+``scripts/bench.py`` the built simulation:
+
+.. code-block:: text
+
+    python3 scripts/bench.py prepare
+    python3 scripts/bench.py run -- SIMULATION
+    python3 scripts/bench.py four-state -- SIMULATION
+
+The commands of each simulator are in ``tools/``. The four-state run checks that ``stripe_credit``,
+``wear_valid`` and ``ring_out_valid`` are known from the first edge after the reset pins fall.
+
+What the testbench cannot see
+-----------------------------
+
+The enables of the clock gates ``u_cg_lanes`` and ``u_cg_refiner`` are inside the block. The
+testbench checks the refiner through record timing and STATUS. The lanes can be seen only inside the
+block, so ``make check-gate-idle`` runs the workload again with the assertion module
+``tests/gate_idle/rpe_gate_idle_check.sv`` bound into the top. Once three lines have arrived at the
+2,250-cycle cadence with ``wear_ready`` high, it fails if either enable is high from 16 cycles after a
+line's column 2047 to 16 cycles before the next column 0. With a margin of 0 cycles instead of 16 it
+fails, because both stages start 13 cycles before each column 0, which shows that the check can
+fire.
+
+The testbench does not check which profile the engine drops under back-pressure, only that the
+DROPPED and RECORDS counters agree with the records that arrive. The short profiles of the ``late``
+run have no expected words, so only their structure and flags are checked.
+
+Unit testbenches
+----------------
+
+Each unit also has a testbench of its own under ``tb/unit``, driven by vectors that its model writes
+under ``build/unit``. They compare every output of the unit in every cycle, or every record word,
+and are kept for work on a unit. They are not part of the sign-off runs.
+
+Mutants
+-------
+
+The sign-off command's mutation check runs the twelve runs against single-bit faults in the RTL.
+The survivors that remain are described in the run record of the check (runs table).
