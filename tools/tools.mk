@@ -1,0 +1,43 @@
+# Tool commands for the top-level Makefile
+
+TOOL_THREADS := 8
+
+# Synthesis
+define synthesize
+	gatesyn tools/synth.tcl $(SYNTH_DIR) "$(FLOW_SDC)" $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+endef
+
+# One layout stage, from the previous stage's database
+define run_stage
+	laypnr -exit flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+
+# Equivalence of the last layout netlist with the RTL
+EQUIVALENCE_FILES := tools/eqcheck.yaml tools/eqcheck_netlist.tcl tools/tools.mk
+
+# eqcheck refuses paths through links and inputs in its own folder, so it runs
+# in the real build folder with its inputs one folder below.
+define check_equivalence
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in $(EQ_DIR)/out
+	cp $(SLOW_LIB) $(EQ_DIR)/in/cells.lib
+	cp $(SRAM_LIB) $(EQ_DIR)/in/sram.lib
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	gatesyn ref --threads $(TOOL_THREADS) --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
+	    --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL) \
+	    > $(EQ_DIR)/out/reference.log 2>&1
+	LAYOUT_DB=$(FLOW_DIR)/$(LAST_STAGE).odb EQ_NETLIST=$(EQ_DIR)/in/net.v \
+	    laypnr -exit tools/eqcheck_netlist.tcl > $(EQ_DIR)/out/netlist.log 2>&1
+	cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > out/run.log 2>&1 || { tail -20 out/run.log; exit 1; }
+	tail -3 $(EQ_DIR)/out/run.log
+endef
+
+# Versions for tools/README.rst
+define tool_versions
+	gatesyn --version
+	laypnr -version
+	eqcheck --version
+	poppy --version
+endef
