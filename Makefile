@@ -1,0 +1,179 @@
+# Sylph-RPE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+TOP := sylph_rpe
+
+# Kit views
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+KIT_REF := $(PDK_ROOT)/sky130A/libs.ref
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SLOW_LIB := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_SRAM_LIB := $(KIT_REF)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+KIT_SRAM_LEF := $(KIT_REF)/sky130_sram_macros/lef/$(SRAM).lef
+
+# Sources, as design.json lists them
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_flow.sdc
+MODE_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
+
+# Build folders
+BUILD := build
+KIT_DIR := $(BUILD)/kit
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+STAMPS := $(BUILD)/stamps
+EQ_DIR = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/equivalence
+SRAM_LIB := $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(KIT_DIR)/$(SRAM).lef
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+LAST_STAGE := 10_detail_place
+PLACED_DEF := $(FLOW_DIR)/$(LAST_STAGE).def
+
+export PDK_ROOT PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB SRAM_LIB SRAM_LEF FLOW_SDC
+export FLOW_OUT := $(FLOW_DIR)
+export NETLIST := $(SYNTH_NETLIST)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-fault picture ci-flow tool-versions \
+    clean FORCE
+
+all: place equivalence early check-floorplan picture
+
+# Renew a stamp only when the content of its inputs changes, so that a stage
+# reruns on changed content and never on a newer date alone.
+define refresh
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run-time copies of the SRAM views
+# The Liberty copy drops the 0.04 ns slew limit of the address and mask pins,
+# which no cell meets and which stops repair. The LEF copy gives every input
+# pin a gate area, so that antenna repair protects the nets into the macros.
+$(STAMPS)/kit: $(KIT_SRAM_LIB) $(KIT_SRAM_LEF) Makefile FORCE
+	$(refresh)
+
+$(SRAM_LIB) $(SRAM_LEF) &: $(STAMPS)/kit
+	mkdir -p $(KIT_DIR)
+	sed '/max_transition *: *0.04 *;/d' $(KIT_SRAM_LIB) > $(SRAM_LIB)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $(KIT_SRAM_LEF) > $(SRAM_LEF)
+
+# Synthesis
+$(STAMPS)/synth: $(RTL) $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(SRAM_LIB) $(SRAM_LEF) FORCE
+	$(refresh)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	@echo "Synthesis of $(TOP)"
+	$(synthesize)
+	grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+# Layout stages, each from the database of the one before
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/save.tcl $(FLOW_SDC) $(SRAM_LIB) $(SRAM_LEF) tools/tools.mk
+
+define stage_rules
+$(STAMPS)/$(1): flow/$(1).tcl $(FLOW_COMMON) $(2) FORCE
+	$$(refresh)
+
+$(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1)
+	mkdir -p $(FLOW_DIR)
+	@echo "Layout stage $(1)"
+	$$(call run_stage,$(1))
+endef
+
+$(eval $(call stage_rules,1_floorplan,$(SYNTH_NETLIST)))
+$(eval $(call stage_rules,2_pins,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage_rules,3_taps,$(FLOW_DIR)/2_pins.odb))
+$(eval $(call stage_rules,4_grid,$(FLOW_DIR)/3_taps.odb))
+$(eval $(call stage_rules,5_scan_swap,$(FLOW_DIR)/4_grid.odb))
+$(eval $(call stage_rules,6_place_initial,$(FLOW_DIR)/5_scan_swap.odb))
+$(eval $(call stage_rules,7_scan_stitch,$(FLOW_DIR)/6_place_initial.odb))
+$(eval $(call stage_rules,8_place,$(FLOW_DIR)/7_scan_stitch.odb))
+$(eval $(call stage_rules,9_repair,$(FLOW_DIR)/8_place.odb))
+$(eval $(call stage_rules,10_detail_place,$(FLOW_DIR)/9_repair.odb))
+
+floorplan: $(FLOW_DIR)/5_scan_swap.odb
+
+place: $(FLOW_DIR)/$(LAST_STAGE).odb
+
+$(PLACED_DEF): $(FLOW_DIR)/$(LAST_STAGE).odb ;
+
+# Equivalence of the placed netlist with the RTL
+$(STAMPS)/equivalence: $(FLOW_DIR)/$(LAST_STAGE).odb $(SYNTH_NETLIST) $(RTL) $(EQUIVALENCE_FILES) FORCE
+	$(refresh)
+
+$(BUILD)/equivalence.pass: $(STAMPS)/equivalence
+	@echo "Equivalence check of $(LAST_STAGE) against the RTL"
+	$(check_equivalence)
+	touch $@
+
+equivalence: $(BUILD)/equivalence.pass
+
+# Early sign-off of the constraints and taps on the placed layout
+$(STAMPS)/early: $(PLACED_DEF) $(MODE_SDC) $(wildcard signoff/*.toml) design.json FORCE
+	$(refresh)
+
+$(BUILD)/early.pass: $(STAMPS)/early
+	@echo "Early sign-off on $(PLACED_DEF)"
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) > $(BUILD)/early.log 2>&1 || { tail -30 $(BUILD)/early.log; exit 1; }
+	tail -1 $(BUILD)/early.log
+	touch $@
+
+early: $(BUILD)/early.pass
+
+# Floorplan and scan targets of the placed layout
+$(STAMPS)/check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl flow/settings.tcl FORCE
+	$(refresh)
+
+$(BUILD)/check-floorplan.pass: $(STAMPS)/check-floorplan
+	@echo "Floorplan check of $(PLACED_DEF)"
+	LAYOUT_DEF=$(PLACED_DEF) openroad -exit -no_init -threads 8 flow/check_floorplan.tcl > $(BUILD)/check-floorplan.log 2>&1 \
+	    || { tail -30 $(BUILD)/check-floorplan.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(BUILD)/check-floorplan.log
+	touch $@
+
+check-floorplan: $(BUILD)/check-floorplan.pass
+
+# Show that the floorplan check fails on a profile buffer turned the wrong way
+check-floorplan-fault: $(PLACED_DEF)
+	sed '/^ *- u_prof0.u_macro /s/ FS ;/ N ;/' $(PLACED_DEF) > $(FLOW_DIR)/fault_orientation.def
+	! LAYOUT_DEF=$(FLOW_DIR)/fault_orientation.def openroad -exit -no_init -threads 8 flow/check_floorplan.tcl \
+	    > $(BUILD)/check-floorplan-fault.log 2>&1
+	grep "^FAIL orientation/u_prof0" $(BUILD)/check-floorplan-fault.log
+
+# Picture of the placed layout
+$(STAMPS)/picture: $(PLACED_DEF) flow/picture.tcl FORCE
+	$(refresh)
+
+runs/placed.png: $(STAMPS)/picture
+	LAYOUT_DEF=$(PLACED_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/picture.tcl \
+	    > $(BUILD)/picture.log 2>&1
+
+picture: runs/placed.png
+
+# Flow part of CI: synthesis to placement, equivalence, early sign-off and the floorplan check
+ci-flow: place equivalence early check-floorplan check-floorplan-fault
+
+# Testbench runs are added here as the target bench
+
+tool-versions:
+	$(tool_versions)
+
+clean:
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence
+	rm -f $(addprefix $(BUILD)/,equivalence.pass early.pass early.log check-floorplan.pass check-floorplan.log \
+	    check-floorplan-fault.log picture.log)

@@ -1,0 +1,75 @@
+# Sylph-RPE layout settings
+
+set design_top sylph_rpe
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir $::env(FLOW_OUT)
+set_thread_count 8
+
+# Outline
+# The core is the plan's estimate until the RTL is frozen.
+set core_width 3030.0
+set core_height 2020.0
+set core_margin 10.0
+set site_name unithd
+
+# Macro rows, west to east, each SRAM turned so that the port of its stage's
+# critical read faces the band between the rows
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set north_row {u_cal_even R0 u_prof0 MX u_prof1 MX u_dist_even R0}
+set south_row {u_cal_odd MX u_prof2 R0 u_sig R0 u_dist_odd MX}
+set macro_edge_channel 100.0
+set macro_gap 60.0
+set macro_side_channel_min 45.0
+set macro_side_channel_max 60.0
+set macro_halo 5.0
+
+# Put each macro's top edge 0.8 um above a multiple of 6.9 um to route its pins
+set macro_top_grid 6.9
+set macro_top_offset 0.8
+
+# Pins
+set pin_hor_layer met3
+set pin_ver_layer met2
+set pin_corner_keepout 60.0
+set west_ports {stripe_valid stripe_column* stripe_row* stripe_intensity* stripe_credit}
+set east_ports {wear_valid wear_data* wear_ready}
+
+# Routing
+set min_routing_layer met1
+set max_routing_layer met4
+set min_clock_layer met3
+
+# Taps
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Power grid
+# Met5 straps are the block's supply pins and repeat at the chip grid's pitch.
+set rail_width 0.48
+set strap_width 1.6
+set strap_pitch 27.2
+set chip_strap_width 3.2
+set chip_grid_pitch 54.4
+
+# Placement
+# The placer reads the refiner region's limit against its own target: 80 lowers
+# the region's density by a third, while 45 pushed the refiner out from between
+# its distance-grid banks.
+set place_density 0.60
+set refiner_max_density 80
+set channel_blockages 0
+
+# Scan
+set scan_chains {
+    core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21}
+    ring_clk {22 23}
+}
+set scan_chain_limit 1000
+set scan_first_stage_patterns {*.stage1* *.stage[0]*}
+
+# Repair
+# The base is signed off at 1.5 ns, but repair aims below 1.0 ns so that the
+# ECO's tighter limit leaves few nets to mend.
+set slew_margin 34
+set cap_margin 20
+set setup_margin 0.0

@@ -1,0 +1,115 @@
+Runs
+====
+
+Each run took the RTL named in the table through synthesis at ss_100C_1v60 and the layout flow to
+detailed placement. Timing is at ss_100C_1v60 with ideal clocks, 5% OCV and 0.33 ns of setup
+uncertainty (hold 0.04 ns). Overflow is the global placer's density overflow. Nothing has been
+routed yet, so there is no DRC count. Area is the design area (cells, taps and the eight SRAMs) with
+its share of the 3.03 x 2.02 mm core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - ``first-placement.rst``
+     - integration work tree, LANES=8
+     - detailed placement
+     - +0.780 ns
+     - 0
+     - +0.274 ns
+     - 0.0998
+     - not routed
+     - 3.349 mm2 (55%)
+   * - ``scan-24-chains.rst``
+     - ef07fba, LANES=8
+     - detailed placement
+     - +0.602 ns
+     - 0
+     - +0.380 ns
+     - 0.0996
+     - not routed
+     - 3.171 mm2 (52%)
+   * - ``refiner-density.rst``, no limit
+     - ef07fba, LANES=8
+     - detailed placement
+     - +0.574 ns
+     - 0
+     - +0.647 ns
+     - 0.0999
+     - not routed
+     - 3.167 mm2 (52%)
+   * - ``refiner-density.rst``, 80%
+     - ef07fba, LANES=8
+     - detailed placement
+     - +0.759 ns
+     - 0
+     - +0.535 ns
+     - 0.0991
+     - not routed
+     - 3.176 mm2 (52%)
+   * - ``equivalence.rst``
+     - 3a45552, LANES=4
+     - detailed placement
+     - +0.653 ns
+     - 0
+     - +0.348 ns
+     - 0.0991
+     - not routed
+     - 3.140 mm2 (51%)
+   * - latest, ``scan_mode`` repaired, plain first placement
+     - 3a45552, LANES=4
+     - detailed placement
+     - +0.492 ns
+     - 0
+     - +0.350 ns
+     - 0.0996
+     - not routed
+     - 3.135 mm2 (51%)
+
+Cell counts after synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - LANES
+     - Cells
+     - Flip-flops
+     - Buffers
+     - Standard-cell area
+   * - integration work tree
+     - 8
+     - 82,972
+     - 19,096
+     - not counted
+     - 0.851 mm2
+   * - ef07fba
+     - 8
+     - 69,957
+     - 15,295
+     - 502
+     - 0.704 mm2
+   * - 3a45552
+     - 8
+     - 70,336
+     - 15,295
+     - 521
+     - 0.706 mm2
+   * - 3a45552
+     - 4
+     - 67,043
+     - 14,587
+     - 493
+     - 0.674 mm2
+
+Every cell count includes the two clock gates, two tie cells and the eight SRAMs. ``make picture``
+writes the layout picture of the latest run, ``placed.png``. ``flow-checks.rst`` shows the flow's own
+checks failing on bad inputs.
