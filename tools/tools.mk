@@ -41,3 +41,21 @@ define tool_versions
 	eqcheck --version
 	poppy --version
 endef
+
+# Testbench runs in the simulator, with the file list that scripts/bench.py prepares
+SIMULATE := poppy sim -f $(BUILD)/bench/files.f --top sylph_rpe_tb --seed 1
+
+define run_bench
+	python3 scripts/bench.py run -- $(SIMULATE)
+endef
+
+# No control output unknown after reset, in four states
+define run_four_state
+	python3 scripts/bench.py four-state -- $(SIMULATE)
+endef
+
+# Workload run with the clock-gate blanking check bound into the top
+define run_gate_idle
+	python3 scripts/bench.py run --only test=workload -- $(SIMULATE) \
+	    tests/gate_idle/rpe_gate_idle_check.sv tests/gate_idle/gate_idle_bind.sv -DGATE_IDLE_GUARD=$(1)
+endef
