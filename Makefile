@@ -45,6 +45,7 @@ export NETLIST := $(SYNTH_NETLIST)
 include tools/tools.mk
 
 .PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-fault picture ci-flow tool-versions \
+    model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     clean FORCE
 
 all: place equivalence early check-floorplan picture
@@ -168,7 +169,42 @@ picture: runs/placed.png
 # Flow part of CI: synthesis to placement, equivalence, early sign-off and the floorplan check
 ci-flow: place equivalence early check-floorplan check-floorplan-fault
 
-# Testbench runs are added here as the target bench
+# Model self-tests
+model-tests:
+	@for test in model/test_*.py; do echo "Model test $$test"; python3 $$test || exit 1; done
+
+# Testbench through the sign-off command, and its mutation check
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff_bench
+
+mutants:
+	signoff run signoff/$(TOP).toml --only mutants --out $(BUILD)/signoff_mutants
+
+# Own simulations: every run, the four-state check and the clock-gate check in blanking
+bench-prepare:
+	python3 scripts/bench.py prepare
+
+bench-sim: bench-prepare
+	$(run_bench)
+
+four-state: bench-prepare
+	$(run_four_state)
+
+check-gate-idle: bench-prepare
+	$(call run_gate_idle,16)
+
+# Everything that CI runs, each step counted
+CI_STEPS := model-tests bench four-state check-gate-idle mutants ci-flow
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
+	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 tool-versions:
 	$(tool_versions)
