@@ -43,12 +43,14 @@ export FLOW_OUT := $(FLOW_DIR)
 export NETLIST := $(SYNTH_NETLIST)
 
 include tools/tools.mk
+include tools/backend.mk
 
 .PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-fault picture ci-flow tool-versions \
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
+    route views check-routed check-routed-fault routed-picture signoff-route signoff \
     clean FORCE
 
-all: place equivalence early check-floorplan picture
+all: place equivalence early check-floorplan picture route views check-routed routed-picture
 
 # Renew a stamp only when the content of its inputs changes, so that a stage
 # reruns on changed content and never on a newer date alone.
@@ -112,6 +114,79 @@ floorplan: $(FLOW_DIR)/5_scan_swap.odb
 place: $(FLOW_DIR)/$(LAST_STAGE).odb
 
 $(PLACED_DEF): $(FLOW_DIR)/$(LAST_STAGE).odb ;
+
+# Back end: clock trees to the final database
+BACKEND_COMMON := flow/corners.tcl flow/report.tcl
+
+$(eval $(call stage_rules,11_cts,$(FLOW_DIR)/10_detail_place.odb $(BACKEND_COMMON)))
+$(eval $(call stage_rules,12_cts_repair,$(FLOW_DIR)/11_cts.odb $(BACKEND_COMMON)))
+$(eval $(call stage_rules,13_global_route,$(FLOW_DIR)/12_cts_repair.odb $(BACKEND_COMMON)))
+$(eval $(call stage_rules,14_detail_route,$(FLOW_DIR)/13_global_route.odb $(BACKEND_COMMON)))
+$(eval $(call stage_rules,15_finish,$(FLOW_DIR)/14_detail_route.odb $(BACKEND_COMMON)))
+
+ROUTED := $(FLOW_DIR)/15_finish.odb
+ROUTED_DEF := $(FLOW_DIR)/15_finish.def
+
+route: $(ROUTED)
+
+# Hand-off views
+# The final stage writes the netlist, the abstract and the parasitics of each corner.
+$(addprefix $(VIEWS_DIR)/$(TOP),.v .lef _slow.spef _typical.spef _fast.spef): $(ROUTED) ;
+
+$(VIEWS_DIR)/$(TOP).sdc: constraints/$(TOP)_func.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_view.sdc: constraints/$(TOP)_func.sdc
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(ROUTED) $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_view.sdc flow/views.tcl
+	$(call write_timing_view,$*,$(VIEWS_DIR)/$(TOP)_view.sdc)
+
+$(VIEWS_DIR)/$(TOP).gds: $(ROUTED) flow/merge_gds.py
+	$(call merge_gds,$(ROUTED_DEF),$@)
+
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _slow.lib _typical.lib _fast.lib .v _slow.spef _typical.spef _fast.spef .sdc)
+
+views: $(VIEWS)
+
+# Clock trees, hold padding and ECO load of the routed layout
+$(BUILD)/check-routed.pass: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef flow/check_routed.tcl
+	@echo "Routed check of $(ROUTED_DEF)"
+	status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        echo "Mode $$mode, $$corner corner"; \
+	        $(call check_routed,$$mode,$$corner,$(ROUTED_DEF),$(BUILD)/check-routed-$$mode-$$corner.log) || status=1; \
+	        grep -E "^(PASS|FAIL|FIGURE)" $(BUILD)/check-routed-$$mode-$$corner.log; \
+	    done; \
+	done; \
+	exit $$status
+	touch $@
+
+check-routed: $(BUILD)/check-routed.pass
+
+# Show that the routed check fails on a weakened clock branch, cells renamed as
+# hold buffers and weakened repair buffers
+check-routed-fault: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef
+	sed -E -e '/^    - clkbuf_4_0_0_core_clk /s/sky130_fd_sc_hd__clkinv_16/sky130_fd_sc_hd__clkinv_1/' \
+	    -e 's/ _0([0-9]+)_ / hold_0\1_ /g' \
+	    -e '/^    - (rebuffer|load_slew|output|input|antbuf)/s/sky130_fd_sc_hd__buf_[0-9]+ /sky130_fd_sc_hd__buf_1 /' \
+	    $(ROUTED_DEF) > $(FLOW_DIR)/fault_routed.def
+	! $(call check_routed,func,slow,$(FLOW_DIR)/fault_routed.def,$(BUILD)/check-routed-fault.log)
+	grep -E "^FAIL (hold_share|clock/core_clk/slow/registers|eco_load)" $(BUILD)/check-routed-fault.log
+
+# Picture of the routed layout
+$(BUILD)/routed.png: $(ROUTED) flow/picture.tcl
+	LAYOUT_DEF=$(ROUTED_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/picture.tcl \
+	    > $(BUILD)/routed-picture.log 2>&1
+
+routed-picture: $(BUILD)/routed.png
+
+# Sign-off of the routed layout: timing, electrical, clocks, routing and antennas
+signoff-route: $(VIEWS) $(BUILD)/check-routed.pass
+	signoff run signoff/$(TOP).toml --only slack,electrical,clocks,routing,antenna --out $(BUILD)/signoff_route
 
 # Equivalence of the placed netlist with the RTL
 $(STAMPS)/equivalence: $(FLOW_DIR)/$(LAST_STAGE).odb $(SYNTH_NETLIST) $(RTL) $(EQUIVALENCE_FILES) FORCE
@@ -209,7 +284,11 @@ ci:
 tool-versions:
 	$(tool_versions)
 
+# Whole sign-off of the routed block, with the own checks that the command does not make
+signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault bench-sim four-state check-gate-idle
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff
+
 clean:
-	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence $(VIEWS_DIR)
 	rm -f $(addprefix $(BUILD)/,equivalence.pass early.pass early.log check-floorplan.pass check-floorplan.log \
-	    check-floorplan-fault.log picture.log)
+	    check-floorplan-fault.log picture.log routed.png routed-picture.log) $(BUILD)/check-routed*

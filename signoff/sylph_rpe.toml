@@ -2,7 +2,8 @@ include = "signoff/sylph_rpe.limits.toml"
 
 [files]
 synth = "build/synth/sylph_rpe.v"
-def = "build/flow/10_detail_place.def"
+def = "build/flow/15_finish.def"
+gds = "build/views/sylph_rpe.gds"
 
 # Modes, each with its own constraints
 [[mode]]
