@@ -286,7 +286,7 @@ tool-versions:
 
 # Whole sign-off of the routed block, with the own checks that the command does not make
 signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault bench-sim four-state check-gate-idle
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff_full
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence $(VIEWS_DIR)
