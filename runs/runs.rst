@@ -2,10 +2,12 @@ Runs
 ====
 
 Each run took the RTL named in the table through synthesis at ss_100C_1v60 and the layout flow to
-detailed placement. Timing is at ss_100C_1v60 with ideal clocks, 5% OCV and 0.33 ns of setup
-uncertainty (hold 0.04 ns). Overflow is the global placer's density overflow. Nothing has been
-routed yet, so there is no DRC count. Area is the design area (cells, taps and the eight SRAMs) with
-its share of the 3.03 x 2.02 mm core.
+the stage given. Up to detailed placement, timing is at ss_100C_1v60 with ideal clocks, 5% OCV and
+0.33 ns of setup uncertainty (hold 0.04 ns), and overflow is the global placer's density overflow.
+For routed runs, setup is at ss_100C_1v60 with max RC and hold at ff_n40C_1v95 with min RC, both from
+the router's own extraction with propagated clocks, overflow is the global router's, and DRC is the
+detailed router's violation count. Area is the design area (cells, taps and the eight SRAMs) with its
+share of the 3.03 x 2.02 mm core.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +75,24 @@ its share of the 3.03 x 2.02 mm core.
      - 0.0996
      - not routed
      - 3.135 mm2 (51%)
+   * - ``backend-first-route.rst``
+     - ef07fba, LANES=8
+     - detailed route
+     - +0.441 ns
+     - 0
+     - +0.095 ns
+     - 0
+     - 0
+     - not recorded
+   * - ``backend-sram-input-wrap.rst``
+     - 3a45552, LANES=4
+     - detailed route, GDS
+     - +0.792 ns
+     - 0
+     - +0.062 ns
+     - 0
+     - 0
+     - 3.15 mm2 (51.8%)
 
 Cell counts after synthesis:
 
