@@ -279,7 +279,8 @@ an accumulator has a stage of its own.
      - 20 ns
      - 19.67 ns
 
-Port delays count from the mean clock arrival at the block's registers, so the tree's insertion delay
+The block is flat, with no hardened partition inside, so the sign-off timing of the routed layout
+is already flat timing across the whole design. Port delays count from the mean clock arrival at the block's registers, so the tree's insertion delay
 cancels and only each port register's offset from the mean counts. Every port path starts or ends at a
 register at its pin, except ``wear_ready``. A registered ready cannot sustain one word a cycle on a
 valid/ready port, so ``wear_ready`` drives the output register's load enable directly.
