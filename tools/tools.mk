@@ -59,3 +59,11 @@ define run_gate_idle
 	python3 scripts/bench.py run --only test=workload -- $(SIMULATE) \
 	    tests/gate_idle/rpe_gate_idle_check.sv tests/gate_idle/gate_idle_bind.sv -DGATE_IDLE_GUARD=$(1)
 endef
+
+# Scan shift of netlist $(1), with the chain table in $(2)
+define simulate_scan_shift
+	poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads 4 --build-threads 4 --seed 1 --timescale 1ns/1ps \
+	    -I$(2) --top scan_shift_tb $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v \
+	    $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(SCAN_SRAM_MODEL) $(1) tests/scan/scan_shift_tb.sv \
+	    > $(2)/shift.log 2>&1
+endef
