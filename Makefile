@@ -47,7 +47,7 @@ include tools/backend.mk
 
 .PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-fault picture ci-flow tool-versions \
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
-    route views check-routed check-routed-fault routed-picture signoff-route signoff \
+    route views check-routed check-routed-fault scan-shift scan-shift-fault routed-picture signoff-route signoff \
     clean FORCE
 
 all: place equivalence early check-floorplan picture route views check-routed routed-picture
@@ -177,6 +177,46 @@ check-routed-fault: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef
 	! $(call check_routed,func,slow,$(FLOW_DIR)/fault_routed.def,$(BUILD)/check-routed-fault.log)
 	grep -E "^FAIL (hold_share|clock/core_clk/slow/registers|eco_load)" $(BUILD)/check-routed-fault.log
 
+# Scan shift through every chain of a netlist
+SCAN_DIR := $(BUILD)/scan
+SCAN_SRAM_MODEL := $(SCAN_DIR)/kit/$(SRAM).v
+SCAN_FILES := tests/scan/scan_chains.tcl tests/scan/scan_shift_tb.sv flow/settings.tcl tools/tools.mk
+
+# Quiet copy of the SRAM model, which otherwise prints every access
+$(SCAN_SRAM_MODEL): $(KIT_REF)/sky130_sram_macros/verilog/$(SRAM).v
+	mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	grep -q "parameter VERBOSE = 0 ;" $@
+
+# Trace the chains of netlist $(1) into $(2), then shift through them
+# The simulation runs even where the trace fails, so that both give their findings.
+define scan_shift
+	rm -rf $(2) && mkdir -p $(2); \
+	status=0; \
+	tclsh tests/scan/scan_chains.tcl $(1) $(2) > $(2)/trace.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL)" $(2)/trace.log || status=1; \
+	$(call simulate_scan_shift,$(1),$(2)) || status=1; \
+	grep -E "^(PASS|FAIL)" $(2)/shift.log || status=1; \
+	grep -q "^PASS scan shift" $(2)/shift.log || status=1; \
+	test $$status -eq 0
+endef
+
+$(BUILD)/scan-shift.pass: $(VIEWS_DIR)/$(TOP).v $(SCAN_SRAM_MODEL) $(SCAN_FILES)
+	@echo "Scan shift of $<"
+	$(call scan_shift,$<,$(SCAN_DIR)/routed)
+	touch $@
+
+scan-shift: $(BUILD)/scan-shift.pass
+
+# Show that the scan shift fails on a netlist with scan_in[7] tied low and the
+# scan inputs of a flip-flop in chain 3 and one in chain 4 swapped
+scan-shift-fault: $(BUILD)/scan-shift.pass tests/scan/scan_fault.tcl
+	tclsh tests/scan/scan_fault.tcl $(VIEWS_DIR)/$(TOP).v $(SCAN_DIR)/routed/chains.txt $(SCAN_DIR)/fault.v
+	! ( $(call scan_shift,$(SCAN_DIR)/fault.v,$(SCAN_DIR)/fault) )
+	grep -E "^FAIL chain +3: marker of chain 4 " $(SCAN_DIR)/fault/shift.log
+	grep -E "^FAIL chain +4: marker of chain 3 " $(SCAN_DIR)/fault/shift.log
+	grep -E "^FAIL chain +7: no marker " $(SCAN_DIR)/fault/shift.log
+
 # Picture of the routed layout
 $(BUILD)/routed.png: $(ROUTED) flow/picture.tcl
 	LAYOUT_DEF=$(ROUTED_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/picture.tcl \
@@ -285,10 +325,12 @@ tool-versions:
 	$(tool_versions)
 
 # Whole sign-off of the routed block, with the own checks that the command does not make
-signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault bench-sim four-state check-gate-idle
+signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault scan-shift scan-shift-fault bench-sim four-state \
+    check-gate-idle
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff_full
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence $(VIEWS_DIR)
 	rm -f $(addprefix $(BUILD)/,equivalence.pass early.pass early.log check-floorplan.pass check-floorplan.log \
-	    check-floorplan-fault.log picture.log routed.png routed-picture.log) $(BUILD)/check-routed*
+	    check-floorplan-fault.log picture.log routed.png routed-picture.log scan-shift.pass) $(BUILD)/check-routed*
+	rm -rf $(SCAN_DIR)
