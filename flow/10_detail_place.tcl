@@ -5,8 +5,10 @@ set previous_stage 9_repair
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/load.tcl
 
-# Legalize, keeping a site free on both sides of tie cells
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Legalize, keeping a site free on both sides of tie cells and and2_0
+# Either cell abutting some neighbours (o21ai_0, a21boi_0) breaks the kit's npc.2 spacing rule,
+# which the router does not check and the sign-off DRC found ten times.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

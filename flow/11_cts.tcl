@@ -13,7 +13,7 @@ estimate_parasitics -placement
 # non-default rules, which the router and later repairs handle badly at this size.
 set clock_slew_aim 0.20
 set clock_skew_aim 0.20
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 clock_tree_synthesis -max_slew $clock_slew_aim -max_skew $clock_skew_aim -apply_ndr none
 file mkdir $out_dir/reports
 report_cts -out_file $out_dir/reports/$stage.cts.rpt
