@@ -288,9 +288,9 @@ ci-flow: place equivalence early check-floorplan check-floorplan-fault
 model-tests:
 	@for test in model/test_*.py; do echo "Model test $$test"; python3 $$test || exit 1; done
 
-# Testbench through the sign-off command, and its mutation check
+# Testbench and its coverage through the sign-off command, and its mutation check
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff_bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage --out $(BUILD)/signoff_bench
 
 mutants:
 	signoff run signoff/$(TOP).toml --only mutants --out $(BUILD)/signoff_mutants

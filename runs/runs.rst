@@ -6,7 +6,8 @@ the stage given. Up to detailed placement, timing is at ss_100C_1v60 with ideal 
 0.33 ns of setup uncertainty (hold 0.04 ns), and overflow is the global placer's density overflow.
 For routed runs, setup is at ss_100C_1v60 with max RC and hold at ff_n40C_1v95 with min RC, both from
 the router's own extraction with propagated clocks, overflow is the global router's, and DRC is the
-detailed router's violation count. Area is the design area (cells, taps and the eight SRAMs) with its
+detailed router's violation count. For the whole sign-off runs, slack is the sign-off's worst over
+both modes and all corners, and DRC is the kit's deck on the GDS. Area is the design area (cells, taps and the eight SRAMs) with its
 share of the 3.03 x 2.02 mm core.
 
 .. list-table::
@@ -93,6 +94,24 @@ share of the 3.03 x 2.02 mm core.
      - 0
      - 0
      - 3.15 mm2 (51.8%)
+   * - ``signoff-first-full.rst``, first whole sign-off
+     - 3a45552, LANES=4, layout 73d5eba
+     - whole sign-off
+     - +0.881 ns
+     - 0
+     - +0.029 ns
+     - 0
+     - 10 (npc.2)
+     - 3.15 mm2 (51.8%)
+   * - second whole sign-off, ``excerpts/signoff-base.txt``
+     - 3a45552, LANES=4, layout ee051de
+     - whole sign-off, SIGNOFF PASS
+     - +0.847 ns
+     - 0
+     - +0.031 ns
+     - 0
+     - 0
+     - 3.17 mm2 (51.8%)
 
 Cell counts after synthesis:
 
