@@ -125,3 +125,33 @@ Mutants
 
 The sign-off command's mutation check runs the twelve runs against single-bit faults in the RTL.
 The survivors that remain are described in the run record of the check (runs table).
+
+Checks of the netlist and layout
+--------------------------------
+
+The sign-off command checks the routed block. The project's own checks cover what it does not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+   * - ``make scan-shift``
+     - traces every scan chain of the routed netlist from its ``scan_in`` to its ``scan_out``, and
+       shifts a marked pattern through all 24 chains in ``shift`` mode, which must arrive after
+       exactly the traced length
+   * - ``make four-state``
+     - no control output (``stripe_credit``, ``wear_valid``, ``ring_out_valid``) is unknown after the
+       reset pins fall
+   * - ``make check-gate-idle``
+     - both clock-gate enables are low in every blanking of a steady stream
+   * - ``make check-floorplan``
+     - utilization, macro rows, channels and orientation, pin sides, scan chains and routing layers
+       of the placed design
+   * - ``make check-routed``
+     - skew and insertion of both trees, hold-buffer share of the cell area, and the load of the
+       timing ECO (pins over 1.0 ns of transition, endpoints holding by less than 60 ps)
+
+Each has a target with the suffix ``-fault`` that runs it on a damaged copy and expects it to fail,
+except the four-state and clock-gate checks, whose failing runs are described above and in the run
+records.
