@@ -112,6 +112,15 @@ share of the 3.03 x 2.02 mm core.
      - 0
      - 0
      - 3.17 mm2 (51.8%)
+   * - ``freeze-outline-trial.rst``, 3.219 x 2.146 mm core, not committed
+     - 3a45552, LANES=4
+     - detailed route, routed check failed on core_clk skew
+     - +0.357 ns
+     - 0
+     - +0.042 ns
+     - 0
+     - 0
+     - 3.17 mm2 (45.9%)
 
 Cell counts after synthesis:
 
