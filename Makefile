@@ -86,7 +86,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 synth: $(SYNTH_NETLIST)
 
 # Layout stages, each from the database of the one before
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/save.tcl $(FLOW_SDC) $(SRAM_LIB) $(SRAM_LEF) tools/tools.mk
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/read_constraints.tcl flow/save.tcl $(FLOW_SDC) $(SRAM_LIB) $(SRAM_LEF) tools/tools.mk
 
 define stage_rules
 $(STAMPS)/$(1): flow/$(1).tcl $(FLOW_COMMON) $(2) FORCE
@@ -152,7 +152,7 @@ VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _slow.lib _typical.lib _fast.
 views: $(VIEWS)
 
 # Clock trees, hold padding and ECO load of the routed layout
-$(BUILD)/check-routed.pass: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef flow/check_routed.tcl
+$(BUILD)/check-routed.pass: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef flow/check_routed.tcl flow/judge.tcl
 	@echo "Routed check of $(ROUTED_DEF)"
 	status=0; \
 	for mode in func shift; do \
@@ -252,7 +252,7 @@ $(BUILD)/early.pass: $(STAMPS)/early
 early: $(BUILD)/early.pass
 
 # Floorplan and scan targets of the placed layout
-$(STAMPS)/check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl flow/settings.tcl FORCE
+$(STAMPS)/check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl flow/judge.tcl flow/settings.tcl FORCE
 	$(refresh)
 
 $(BUILD)/check-floorplan.pass: $(STAMPS)/check-floorplan

@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] judge.tcl]
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -10,7 +11,6 @@ read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
-set failures 0
 
 # Targets of the plan
 set aspect_target 1.5
@@ -22,16 +22,6 @@ set gap_range {59.0 61.0}
 proc um {value} {
     global dbu
     expr {$value / double($dbu)}
-}
-
-proc judge {ok item detail} {
-    global failures
-    if {$ok} {
-        puts "PASS $item: $detail"
-    } else {
-        puts "FAIL $item: $detail"
-        incr failures
-    }
 }
 
 # Outline

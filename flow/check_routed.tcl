@@ -1,6 +1,7 @@
 # Clock tree, hold padding and ECO load of the routed layout
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] judge.tcl]
 
 # Limits
 # Every clock pin is held to sign-off's window for port registers, so that the
@@ -11,17 +12,6 @@ set hold_share_limit 8.0
 set eco_cell_limit 1500
 set eco_slew_limit 1.0
 set eco_hold_uncertainty 0.060
-
-set failures 0
-proc judge {ok item detail} {
-    global failures
-    if {$ok} {
-        puts "PASS $item: $detail"
-    } else {
-        puts "FAIL $item: $detail"
-        incr failures
-    }
-}
 
 # Load the routed layout with the parasitics of one corner
 set corner $::env(CHECK_CORNER)

@@ -10,16 +10,7 @@ read_liberty -corner slow $::env(SRAM_LIB)
 read_liberty -corner fast $::env(SRAM_LIB)
 read_db $out_dir/$previous_stage.odb
 
-# Read the functional constraints with the layout's additions, and stop at
-# any constraint that matches nothing
-utl::teeStringBegin
-foreach sdc $::env(FLOW_SDC) {
-    read_sdc $sdc
-}
-set sdc_messages [utl::teeStringEnd]
-if {[regexp -nocase {warning} $sdc_messages]} {
-    error "constraints that match nothing:\n$sdc_messages"
-}
+source $flow_dir/read_constraints.tcl
 if {[info exists clock_tree_built] && $clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

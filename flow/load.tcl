@@ -13,16 +13,7 @@ if {[info exists previous_stage]} {
     link_design $design_top
 }
 
-# Read the functional constraints with the layout's additions, and stop at
-# any constraint that matches nothing
-utl::teeStringBegin
-foreach sdc $::env(FLOW_SDC) {
-    read_sdc $sdc
-}
-set sdc_messages [utl::teeStringEnd]
-if {[regexp -nocase {warning} $sdc_messages]} {
-    error "constraints that match nothing:\n$sdc_messages"
-}
+source $flow_dir/read_constraints.tcl
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists previous_stage]} {
