@@ -124,7 +124,8 @@ Mutants
 -------
 
 The sign-off command's mutation check runs the twelve runs against single-bit faults in the RTL.
-The survivors that remain are described in the run record of the check (runs table).
+The survivors that remain, and why each survives, are in the run record of the check
+(``runs/mutants.rst``).
 
 Checks of the netlist and layout
 --------------------------------

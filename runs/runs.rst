@@ -161,3 +161,5 @@ Cell counts after synthesis:
 Every cell count includes the two clock gates, two tie cells and the eight SRAMs. ``make picture``
 writes the layout picture of the latest run, ``placed.png``. ``flow-checks.rst`` shows the flow's own
 checks failing on bad inputs.
+
+``mutants.rst`` records the mutation check and its survivors.
