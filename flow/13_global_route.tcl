@@ -12,6 +12,19 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.15
+# Route the clock nets first and nearly straight
+# The tree is balanced on straight wires. A clock net that routing sends round
+# a crowded channel mouth comes late at its registers, so each is held to a
+# length near its bounding box and routed ahead of the signals.
+set clock_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / 1000.0}]
+    set_net_routing -max_length [expr {1.25 * $span + 50.0}] [get_nets [$net getName]]
+    incr clock_nets
+}
+puts "Clock nets held near their span: $clock_nets"
 global_route -congestion_report_file $out_dir/reports/$stage.congestion.rpt
 estimate_parasitics -global_routing
 
