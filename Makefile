@@ -45,7 +45,7 @@ export NETLIST := $(SYNTH_NETLIST)
 include tools/tools.mk
 include tools/backend.mk
 
-.PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-fault picture ci-flow tool-versions \
+.PHONY: all synth floorplan outline place equivalence early check-floorplan check-floorplan-fault picture ci-flow tool-versions \
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     route views check-routed check-routed-fault scan-shift scan-shift-fault routed-picture signoff-route signoff \
     clean FORCE
@@ -110,6 +110,11 @@ $(eval $(call stage_rules,9_repair,$(FLOW_DIR)/8_place.odb))
 $(eval $(call stage_rules,10_detail_place,$(FLOW_DIR)/9_repair.odb))
 
 floorplan: $(FLOW_DIR)/5_scan_swap.odb
+
+# Areas of the floorplan netlist and the outline that 45% utilization gives
+outline: $(FLOW_DIR)/5_scan_swap.odb flow/outline.tcl
+	$(call run_stage,outline)
+	grep -E "^(cells|taps|macros|total|core|die)" $(FLOW_DIR)/outline.log
 
 place: $(FLOW_DIR)/$(LAST_STAGE).odb
 
@@ -327,7 +332,7 @@ tool-versions:
 # Whole sign-off of the routed block, with the own checks that the command does not make
 signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault scan-shift scan-shift-fault bench-sim four-state \
     check-gate-idle
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff_full
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence $(VIEWS_DIR)

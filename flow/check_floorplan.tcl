@@ -15,9 +15,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Targets of the plan
 set aspect_target 1.5
 set aspect_tolerance 0.01
-set utilization_max 55.0
+set utilization_max 50.0
 set edge_channel_range {90.0 110.0}
-set gap_range {59.0 61.0}
+set gap_range {126.5 128.5}
 
 proc um {value} {
     global dbu

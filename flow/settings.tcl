@@ -6,9 +6,9 @@ set out_dir $::env(FLOW_OUT)
 set_thread_count 8
 
 # Outline
-# The core is the plan's estimate until the RTL is frozen.
-set core_width 3030.0
-set core_height 2020.0
+# The frozen RTL's floorplan netlist fills 45% of this core (flow/outline.tcl).
+set core_width 3227.0
+set core_height 2152.0
 set core_margin 10.0
 set site_name unithd
 
@@ -18,7 +18,9 @@ set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set north_row {u_cal_even R0 u_prof0 MX u_prof1 MX u_dist_even R0}
 set south_row {u_cal_odd MX u_prof2 R0 u_sig R0 u_dist_odd MX}
 set macro_edge_channel 100.0
-set macro_gap 60.0
+# The core outgrew the plan's estimate, so the gaps between SRAMs take up the
+# extra width and the side channels stay inside their range.
+set macro_gap 127.5
 set macro_side_channel_min 45.0
 set macro_side_channel_max 60.0
 set macro_halo 5.0
@@ -52,10 +54,10 @@ set chip_strap_width 3.2
 set chip_grid_pitch 54.4
 
 # Placement
-# The placer reads the refiner region's limit against its own target: 80 lowers
-# the region's density by a third, while 45 pushed the refiner out from between
-# its distance-grid banks.
-set place_density 0.60
+# A target near the band's own fill spreads the logic along the data flow
+# instead of packing it round the profile buffers. The placer reads the
+# refiner region's limit against its own target.
+set place_density 0.45
 set refiner_max_density 80
 set channel_blockages 0
 
