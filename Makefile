@@ -45,7 +45,7 @@ export NETLIST := $(SYNTH_NETLIST)
 include tools/tools.mk
 include tools/backend.mk
 
-.PHONY: all synth floorplan outline place equivalence early check-floorplan check-floorplan-fault picture ci-flow tool-versions \
+.PHONY: all synth floorplan outline place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault picture ci-flow tool-versions \
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     route views check-routed check-routed-fault scan-shift scan-shift-fault routed-picture signoff-route signoff \
     clean FORCE
@@ -276,6 +276,14 @@ check-floorplan-fault: $(PLACED_DEF)
 	    > $(BUILD)/check-floorplan-fault.log 2>&1
 	grep "^FAIL orientation/u_prof0" $(BUILD)/check-floorplan-fault.log
 
+# Show that it fails on a chain that ends on a synchronizer's first stage
+check-floorplan-chain-fault: $(PLACED_DEF)
+	LAYOUT_DEF=$(PLACED_DEF) FAULT_DEF=$(FLOW_DIR)/fault_chain_end.def openroad -exit -no_init -threads 8 \
+	    flow/fault_chain_end.tcl > $(BUILD)/fault-chain-end.log 2>&1 || { tail -20 $(BUILD)/fault-chain-end.log; exit 1; }
+	! LAYOUT_DEF=$(FLOW_DIR)/fault_chain_end.def openroad -exit -no_init -threads 8 flow/check_floorplan.tcl \
+	    > $(BUILD)/check-floorplan-chain-fault.log 2>&1
+	grep "^FAIL chain/0: .*ends on synchronizer stage u_core_reset_sync" $(BUILD)/check-floorplan-chain-fault.log
+
 # Picture of the placed layout
 $(STAMPS)/picture: $(PLACED_DEF) flow/picture.tcl FORCE
 	$(refresh)
@@ -287,7 +295,7 @@ runs/placed.png: $(STAMPS)/picture
 picture: runs/placed.png
 
 # Flow part of CI: synthesis to placement, equivalence, early sign-off and the floorplan check
-ci-flow: place equivalence early check-floorplan check-floorplan-fault
+ci-flow: place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault
 
 # Model self-tests
 model-tests:
@@ -337,5 +345,5 @@ signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault scan-shift scan-
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence $(VIEWS_DIR)
 	rm -f $(addprefix $(BUILD)/,equivalence.pass early.pass early.log check-floorplan.pass check-floorplan.log \
-	    check-floorplan-fault.log picture.log routed.png routed-picture.log scan-shift.pass) $(BUILD)/check-routed*
+	    check-floorplan-fault.log check-floorplan-chain-fault.log fault-chain-end.log picture.log routed.png routed-picture.log scan-shift.pass) $(BUILD)/check-routed*
 	rm -rf $(SCAN_DIR)

@@ -67,7 +67,8 @@ set scan_chains {
     ring_clk {22 23}
 }
 set scan_chain_limit 1000
-set scan_first_stage_patterns {*.stage1* *.stage[0]*}
+# The brackets of the reset synchronizers' stage[0] are escaped for string match.
+set scan_first_stage_patterns {*.stage1* {*.stage\[0\]*}}
 
 # Repair
 # The base is signed off at 1.5 ns, but repair aims below 1.0 ns so that the
