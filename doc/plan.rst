@@ -219,10 +219,34 @@ Floorplan
 ---------
 
 The core is a 1.5:1 rectangle. Its area is set so that the floorplan netlist (standard cells with
-scan, taps and the eight macros) fills 45% of it. Each macro is 683.1 x 416.54 um (0.2845 mm2), so
-the eight take 2.276 mm2. With about 0.47 mm2 of standard cells and taps, the core needs
-(2.276 + 0.47) / 0.45 = 6.1 mm2, which is 3.03 x 2.02 mm at 1.5:1. The outline is fixed at RTL freeze
-from the floorplan netlist's measured area.
+scan, taps and the eight macros) fills 45% of it. The plan's first estimate, with about 0.47 mm2 of
+standard cells and taps beside the macros' 2.276 mm2, was 6.1 mm2 or 3.03 x 2.02 mm. The outline was
+fixed at RTL freeze from the frozen netlist's measured areas (``make outline``, on the netlist after
+the scan swap):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Instances
+     - Area
+   * - Standard cells with scan flops
+     - 67,035
+     - 0.765 mm2
+   * - Tap cells
+     - 60,660
+     - 0.076 mm2
+   * - SRAMs, 683.1 x 416.54 um each
+     - 8
+     - 2.276 mm2
+   * - Floorplan netlist
+     -
+     - 3.117 mm2
+
+At 45% the core needs 3.117 / 0.45 = 6.927 mm2, which is 3,223.5 x 2,149.0 um at 1.5:1. The tap count
+grows with the rows, so the outline was sized once more with the taps of the new core. The settings
+ask for 3,227 x 2,152 um, which the rows and sites round to a core of 3,226.4 x 2,148.8 um
+(44.96%). With a 10 um margin the die is 3,247 x 2,172 um.
 
 .. code-block:: text
 
@@ -231,14 +255,17 @@ from the floorplan netlist's measured area.
     south  [ cal_odd  ] [  prof2   ] [   sig    ] [ dist_odd  ]
            ring node, scan and clock pins in the south channel
 
-The macros stand in a north row and a south row of four. Four macros and three 60 um gaps take
-4 x 683.1 + 3 x 60 = 2,912 um of the 3,030 um width, which leaves about 59 um at the west and east
-edges. The rows stand about 100 um in from the north and south core edges, which leaves a band of
-about 2,020 - 2 x (416.5 + 100) = 987 um between them for the logic. The logic runs west to east in
-that band and follows the data flow. Each macro faces the band with the port that carries its stage's
-critical read: port 1 for the profile buffers, port 0 for the calibration and distance banks. The
-refiner's pose multipliers sit between ``u_dist_even`` and ``u_dist_odd``, which is the densest wiring
-in the block, so that region gets a lower placement density.
+The macros stand in a north row and a south row of four. The plan's 60 um gaps would leave 157 um
+at the west and east edges of the frozen core, so the gaps take up the extra width instead. Four
+macros and three 127.5 um gaps take 4 x 683.1 + 3 x 127.5 = 3,115 um of the 3,226 um width, which
+leaves 55.7 um at the west and east edges. The rows stand about 104 um in from the north and south core edges, which leaves
+a band of about 2,149 - 2 x (416.5 + 104) = 1,108 um between them for the logic. The logic runs west
+to east in that band and follows the data flow. Each macro faces the band with the port that carries
+its stage's critical read: port 1 for the profile buffers, port 0 for the calibration and distance
+banks. The refiner's pose multipliers should sit between ``u_dist_even`` and ``u_dist_odd``, which is
+the densest wiring in the block, so that region gets a lower placement density. In the frozen layout
+the placer puts most of the refiner's registers just west of the two banks instead, and the region
+between the banks holds little logic, as the run record of the RTL freeze shows.
 
 The stripe link's pins stand on the west edge at the band, the wear stream's on the east edge at the
 band, and every other pin on the south edge. Signals route on met1 to met4. Met5 carries the chip's

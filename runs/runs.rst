@@ -7,8 +7,9 @@ the stage given. Up to detailed placement, timing is at ss_100C_1v60 with ideal 
 For routed runs, setup is at ss_100C_1v60 with max RC and hold at ff_n40C_1v95 with min RC, both from
 the router's own extraction with propagated clocks, overflow is the global router's, and DRC is the
 detailed router's violation count. For the whole sign-off runs, slack is the sign-off's worst over
-both modes and all corners, and DRC is the kit's deck on the GDS. Area is the design area (cells, taps and the eight SRAMs) with its
-share of the 3.03 x 2.02 mm core.
+both modes and all corners, and DRC is the kit's deck on the GDS. Area is the design area (cells,
+taps and the eight SRAMs) with its share of the core, which is the plan's 3.03 x 2.02 mm estimate up
+to the RTL freeze and 3.226 x 2.149 mm from it on.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +122,33 @@ share of the 3.03 x 2.02 mm core.
      - 0
      - 0
      - 3.17 mm2 (45.9%)
+   * - ``rtl-freeze.rst``, frozen outline, placement density 0.60, not committed
+     - 3a45552, LANES=4
+     - detailed route
+     - +0.490 ns
+     - 0
+     - +0.046 ns
+     - 0
+     - 0
+     - not recorded
+   * - ``rtl-freeze.rst``, frozen outline, density 0.45, whole sign-off stopped
+     - 3a45552, LANES=4, layout 4fa7871
+     - whole sign-off, crossings failed (chain 4 on a reset synchronizer)
+     - +0.650 ns
+     - 0
+     - +0.046 ns
+     - 0
+     - not run
+     - 3.19 mm2 (46.0%)
+   * - third whole sign-off, ``excerpts/signoff-freeze.txt``
+     - 3a45552, LANES=4, layout 8f7d73c
+     - whole sign-off, SIGNOFF PASS
+     - +0.833 ns
+     - 0
+     - +0.038 ns
+     - 0
+     - 0
+     - 3.19 mm2 (46.0%)
 
 Cell counts after synthesis:
 
@@ -162,4 +190,5 @@ Every cell count includes the two clock gates, two tie cells and the eight SRAMs
 writes the layout picture of the latest run, ``placed.png``. ``flow-checks.rst`` shows the flow's own
 checks failing on bad inputs.
 
-``mutants.rst`` records the mutation check and its survivors.
+``mutants.rst`` records the mutation check and its survivors. ``rtl-freeze.rst`` records the RTL
+freeze, its outline and the runs that led to the frozen layout.
