@@ -54,13 +54,13 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=ring",
+      "+test=ring +then=reply_forward",
       "+test=backpressure +seed=2",
       "+test=backpressure +seed=7",
       "+test=edges",
       "+test=late",
       "+test=reset_core",
-      "+test=reset_ring +seed=3",
+      "+test=reset_ring +seed=3 +then=ring_release",
       "+test=reset_cdc +seed=4 +ring_ns=40.29",
       "+test=reset_cdc +seed=9 +ring_ns=39.83",
       "+test=reset_both +seed=5",

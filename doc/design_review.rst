@@ -36,7 +36,8 @@ argument (Sylph-RPE verification, Bench runs).
      - Packets are separated by an idle slot, the node resynchronizes at an idle slot after its
        reset, and a short packet is discarded.
      - ``+test=reset_ring`` (a ring reset ending at each flit of a write, then an access in the
-       first ring cycle), ``+test=ring`` (malformed packets)
+       first ring cycle), ``+test=ring_release`` (a header at each of the first six ring edges after
+       the reset), ``+test=ring`` (malformed packets)
    * - R4
      - A read in flight when the ring resets never gets its promised error reply.
      - serious

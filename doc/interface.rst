@@ -461,6 +461,8 @@ the cycle).
 
 A ring reset alone leaves the engine running and loses no profile. The ring node drops every
 request in flight with no reply and ignores flits until it has seen an idle slot after the reset.
+It first samples ``ring_in`` at the third ``ring_clk`` edge that samples ``ring_rst_n`` high, so the
+earliest header it takes is one sampled at the fourth such edge, after an idle slot at the third.
 ``ring_out_valid`` is low during the reset. A table write in progress may be left with a leading part
 of its burst written, every written word at its own address.
 
@@ -480,6 +482,9 @@ Where requests meet
      - reply status reset
    * - request in flight when the ring resets
      - dropped with no reply
+   * - the node's reply ready while packets for other nodes pass through
+     - the reply waits until the forward buffer and its holding register are empty. Packets that
+       arrive during the reply follow it in their order of arrival.
    * - a column 0 with no free profile buffer
      - a filled profile waiting for the search is discarded, else the new profile is dropped; either
        counts in DROPPED

@@ -76,10 +76,25 @@ Bench runs
        the table read back
    * - ``+test=reset_both``
      - both resets together from an arbitrary state and in mid-traffic, with the tables kept
+   * - ``+test=ring_release``
+     - a read whose header is sampled at each of the first six ring edges after a ring reset, three
+       times over. It must be lost up to the third edge and answered from the fourth, the node must
+       answer the next read after a lost one, and RING_ERR must stay 0.
+   * - ``+test=reply_forward``
+     - reads of one and of ten registers, each followed after one, two and three idle slots by a
+       34-flit packet for another node, then a read followed by two such packets one idle slot
+       apart. Every forwarded packet must come back unchanged and the reply whole and correct, after
+       the forwarded packets. The forwarded packet must also leave ``ring_out`` sooner after the
+       read than the reply does on a quiet ring, or the run no longer holds the reply back.
 
 Resets are applied at their minimum lengths, 16 core cycles and one ring cycle. A run with
 ``+ring_ns`` moves the ring clock by less than 1% so that the two clocks drift through their
 phases.
+
+The sign-off command accepts at most twelve runs, so ``+then=NAME`` starts a second test in the same
+simulation once the first has finished, from its own power-up. ``design.json`` runs
+``ring_release`` after ``reset_ring`` and ``reply_forward`` after ``ring``. Each can also be run
+alone with ``+test=NAME``.
 
 Running the testbench
 ---------------------

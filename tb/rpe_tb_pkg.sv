@@ -13,6 +13,8 @@ package rpe_tb_pkg;
     // Ring packets
     localparam logic [3:0] NODE_ID = 4'h5;
 
+    typedef logic [15:0] flit_list_t[$];
+
     localparam logic [1:0] KIND_READ        = 2'd0;
     localparam logic [1:0] KIND_WRITE       = 2'd1;
     localparam logic [1:0] KIND_READ_REPLY  = 2'd2;

@@ -33,9 +33,10 @@ module rpe_tb_ring_master
     longint unsigned request_end_cycle = 0;
 
     // Packets expected to pass through unchanged
-    logic [15:0] forward_flits[$];
-    int          forward_lengths[$];
-    int unsigned forwarded = 0;
+    logic [15:0]     forward_flits[$];
+    int              forward_lengths[$];
+    int unsigned     forwarded = 0;
+    longint unsigned forward_cycle = 0;
 
     // Packet being received
     logic [15:0]     incoming[$];
@@ -131,6 +132,7 @@ module rpe_tb_ring_master
                 end
                 void'(forward_lengths.pop_front());
                 forwarded++;
+                forward_cycle = incoming_cycle;
                 return;
             end
         end
@@ -160,6 +162,13 @@ module rpe_tb_ring_master
             transmit.push_back({1'b1, flits[i]});
         end
         transmit.push_back({1'b0, 16'h0000});
+    endtask
+
+    // Queue idle slots beyond the one that ends each packet
+    task automatic queue_idle(input int slots);
+        repeat (slots) begin
+            transmit.push_back({1'b0, 16'h0000});
+        end
     endtask
 
     // Forget all state after noise

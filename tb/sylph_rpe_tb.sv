@@ -39,6 +39,7 @@ module sylph_rpe_tb;
 
     // Run state
     string           test_name = "workload";
+    string           next_test = "";
     longint unsigned watchdog_cycles = 400000;
     int              next_sequence = 0;
     bit              finished = 1'b0;
@@ -1427,6 +1428,192 @@ module sylph_rpe_tb;
         stripe.check_pool("after both resets in traffic");
     endtask
 
+    // First header taken after a ring reset
+    // A read whose header is sampled at ring edge k after the release, counting the edges that
+    // sample ring_rst_n high and with the slot before it idle, is lost for k up to 3 and answered
+    // from k = 4 on.
+    task automatic test_ring_release();
+        int status;
+        int first_taken;
+
+        power_up();
+        for (int round = 0; round < 3; round++) begin
+            note($sformatf("read header at each of the first six ring edges after a ring reset, round %0d", round));
+            first_taken = 0;
+            for (int k = 1; k <= 6; k++) begin
+                @(posedge ring_clk);
+                #1;
+                ring_rst_n = 1'b0;
+                fork
+                    // Queue the header in the cycle before the node samples it
+                    begin
+                        #1;
+                        if (k > 1) begin
+                            wait_ring(k - 1);
+                            #1;
+                        end
+                        ring.transact(KIND_READ, SPACE_REGS, REG_ID, 1, k >= 4, status, 60);
+                    end
+                    begin
+                        #(ring_reset_ns);
+                        ring_rst_n = 1'b1;
+                    end
+                join
+
+                if (status != STATUS_NONE && first_taken == 0) begin
+                    first_taken = k;
+                end
+                if (k < 4 && status != STATUS_NONE) begin
+                    fail($sformatf("read with its header at ring edge %0d after a ring reset answered, status %0d", k,
+                                   status));
+                end
+                if (k >= 4) begin
+                    ring.expect_status(status, STATUS_OK, $sformatf("read with its header at ring edge %0d", k));
+                    if (status == STATUS_OK && ring.read_buffer[0] !== ID_VALUE) begin
+                        fail($sformatf("ID reads %08h with the header at ring edge %0d", ring.read_buffer[0], k));
+                    end
+                end
+
+                // Check that the node serves the next request after a lost one
+                if (status == STATUS_NONE) begin
+                    ring.check_register(REG_ID, ID_VALUE, $sformatf("ID after a read lost at ring edge %0d", k));
+                end
+            end
+            note($sformatf("first header taken at ring edge %0d", first_taken));
+        end
+
+        // Flits ignored after a reset are not malformed packets
+        ring.check_register(REG_RING_ERR, 32'd0, "RING_ERR after the lost reads");
+    endtask
+
+    // Own reply behind forwarded packets
+    // A packet for another node that follows a read within three idle slots leaves ring_out before
+    // the reply is ready, so the reply must wait for its end and then go out whole. Two packets one
+    // idle slot apart keep the forward buffer busy, so the reply must follow both.
+    task automatic test_reply_forward();
+        logic [9:0]      addresses[7];
+        logic [31:0]     masks[7];
+        logic [31:0]     values[10];
+        flit_list_t      first;
+        flit_list_t      second;
+        int              status;
+        int              lengths[2];
+        longint unsigned quiet[2];
+        longint unsigned latency;
+        longint unsigned lead;
+        int unsigned     random_state;
+
+        random_state = random_seed(run_seed, 51);
+        power_up();
+
+        // Give the settings random values so that a word out of place shows
+        addresses = '{REG_THRESHOLD, REG_SPACING, REG_N_MIN, REG_NOMINAL, REG_SEARCH_BASE, REG_PIVOT_MIN,
+                      REG_DIST_ORIGIN};
+        masks     = '{32'h0000_00FF, 32'h0000_FFFF, 32'h0000_01FF, 32'hFFFF_FFFF, 32'h0000_01FF,
+                      32'h0000_FFFF, 32'hFFFF_FFFF};
+        values[REG_ID]      = ID_VALUE;
+        values[REG_CONTROL] = 32'd0;
+        values[REG_STATUS]  = 32'd0;
+        for (int i = 0; i < 7; i++) begin
+            values[addresses[i]] = random_next(random_state) & masks[i];
+            ring.write_word(SPACE_REGS, addresses[i], values[addresses[i]], STATUS_OK);
+        end
+
+        // Measure the reply time of a single read and a ten-word burst on a quiet ring
+        lengths = '{1, 10};
+        for (int n = 0; n < 2; n++) begin
+            quiet[n] = 0;
+            for (int trial = 0; trial < 4; trial++) begin
+                @(posedge ring_clk);
+                #1;
+                ring.transact(KIND_READ, SPACE_REGS, REG_ID, lengths[n], 1'b1, status);
+                check_settings_reply(status, lengths[n], values, "quiet read");
+                latency = ring.reply_cycle - ring.request_end_cycle;
+                if (trial == 0 || latency < quiet[n]) begin
+                    quiet[n] = latency;
+                end
+            end
+            note($sformatf("reply to a %0d-word read starts %0d core cycles after the request on a quiet ring",
+                           lengths[n], quiet[n]));
+        end
+
+        // One long packet one to three idle slots behind the read
+        for (int n = 0; n < 2; n++) begin
+            for (int gap = 1; gap <= 3; gap++) begin
+                note($sformatf("%0d-word read, then a 34-flit packet after %0d idle slots", lengths[n], gap));
+                first = foreign_write(random_state);
+                @(posedge ring_clk);
+                #1;
+                fork
+                    ring.transact(KIND_READ, SPACE_REGS, REG_ID, lengths[n], 1'b1, status);
+                    begin
+                        wait_ring(1);
+                        ring.queue_idle(gap - 1);
+                        ring.send_foreign(first);
+                    end
+                join
+                ring.wait_forwarded(100);
+                check_settings_reply(status, lengths[n], values, $sformatf("read %0d idle slots before a packet",
+                                                                           gap));
+                lead = ring.forward_cycle - ring.request_end_cycle;
+                note($sformatf("packet out %0d and reply out %0d core cycles after the request", lead,
+                               ring.reply_cycle - ring.request_end_cycle));
+                if (lead >= quiet[n]) begin
+                    fail($sformatf("forwarded packet out %0d core cycles after the request, not before the reply",
+                                   lead));
+                end
+                if (status == STATUS_OK && ring.reply_cycle <= ring.forward_cycle) begin
+                    fail($sformatf("reply at core cycle %0d ahead of the packet forwarded from core cycle %0d",
+                                   ring.reply_cycle, ring.forward_cycle));
+                end
+            end
+        end
+
+        // Two long packets one idle slot apart
+        note("10-word read, then two 34-flit packets one idle slot apart");
+        first  = foreign_write(random_state);
+        second = foreign_write(random_state);
+        @(posedge ring_clk);
+        #1;
+        fork
+            ring.transact(KIND_READ, SPACE_REGS, REG_ID, 10, 1'b1, status);
+            begin
+                wait_ring(1);
+                ring.send_foreign(first);
+                ring.send_foreign(second);
+            end
+        join
+        ring.wait_forwarded(200);
+        check_settings_reply(status, 10, values, "read before two packets");
+        if (status == STATUS_OK && ring.reply_cycle <= ring.forward_cycle) begin
+            fail($sformatf("reply at core cycle %0d ahead of the second packet, forwarded from core cycle %0d",
+                           ring.reply_cycle, ring.forward_cycle));
+        end
+        note($sformatf("%0d foreign packets passed through", ring.forwarded));
+    endtask
+
+    // Build a 16-word write to node 9, 34 flits
+    function automatic flit_list_t foreign_write(inout int unsigned random_state);
+        flit_list_t flits;
+        flits.push_back(request_header(KIND_WRITE, 4'd9, 4'(random_next(random_state)), 16));
+        flits.push_back(address_flit(SPACE_REGS, 10'(random_next(random_state))));
+        for (int i = 0; i < 32; i++) begin
+            flits.push_back(16'(random_next(random_state)));
+        end
+        return flits;
+    endfunction
+
+    // Check a burst read of the registers from ID on
+    function automatic void check_settings_reply(int status, int words, logic [31:0] values[10], string where);
+        ring.expect_status(status, STATUS_OK, where);
+        for (int i = 0; i < words && status == STATUS_OK; i++) begin
+            if (ring.read_buffer[i] !== values[i]) begin
+                fail($sformatf("%s: register %03h reads %08h, expected %08h", where, 10'(i), ring.read_buffer[i],
+                               values[i]));
+            end
+        end
+    endfunction
+
     // Control outputs known from the first edge after the reset pins fall
     // The design runs unreset for a while first, so that a simulator in four states starts the
     // reset from unknown registers.
@@ -1473,6 +1660,42 @@ module sylph_rpe_tb;
                 ring.check_register(REG_STATUS, 32'd0, "STATUS");
             end
         join
+    endtask
+
+    // Run one test under a watchdog that counts from its start
+    task automatic run_test(input string name);
+        longint unsigned budget;
+        run_name = $sformatf("%s/%0d", name, run_seed);
+        case (name)
+            "edges": begin
+                budget = 100000;
+                for (int k = 0; k < case_count; k++) begin
+                    budget += run_length(k) + 4000;
+                end
+            end
+            "reset_cdc":                     budget = 300000;
+            "xcheck":                        budget = 20000;
+            "ring_release", "reply_forward": budget = 40000;
+            default:                         budget = 200000;
+        endcase
+        watchdog_cycles = core_cycle + budget;
+        note($sformatf("test %s", name));
+
+        case (name)
+            "workload":      test_workload();
+            "ring":          test_ring();
+            "backpressure":  test_backpressure();
+            "edges":         test_edges();
+            "late":          test_late();
+            "reset_core":    test_reset_core();
+            "reset_ring":    test_reset_ring();
+            "reset_cdc":     test_reset_cdc();
+            "reset_both":    test_reset_both();
+            "ring_release":  test_ring_release();
+            "reply_forward": test_reply_forward();
+            "xcheck":        test_xcheck();
+            default:         fail($sformatf("unknown test %s", name));
+        endcase
     endtask
 
     // Run selection
@@ -1525,25 +1748,11 @@ module sylph_rpe_tb;
         note($sformatf("%0d test cases, core clock %0.3f ns, ring clock %0.2f ns", case_count, core_period,
                        ring_period));
 
-        case (test_name)
-            "workload":     begin watchdog_cycles = 200000; test_workload(); end
-            "ring":         begin watchdog_cycles = 200000; test_ring(); end
-            "backpressure": begin watchdog_cycles = 200000; test_backpressure(); end
-            "edges": begin
-                watchdog_cycles = 100000;
-                for (int k = 0; k < case_count; k++) begin
-                    watchdog_cycles += run_length(k) + 4000;
-                end
-                test_edges();
-            end
-            "late":         begin watchdog_cycles = 200000; test_late(); end
-            "reset_core":   begin watchdog_cycles = 200000; test_reset_core(); end
-            "reset_ring":   begin watchdog_cycles = 200000; test_reset_ring(); end
-            "reset_cdc":    begin watchdog_cycles = 300000; test_reset_cdc(); end
-            "reset_both":   begin watchdog_cycles = 200000; test_reset_both(); end
-            "xcheck":       begin watchdog_cycles = 20000; test_xcheck(); end
-            default:        fail($sformatf("unknown test %s", test_name));
-        endcase
+        // A second test may follow in the same simulation, from its own power-up
+        run_test(test_name);
+        if ($value$plusargs("then=%s", next_test)) begin
+            run_test(next_test);
+        end
         finish_run();
     end
 
