@@ -29,3 +29,27 @@ define check_routed
 	CHECK_CORNER=$(2) CHECK_SDC=constraints/$(TOP)_$(1).sdc LAYOUT_DEF=$(3) LAYOUT_SPEF=$(VIEWS_DIR)/$(TOP)_CORNER.spef \
 	    laypnr -exit flow/check_routed.tcl > $(4) 2>&1
 endef
+
+# Timing ECO on the routed base, into $(ECO_DIR)
+define run_eco
+	FLOW_SDC="$(ECO_FLOW_SDC)" ECO_OUT=$(ECO_DIR) laypnr -exit eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+endef
+
+# Figures around the ECO's cells on layout $(1) with parasitics $(2) at corner $(3), into $(4)
+define eco_figures
+	FLOW_SDC="$(ECO_FLOW_SDC)" ECO_TOUCHED=$(ECO_DIR)/touched.txt FIGURE_LAYOUT=$(1) FIGURE_SPEF=$(2) \
+	    FIGURE_CORNER=$(3) FIGURE_OUT=$(4) laypnr -exit eco/figures.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+endef
+
+# Timing view of the ECO layout at one corner
+define write_eco_timing_view
+	VIEW_CORNER=$(1) VIEW_SDC=$(2) ECO_OUT=$(ECO_DIR) laypnr -exit eco/views.tcl > $(ECO_DIR)/$(TOP)_eco_$(1).log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/$(TOP)_eco_$(1).log; exit 1; }
+endef
+
+# Routed check of the ECO layout with the ECO's constraints
+define check_eco_routed
+	CHECK_CORNER=$(2) CHECK_SDC=eco/$(TOP)_eco_$(1).sdc LAYOUT_DEF=$(3) LAYOUT_SPEF=$(ECO_DIR)/$(TOP)_eco_CORNER.spef \
+	    laypnr -exit flow/check_routed.tcl > $(4) 2>&1
+endef
