@@ -48,9 +48,11 @@ include tools/backend.mk
 .PHONY: all synth floorplan outline place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault picture ci-flow tool-versions \
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     route views check-routed check-routed-fault scan-shift scan-shift-fault routed-picture signoff-route signoff \
+    eco eco-cells check-eco check-eco-fault signoff-eco \
     clean FORCE
 
-all: place equivalence early check-floorplan picture route views check-routed routed-picture
+all: place equivalence early check-floorplan picture route views check-routed routed-picture eco check-eco \
+    eco-cells
 
 # Renew a stamp only when the content of its inputs changes, so that a stage
 # reruns on changed content and never on a newer date alone.
@@ -337,13 +339,93 @@ ci:
 tool-versions:
 	$(tool_versions)
 
+# Timing ECO
+# The ECO script edits the routed base database, so the base's RTL and scripts
+# stay as they are and make rebuilds the base first.
+ECO_DIR := $(BUILD)/eco
+ECO := $(ECO_DIR)/$(TOP)_eco
+ECO_FLOW_SDC := eco/$(TOP)_eco_func.sdc constraints/$(TOP)_flow.sdc
+ECO_FILES := eco/eco.tcl eco/$(TOP)_eco_func.sdc eco/$(TOP)_eco_shift.sdc flow/corners.tcl $(FLOW_COMMON)
+
+$(STAMPS)/eco: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef $(ECO_FILES) FORCE
+	$(refresh)
+
+$(ECO).odb: $(STAMPS)/eco
+	mkdir -p $(ECO_DIR)
+	@echo "Timing ECO on $(ROUTED)"
+	$(run_eco)
+	grep -E "^(Pins over|Hold WNS|Setup WNS|ECO cells in all)" $(ECO_DIR)/eco.log
+
+$(addprefix $(ECO),.def .v .lef _slow.spef _typical.spef _fast.spef) $(ECO_DIR)/touched.txt: $(ECO).odb ;
+
+# Hand-off constraints: the base's with the ECO's targets
+$(ECO).sdc: constraints/$(TOP)_func.sdc eco/$(TOP)_eco_func.sdc
+	{ cat constraints/$(TOP)_func.sdc; echo; sed -n '/^# ECO targets/,$$p' eco/$(TOP)_eco_func.sdc; } > $@
+
+$(ECO)_view.sdc: $(ECO).sdc
+	sed '/set_driving_cell/d' $< > $@
+
+$(ECO)_%.lib: $(ECO).odb $(ECO)_%.spef $(ECO)_view.sdc eco/views.tcl
+	$(call write_eco_timing_view,$*,$(ECO)_view.sdc)
+
+$(ECO).gds: $(ECO).odb flow/merge_gds.py
+	$(call merge_gds,$(ECO).def,$@)
+
+ECO_VIEWS := $(addprefix $(ECO),.gds .lef _slow.lib _typical.lib _fast.lib .v _slow.spef _typical.spef _fast.spef .sdc)
+
+eco: $(ECO_VIEWS)
+
+# Cells that the ECO touched, with figures before and after
+$(ECO_DIR)/figures_before_%.txt: $(ECO_DIR)/touched.txt eco/figures.tcl
+	$(call eco_figures,$(ROUTED),$(VIEWS_DIR)/$(TOP)_$*.spef,$*,$@)
+
+$(ECO_DIR)/figures_after_%.txt: $(ECO_DIR)/touched.txt eco/figures.tcl
+	$(call eco_figures,$(ECO).odb,$(ECO)_$*.spef,$*,$@)
+
+ECO_FIGURES := $(addprefix $(ECO_DIR)/figures_,before_slow.txt before_fast.txt after_slow.txt after_fast.txt)
+
+runs/eco-cells.csv: $(ECO_FIGURES) eco/cells_table.py
+	python3 eco/cells_table.py $(ECO_DIR)/touched.txt $(ECO_FIGURES) $@
+
+eco-cells: runs/eco-cells.csv
+
+# ECO limits, and the routed check with the ECO's constraints
+$(BUILD)/check-eco.pass: $(ROUTED_DEF) $(ECO).def $(ECO)_slow.spef $(ECO)_fast.spef eco/check_eco.py \
+    flow/check_routed.tcl flow/judge.tcl
+	@echo "ECO check of $(ECO).def"
+	python3 eco/check_eco.py $(ROUTED_DEF) $(ECO).def > $(BUILD)/check-eco.log 2>&1 || { cat $(BUILD)/check-eco.log; exit 1; }
+	grep -E "^(PASS|FAIL|FIGURE)" $(BUILD)/check-eco.log
+	status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        echo "Mode $$mode, $$corner corner"; \
+	        $(call check_eco_routed,$$mode,$$corner,$(ECO).def,$(BUILD)/check-eco-$$mode-$$corner.log) || status=1; \
+	        grep -E "^(PASS|FAIL|FIGURE)" $(BUILD)/check-eco-$$mode-$$corner.log; \
+	    done; \
+	done; \
+	exit $$status
+	touch $@
+
+check-eco: $(BUILD)/check-eco.pass
+
+# Show that the ECO check fails on a start cell moved by 20 um
+check-eco-fault: $(ECO).def eco/check_eco.py
+	python3 eco/fault_move.py $(ECO).def $(ECO_DIR)/fault_moved.def
+	! python3 eco/check_eco.py $(ROUTED_DEF) $(ECO_DIR)/fault_moved.def > $(BUILD)/check-eco-fault.log 2>&1
+	grep "^FAIL moves: " $(BUILD)/check-eco-fault.log
+
+# Whole sign-off of the ECO revision
+signoff-eco: $(ECO_VIEWS) $(BUILD)/check-eco.pass check-eco-fault runs/eco-cells.csv
+	signoff run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff_eco $(SIGNOFF_FLAGS)
+
 # Whole sign-off of the routed block, with the own checks that the command does not make
 signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault scan-shift scan-shift-fault bench-sim four-state \
-    check-gate-idle
+    check-gate-idle $(ECO_VIEWS) $(BUILD)/check-eco.pass check-eco-fault runs/eco-cells.csv
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff_eco $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence $(VIEWS_DIR)
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence $(VIEWS_DIR) $(ECO_DIR)
 	rm -f $(addprefix $(BUILD)/,equivalence.pass early.pass early.log check-floorplan.pass check-floorplan.log \
 	    check-floorplan-fault.log check-floorplan-chain-fault.log fault-chain-end.log picture.log routed.png routed-picture.log scan-shift.pass) $(BUILD)/check-routed*
 	rm -rf $(SCAN_DIR)

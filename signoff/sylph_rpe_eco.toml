@@ -1,0 +1,77 @@
+include = "signoff/sylph_rpe.limits.toml"
+name = "sylph_rpe_eco"
+
+# ECO targets: 60 ps of hold uncertainty here, and a maximum transition of
+# 1.0 ns in the ECO's constraints
+[[timing.clock]]
+name = ["core_clk", "ring_clk"]
+uncertainty_ns = [0.06, 0.33]
+
+[files]
+synth = "build/synth/sylph_rpe.v"
+def = "build/eco/sylph_rpe_eco.def"
+gds = "build/eco/sylph_rpe_eco.gds"
+
+# Modes, each with the base's constraints and the ECO's targets
+[[mode]]
+name = "func"
+sdc = ["eco/sylph_rpe_eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["eco/sylph_rpe_eco_shift.sdc"]
+
+# The routed base is the start
+[frozen]
+start = "build/flow/15_finish.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the timing ECO adds and sizes cells on the routed base, with SRAMs, pins, power grid and clock tree frozen"
+
+# SRAM abstract with antenna gate areas on its inputs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
+reason = "the SRAM's Liberty limits address and mask pins to 0.04 ns, which no cell meets; the SDC's 1.5 ns holds there"
+
+# Scan added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the registers after the floorplan, and the chains are stitched after the first placement"
+
+# Clock domain crossings of the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.u_request_fifo.wr_gray", "u_ring_cdc.u_request_fifo.rd_gray", "u_ring_cdc.u_reply_fifo.wr_gray", "u_ring_cdc.u_reply_fifo.rd_gray"]
+reason = "Gray pointers of the two ring FIFOs, each into a two-flop synchronizer on the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.error_toggle"]
+reason = "the ring side's error reply toggles once a request, into a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.u_request_fifo.storage", "u_ring_cdc.u_reply_fifo.storage"]
+reason = "a FIFO word is read only behind the synchronized write pointer, so it stands still while the other clock reads it"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset input releases through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage[1]", "u_ring_reset_sync.stage[1]"]
+reason = "each domain's synchronized reset clears the other side of the ring crossing through a two-flop synchronizer"
+
+# Register removed in synthesis
+[[retimed]]
+registers = ["u_resampler.*"]
+reason = "synthesis removes u_resampler.u_angle_cordic.angle[6][0], which feeds only itself and an unused output bit, and without it the register check pairs none of the resampler's pipeline; make equivalence proves the placed netlist equal to the RTL, and the random runs cover the resampler"
