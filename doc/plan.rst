@@ -320,3 +320,12 @@ SRAMs, pins, power grid and clock tree frozen, at most 1,500 cells added or resi
 more than 10 um. The base is signed off at 1.5 ns and 0.04 ns, but its electrical repair and its clock
 tree aim below 1.0 ns, because a clock net cannot be mended once the tree is frozen. Each routed base
 reports how many nets exceed 1.0 ns and how many endpoints hold by less than 0.06 ns.
+
+The ECO is a script on the routed base database (``make eco``), so the base's RTL, constraints and
+layout scripts stay as they are and ``make`` rebuilds the base first. Its constraints source the
+base's of each mode and add the two new targets. The script keeps the clock tree from repair and
+locks every start cell, mends transition with 8% of the limit in hand and hold with 15 ps in hand,
+places only the new cells, and routes again only the nets whose pins changed. ``make check-eco`` holds
+the result to 1,500 cells and 10 um of movement, and ``runs/eco-cells.csv`` lists every cell that the
+ECO touched with its figures before and after. The ECO revision has its own sign-off configuration
+with the same locked limits, 60 ps of hold uncertainty and a ``[frozen]`` table against the base.

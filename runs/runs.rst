@@ -149,6 +149,15 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 0
      - 0
      - 3.19 mm2 (46.0%)
+   * - ``eco.rst``, timing ECO on that base, ``excerpts/signoff-eco.txt``
+     - 3a45552, LANES=4, ECO 65196f3
+     - whole ECO sign-off, SIGNOFF PASS, hold with 60 ps uncertainty
+     - +0.833 ns
+     - 0
+     - +0.074 ns
+     - 0
+     - 0
+     - 3.19 mm2 (46.0%)
 
 Cell counts after synthesis:
 
@@ -191,4 +200,5 @@ writes the layout picture of the latest run, ``placed.png``. ``flow-checks.rst``
 checks failing on bad inputs.
 
 ``mutants.rst`` records the mutation check and its survivors. ``rtl-freeze.rst`` records the RTL
-freeze, its outline and the runs that led to the frozen layout.
+freeze, its outline and the runs that led to the frozen layout. ``eco.rst`` records the timing ECO,
+and ``eco-cells.csv``, which ``make eco-cells`` writes, lists every cell that it touched.
