@@ -167,7 +167,11 @@ The sign-off command checks the routed block. The project's own checks cover wha
    * - ``make check-routed``
      - skew and insertion of both trees, hold-buffer share of the cell area, and the load of the
        timing ECO (pins over 1.0 ns of transition, endpoints holding by less than 60 ps)
+   * - ``make check-eco``
+     - cells that the ECO added or resized (at most 1,500) and how far start cells moved (at most
+       10 um) against the routed base, and the routed check above with the ECO's constraints
 
 Each has a target with the suffix ``-fault`` that runs it on a damaged copy and expects it to fail,
 except the four-state and clock-gate checks, whose failing runs are described above and in the run
-records.
+records. The floorplan check has a second one, ``make check-floorplan-chain-fault``, with a scan
+chain moved to end on a reset synchronizer's first stage.
