@@ -9,10 +9,11 @@ export VIEWS_OUT := $(VIEWS_DIR)
 # First routing pass without the router's own antenna cure
 export ROUTE_OPTIONS := -skip_antennas
 
-# Timing view of one corner, in a session with only that corner loaded
+# Timing view $(4)_$(1).lib of layout $(3) at corner $(1), in a session with only
+# that corner loaded, with constraints $(2) and the parasitics beside the view
 define write_timing_view
-	VIEW_CORNER=$(1) VIEW_SDC=$(2) laypnr -exit flow/views.tcl > $(VIEWS_DIR)/$(TOP)_$(1).log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/$(TOP)_$(1).log; exit 1; }
+	VIEW_CORNER=$(1) VIEW_SDC=$(2) VIEW_LAYOUT=$(3) VIEW_NAME=$(notdir $(4)) VIEWS_OUT=$(dir $(4)) \
+	    laypnr -exit flow/views.tcl > $(4)_$(1).log 2>&1 || { tail -20 $(4)_$(1).log; exit 1; }
 endef
 
 # GDS from the final DEF, with the kit's layouts of the cells and the SRAM
@@ -24,10 +25,10 @@ define merge_gds
 	tail -2 $(basename $(2))_gds.log
 endef
 
-# Clock trees, hold padding and ECO load of a routed DEF in one mode at one corner
+# Clock trees, hold padding and ECO load of routed DEF $(3) with constraints $(1)
+# at corner $(2), parasitics $(5) (CORNER in the name), into log $(4)
 define check_routed
-	CHECK_CORNER=$(2) CHECK_SDC=constraints/$(TOP)_$(1).sdc LAYOUT_DEF=$(3) LAYOUT_SPEF=$(VIEWS_DIR)/$(TOP)_CORNER.spef \
-	    laypnr -exit flow/check_routed.tcl > $(4) 2>&1
+	CHECK_CORNER=$(2) CHECK_SDC=$(1) LAYOUT_DEF=$(3) LAYOUT_SPEF=$(5) laypnr -exit flow/check_routed.tcl > $(4) 2>&1
 endef
 
 # Timing ECO on the routed base, into $(ECO_DIR)
@@ -42,14 +43,3 @@ define eco_figures
 	    FIGURE_CORNER=$(3) FIGURE_OUT=$(4) laypnr -exit eco/figures.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
 endef
 
-# Timing view of the ECO layout at one corner
-define write_eco_timing_view
-	VIEW_CORNER=$(1) VIEW_SDC=$(2) ECO_OUT=$(ECO_DIR) laypnr -exit eco/views.tcl > $(ECO_DIR)/$(TOP)_eco_$(1).log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/$(TOP)_eco_$(1).log; exit 1; }
-endef
-
-# Routed check of the ECO layout with the ECO's constraints
-define check_eco_routed
-	CHECK_CORNER=$(2) CHECK_SDC=eco/$(TOP)_eco_$(1).sdc LAYOUT_DEF=$(3) LAYOUT_SPEF=$(ECO_DIR)/$(TOP)_eco_CORNER.spef \
-	    laypnr -exit flow/check_routed.tcl > $(4) 2>&1
-endef
