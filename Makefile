@@ -129,10 +129,11 @@ $(eval $(call stage_rules,11_cts,$(FLOW_DIR)/10_detail_place.odb $(BACKEND_COMMO
 $(eval $(call stage_rules,12_cts_repair,$(FLOW_DIR)/11_cts.odb $(BACKEND_COMMON)))
 $(eval $(call stage_rules,13_global_route,$(FLOW_DIR)/12_cts_repair.odb $(BACKEND_COMMON)))
 $(eval $(call stage_rules,14_detail_route,$(FLOW_DIR)/13_global_route.odb $(BACKEND_COMMON)))
-$(eval $(call stage_rules,15_finish,$(FLOW_DIR)/14_detail_route.odb $(BACKEND_COMMON)))
+$(eval $(call stage_rules,15_finish,$(FLOW_DIR)/14_detail_route.odb $(BACKEND_COMMON) flow/write_views.tcl))
 
 ROUTED := $(FLOW_DIR)/15_finish.odb
 ROUTED_DEF := $(FLOW_DIR)/15_finish.def
+ROUTED_SPEF := $(VIEWS_DIR)/$(TOP)_CORNER.spef
 
 route: $(ROUTED)
 
@@ -148,8 +149,9 @@ $(VIEWS_DIR)/$(TOP)_view.sdc: constraints/$(TOP)_func.sdc
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(ROUTED) $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_view.sdc flow/views.tcl
-	$(call write_timing_view,$*,$(VIEWS_DIR)/$(TOP)_view.sdc)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(ROUTED) $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_view.sdc flow/views.tcl \
+    flow/load_corner.tcl
+	$(call write_timing_view,$*,$(VIEWS_DIR)/$(TOP)_view.sdc,$(ROUTED),$(VIEWS_DIR)/$(TOP))
 
 $(VIEWS_DIR)/$(TOP).gds: $(ROUTED) flow/merge_gds.py
 	$(call merge_gds,$(ROUTED_DEF),$@)
@@ -158,18 +160,25 @@ VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _slow.lib _typical.lib _fast.
 
 views: $(VIEWS)
 
-# Clock trees, hold padding and ECO load of the routed layout
-$(BUILD)/check-routed.pass: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef flow/check_routed.tcl flow/judge.tcl
-	@echo "Routed check of $(ROUTED_DEF)"
+# Routed check of layout $(2) in both modes at both corners, with constraints
+# $(1)MODE.sdc, parasitics $(3) and logs $(4)MODE-CORNER.log
+define routed_checks
 	status=0; \
 	for mode in func shift; do \
 	    for corner in slow fast; do \
 	        echo "Mode $$mode, $$corner corner"; \
-	        $(call check_routed,$$mode,$$corner,$(ROUTED_DEF),$(BUILD)/check-routed-$$mode-$$corner.log) || status=1; \
-	        grep -E "^(PASS|FAIL|FIGURE)" $(BUILD)/check-routed-$$mode-$$corner.log; \
+	        $(call check_routed,$(1)$$mode.sdc,$$corner,$(2),$(4)$$mode-$$corner.log,$(3)) || status=1; \
+	        grep -E "^(PASS|FAIL|FIGURE)" $(4)$$mode-$$corner.log; \
 	    done; \
 	done; \
 	exit $$status
+endef
+
+# Clock trees, hold padding and ECO load of the routed layout
+$(BUILD)/check-routed.pass: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef flow/check_routed.tcl flow/judge.tcl \
+    flow/load_corner.tcl
+	@echo "Routed check of $(ROUTED_DEF)"
+	$(call routed_checks,constraints/$(TOP)_,$(ROUTED_DEF),$(ROUTED_SPEF),$(BUILD)/check-routed-)
 	touch $@
 
 check-routed: $(BUILD)/check-routed.pass
@@ -181,7 +190,7 @@ check-routed-fault: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef
 	    -e 's/ _0([0-9]+)_ / hold_0\1_ /g' \
 	    -e '/^    - (rebuffer|load_slew|output|input|antbuf)/s/sky130_fd_sc_hd__buf_[0-9]+ /sky130_fd_sc_hd__buf_1 /' \
 	    $(ROUTED_DEF) > $(FLOW_DIR)/fault_routed.def
-	! $(call check_routed,func,slow,$(FLOW_DIR)/fault_routed.def,$(BUILD)/check-routed-fault.log)
+	! $(call check_routed,constraints/$(TOP)_func.sdc,slow,$(FLOW_DIR)/fault_routed.def,$(BUILD)/check-routed-fault.log,$(ROUTED_SPEF))
 	grep -E "^FAIL (hold_share|clock/core_clk/slow/registers|eco_load)" $(BUILD)/check-routed-fault.log
 
 # Scan shift through every chain of a netlist
@@ -345,7 +354,8 @@ tool-versions:
 ECO_DIR := $(BUILD)/eco
 ECO := $(ECO_DIR)/$(TOP)_eco
 ECO_FLOW_SDC := eco/$(TOP)_eco_func.sdc constraints/$(TOP)_flow.sdc
-ECO_FILES := eco/eco.tcl eco/$(TOP)_eco_func.sdc eco/$(TOP)_eco_shift.sdc flow/corners.tcl $(FLOW_COMMON)
+ECO_FILES := eco/eco.tcl eco/$(TOP)_eco_func.sdc eco/$(TOP)_eco_shift.sdc flow/corners.tcl flow/write_views.tcl \
+    $(FLOW_COMMON)
 
 $(STAMPS)/eco: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef $(ECO_FILES) FORCE
 	$(refresh)
@@ -365,8 +375,8 @@ $(ECO).sdc: constraints/$(TOP)_func.sdc eco/$(TOP)_eco_func.sdc
 $(ECO)_view.sdc: $(ECO).sdc
 	sed '/set_driving_cell/d' $< > $@
 
-$(ECO)_%.lib: $(ECO).odb $(ECO)_%.spef $(ECO)_view.sdc eco/views.tcl
-	$(call write_eco_timing_view,$*,$(ECO)_view.sdc)
+$(ECO)_%.lib: $(ECO).odb $(ECO)_%.spef $(ECO)_view.sdc flow/views.tcl flow/load_corner.tcl
+	$(call write_timing_view,$*,$(ECO)_view.sdc,$(ECO).odb,$(ECO))
 
 $(ECO).gds: $(ECO).odb flow/merge_gds.py
 	$(call merge_gds,$(ECO).def,$@)
@@ -376,10 +386,10 @@ ECO_VIEWS := $(addprefix $(ECO),.gds .lef _slow.lib _typical.lib _fast.lib .v _s
 eco: $(ECO_VIEWS)
 
 # Cells that the ECO touched, with figures before and after
-$(ECO_DIR)/figures_before_%.txt: $(ECO_DIR)/touched.txt eco/figures.tcl
+$(ECO_DIR)/figures_before_%.txt: $(ECO_DIR)/touched.txt eco/figures.tcl flow/load_corner.tcl
 	$(call eco_figures,$(ROUTED),$(VIEWS_DIR)/$(TOP)_$*.spef,$*,$@)
 
-$(ECO_DIR)/figures_after_%.txt: $(ECO_DIR)/touched.txt eco/figures.tcl
+$(ECO_DIR)/figures_after_%.txt: $(ECO_DIR)/touched.txt eco/figures.tcl flow/load_corner.tcl
 	$(call eco_figures,$(ECO).odb,$(ECO)_$*.spef,$*,$@)
 
 ECO_FIGURES := $(addprefix $(ECO_DIR)/figures_,before_slow.txt before_fast.txt after_slow.txt after_fast.txt)
@@ -391,19 +401,11 @@ eco-cells: runs/eco-cells.csv
 
 # ECO limits, and the routed check with the ECO's constraints
 $(BUILD)/check-eco.pass: $(ROUTED_DEF) $(ECO).def $(ECO)_slow.spef $(ECO)_fast.spef eco/check_eco.py \
-    flow/check_routed.tcl flow/judge.tcl
+    flow/check_routed.tcl flow/judge.tcl flow/load_corner.tcl
 	@echo "ECO check of $(ECO).def"
 	python3 eco/check_eco.py $(ROUTED_DEF) $(ECO).def > $(BUILD)/check-eco.log 2>&1 || { cat $(BUILD)/check-eco.log; exit 1; }
 	grep -E "^(PASS|FAIL|FIGURE)" $(BUILD)/check-eco.log
-	status=0; \
-	for mode in func shift; do \
-	    for corner in slow fast; do \
-	        echo "Mode $$mode, $$corner corner"; \
-	        $(call check_eco_routed,$$mode,$$corner,$(ECO).def,$(BUILD)/check-eco-$$mode-$$corner.log) || status=1; \
-	        grep -E "^(PASS|FAIL|FIGURE)" $(BUILD)/check-eco-$$mode-$$corner.log; \
-	    done; \
-	done; \
-	exit $$status
+	$(call routed_checks,eco/$(TOP)_eco_,$(ECO).def,$(ECO)_CORNER.spef,$(BUILD)/check-eco-)
 	touch $@
 
 check-eco: $(BUILD)/check-eco.pass

@@ -193,26 +193,9 @@ puts "ECO cells in all: [llength $records]"
 set out_dir $eco_dir
 set stage ${design_top}_eco
 source $flow_dir/save.tcl
-set physical_masters {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[regexp {__(fill|tapvpwrvgnd|decap)_} [$master getName]]} {
-            lappend physical_masters [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical_masters $eco_dir/$stage.v
-write_abstract_lef -bloat_occupied_layers $eco_dir/$stage.lef
-
-# Extract each corner with its own rules
-set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-foreach {corner rc} {slow max fast min typical nom} {
-    extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rc.calibre
-    write_spef $eco_dir/${stage}_$corner.spef
-}
-foreach corner {slow fast} {
-    read_spef -corner $corner $eco_dir/${stage}_$corner.spef
-}
+set views_dir $eco_dir
+set view_name $stage
+source $flow_dir/write_views.tcl
 puts "Pins over 1.0 ns after the ECO: [sta::max_slew_violation_count]"
 puts [format "Hold WNS after the ECO: slow %.3f, fast %.3f" [worst_slack -min -corner slow] \
     [worst_slack -min -corner fast]]

@@ -2,12 +2,8 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set corner $::env(FIGURE_CORNER)
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
-read_lef $::env(SRAM_LEF)
-read_liberty [dict get [list slow $::env(SLOW_LIB) fast $::env(FAST_LIB)] $corner]
-read_liberty $::env(SRAM_LIB)
-read_db $::env(FIGURE_LAYOUT)
+set layout $::env(FIGURE_LAYOUT)
+source $flow_dir/load_corner.tcl
 
 # Time in the repair's view: the ECO's functional constraints with the
 # layout's additions, so that scan paths are timed too

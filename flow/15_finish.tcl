@@ -17,26 +17,7 @@ check_placement -verbose
 # Extraction drops the router's patches, so these come first.
 source $flow_dir/save.tcl
 set views_dir $::env(VIEWS_OUT)
-file mkdir $views_dir
-set physical_masters {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[regexp {__(fill|tapvpwrvgnd|decap)_} [$master getName]]} {
-            lappend physical_masters [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical_masters $views_dir/$design_top.v
-write_abstract_lef -bloat_occupied_layers $views_dir/$design_top.lef
-
-# Extract each corner with its own rules, and the typical one for its view
-set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-foreach {corner rc} {slow max fast min typical nom} {
-    extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rc.calibre
-    write_spef $views_dir/${design_top}_$corner.spef
-}
-foreach corner {slow fast} {
-    read_spef -corner $corner $views_dir/${design_top}_$corner.spef
-}
+set view_name $design_top
+source $flow_dir/write_views.tcl
 
 source $flow_dir/report.tcl

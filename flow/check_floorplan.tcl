@@ -17,7 +17,7 @@ set aspect_target 1.5
 set aspect_tolerance 0.01
 set utilization_max 50.0
 set edge_channel_range {90.0 110.0}
-set gap_range {126.5 128.5}
+set gap_range [list [expr {$macro_gap - 1.0}] [expr {$macro_gap + 1.0}]]
 
 proc um {value} {
     global dbu

@@ -15,13 +15,9 @@ set eco_hold_uncertainty 0.060
 
 # Load the routed layout with the parasitics of one corner
 set corner $::env(CHECK_CORNER)
-puts "Reading $::env(LAYOUT_DEF) at the $corner corner"
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
-read_lef $::env(SRAM_LEF)
-read_liberty [dict get [list slow $::env(SLOW_LIB) fast $::env(FAST_LIB)] $corner]
-read_liberty $::env(SRAM_LIB)
-read_def $::env(LAYOUT_DEF)
+set layout $::env(LAYOUT_DEF)
+puts "Reading $layout at the $corner corner"
+source $flow_dir/load_corner.tcl
 set clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
