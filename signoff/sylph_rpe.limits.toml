@@ -76,3 +76,9 @@ max = 2250
 [[goal]]
 figure = "bench_latency_cycles"   # FIGURE latency_cycles: last stripe point to last wear word
 max = 4750
+
+# Outline fixed at RTL freeze: the frozen netlist fills 45% of a 1.5:1 core,
+# which rows and sites round to a die of 3,247 x 2,172 um.
+[[goal]]
+figure = "die_area_um2"
+max = 7060000
