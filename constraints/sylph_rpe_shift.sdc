@@ -15,11 +15,9 @@ create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
 set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
-# Test mode and shift
-# scan_mode bypasses the reset synchronizers and deselects the SRAMs, and
-# scan_en selects the scan input of every register and opens both clock gates.
+# Test mode
+# scan_mode bypasses the reset synchronizers and deselects the SRAMs.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Variation
 set_timing_derate -early -cell_delay 0.95
@@ -44,6 +42,15 @@ set tester_budget [expr {0.5 * $shift_period}]
 # Scan chains 0 to 21 shift on core_clk and chains 22 and 23 on ring_clk
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21}
 set ring_chains {22 23}
+
+# Scan enable
+# scan_en is timed as a tester input on both clocks rather than held at 1, so
+# that its buffer tree to every scan flop and both clock gates gets a delay and
+# transition check. The functional D paths are then timed at the shift period too.
+set_input_delay -max $tester_budget {*}[at_mean_arrival core_clk] [get_ports scan_en]
+set_input_delay -min 0.0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
+set_input_delay -max $tester_budget {*}[at_mean_arrival ring_clk] -add_delay [get_ports scan_en]
+set_input_delay -min 0.0 {*}[at_mean_arrival ring_clk] -add_delay [get_ports scan_en]
 
 # Ports on core_clk
 set core_inputs [concat [get_ports {core_rst_n stripe_valid stripe_column* stripe_row* stripe_intensity* wear_ready}] \

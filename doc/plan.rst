@@ -187,9 +187,17 @@ Clocks, resets and modes
      - 40 ns (25 MHz), asynchronous to ``core_clk``
      - ring node and the ring side of both crossing FIFOs
 
-The ``func`` mode runs both clocks at these periods. The ``shift`` mode runs both clock ports at
-40 ns with ``scan_mode`` and ``scan_en`` high. Setup uncertainty is 0.33 ns in every mode. Hold
-uncertainty is 0.04 ns in the base revision and 0.06 ns after the timing ECO.
+The ``func`` mode runs both clocks at these periods with ``scan_mode`` and ``scan_en`` held low.
+The ``shift`` mode runs both clock ports at 40 ns with ``scan_mode`` held high. Setup uncertainty is
+0.33 ns in every mode. Hold uncertainty is 0.04 ns in the base revision and 0.06 ns after the timing
+ECO.
+
+In the ``shift`` mode ``scan_en`` is timed as a tester input on both clocks, with the tester's budget
+of half the period, and is not held constant. Its buffer tree reaches every scan flop and the SCE pins
+of both clock gates, and only a timed input gives that tree a delay and a transition check at
+sign-off. Because ``scan_en`` can then take either value, the functional D inputs are timed in this
+mode as well, at the 40 ns period. They close with a wide margin, since the same paths meet
+11.111 ns in the ``func`` mode.
 
 Clock gates ``u_cg_lanes`` and ``u_cg_refiner`` (``sky130_fd_sc_hd__sdlclkp_4``) stop the correlation
 lanes and the refiner's datapath whenever their stage is idle. ``scan_en`` opens both through the
