@@ -61,8 +61,8 @@
       "+test=late",
       "+test=reset_core",
       "+test=reset_ring +seed=3 +then=ring_release",
-      "+test=reset_cdc +seed=4 +ring_ns=40.29",
-      "+test=reset_cdc +seed=9 +ring_ns=39.83",
+      "+test=reset_cdc +seed=4 +ring_ns=40.29 +then=reset_request",
+      "+test=reset_cdc +seed=9 +ring_ns=39.83 +then=reset_request",
       "+test=reset_both +seed=5",
       "+test=reset_both +seed=6 +ring_ns=40.17"
     ]

@@ -1343,6 +1343,159 @@ module sylph_rpe_tb;
         next_sequence = 0;
     endtask
 
+    // Core reset after a request has been accepted
+    // The reset falls in each core cycle from the ring edge that takes the request's last flit to
+    // three ring cycles after the reply of a quiet ring has left. Every request must get exactly
+    // one reply, status reset or the whole correct reply. A read queued as the reset pin rises is
+    // accepted at the fifth ring edge after it at the earliest, later than the core's own release
+    // and the three ring cycles that the node may take after it, so it must be answered ok.
+    bit request_done = 1'b0;
+
+    task automatic test_reset_request();
+        logic [1:0]      kinds[2];
+        logic [9:0]      addresses[2];
+        string           names[2];
+        string           where;
+        int              last_flit[2];
+        int              span[2];
+        int              whole[2];
+        int              refused[2];
+        int              words;
+        int              status;
+        int              next_status;
+        int              written;
+        int              taken;
+        int unsigned     replies;
+        int unsigned     requests;
+        logic [31:0]     kept[6];
+        logic [31:0]     current[6];
+        logic [31:0]     fresh[6];
+        logic [31:0]     answer[16];
+        longint unsigned start_ring;
+        int unsigned     random_state;
+
+        random_state = random_seed(run_seed, 61);
+        power_up();
+
+        // Six-word bursts, so that a request and a reply each overfill a four-entry crossing FIFO
+        words     = 6;
+        kinds     = '{KIND_READ, KIND_WRITE};
+        names     = '{"read", "write"};
+        addresses = '{10'd40, 10'd60};
+        last_flit = '{3, 3 + 2 * words};
+
+        // Fill the words that the read returns and that the write replaces
+        for (int i = 0; i < words; i++) begin
+            kept[i]              = random_next(random_state);
+            ring.write_buffer[i] = kept[i];
+        end
+        ring.transact(KIND_WRITE, SPACE_SIGNATURE, addresses[0], words, 1'b1, status);
+        ring.expect_status(status, STATUS_OK, "write the words to read");
+        for (int i = 0; i < words; i++) begin
+            current[i]           = random_next(random_state);
+            ring.write_buffer[i] = current[i];
+        end
+        ring.transact(KIND_WRITE, SPACE_SIGNATURE, addresses[1], words, 1'b1, status);
+        ring.expect_status(status, STATUS_OK, "write the words to replace");
+
+        // Time each request on a quiet ring, counted from the edge before its header is driven
+        for (int k = 0; k < 2; k++) begin
+            @(posedge ring_clk);
+            #1;
+            start_ring = ring_cycle;
+            ring.transact(kinds[k], SPACE_SIGNATURE, addresses[k], words, 1'b1, status);
+            ring.expect_status(status, STATUS_OK, {names[k], " on a quiet ring"});
+            taken   = int'(ring_cycle - start_ring) - last_flit[k];
+            span[k] = int'($ceil(real'(taken + 3) * ring_period / core_period));
+            note($sformatf("%s of %0d words answered %0d ring cycles after its last flit, resets in %0d core cycles",
+                           names[k], words, taken, span[k] + 1));
+        end
+
+        replies  = ring.replies;
+        requests = 0;
+        for (int k = 0; k < 2; k++) begin
+            note($sformatf("core reset in each core cycle after the last flit of a %s", names[k]));
+            whole[k]   = 0;
+            refused[k] = 0;
+            for (int offset = 0; offset <= span[k]; offset++) begin
+                if (kinds[k] == KIND_WRITE) begin
+                    for (int i = 0; i < words; i++) begin
+                        fresh[i]             = random_next(random_state);
+                        ring.write_buffer[i] = fresh[i];
+                    end
+                end
+
+                // Send the request, reset the core, and read as soon as the reset ends
+                where        = $sformatf("%s with a core reset %0d core cycles after its last flit", names[k],
+                                         offset);
+                request_done = 1'b0;
+                @(posedge ring_clk);
+                #1;
+                fork
+                    begin
+                        ring.transact(kinds[k], SPACE_SIGNATURE, addresses[k], words, 1'b1, status);
+                        answer       = ring.read_buffer;
+                        request_done = 1'b1;
+                    end
+                    begin
+                        wait_ring(last_flit[k]);
+                        wait_core(offset);
+                        #1;
+                        pulse_core_reset(core_reset_ns);
+                        wait (request_done);
+                        ring.transact(KIND_READ, SPACE_SIGNATURE, addresses[1], words, 1'b1, next_status);
+                    end
+                join
+                requests += 2;
+
+                // Check the reply to the request
+                if (status == STATUS_OK) begin
+                    whole[k]++;
+                end else if (status == STATUS_RESET) begin
+                    refused[k]++;
+                end else if (status != STATUS_NONE) begin
+                    fail($sformatf("%s: status %0d", where, status));
+                end
+                for (int i = 0; i < words && kinds[k] == KIND_READ && status == STATUS_OK; i++) begin
+                    if (answer[i] !== kept[i]) begin
+                        fail($sformatf("%s: word %0d reads %08h, expected %08h", where, addresses[0] + i, answer[i],
+                                       kept[i]));
+                    end
+                end
+
+                // Check the read after the reset, and what the write left behind
+                ring.expect_status(next_status, STATUS_OK, {"read as the reset ends, ", where});
+                if (next_status != STATUS_OK) begin
+                    continue;
+                end
+                written = 0;
+                for (int i = 0; i < words; i++) begin
+                    if (kinds[k] == KIND_WRITE && ring.read_buffer[i] === fresh[i] && written == i) begin
+                        written++;
+                    end else if (ring.read_buffer[i] !== current[i]) begin
+                        fail($sformatf("%s: word %0d reads %08h, old %08h", where, addresses[1] + i,
+                                       ring.read_buffer[i], current[i]));
+                    end
+                end
+                if (kinds[k] == KIND_WRITE && status == STATUS_OK && written != words) begin
+                    fail($sformatf("%s: answered ok with %0d of %0d words written", where, written, words));
+                end
+                for (int i = 0; i < words; i++) begin
+                    current[i] = ring.read_buffer[i];
+                end
+            end
+            note($sformatf("%ss answered whole %0d times, with status reset %0d times", names[k], whole[k],
+                           refused[k]));
+        end
+
+        // Wait for any late second reply, which arrives as an unexpected packet
+        wait_ring(100);
+        if (ring.replies - replies != requests) begin
+            fail($sformatf("%0d replies to %0d requests", ring.replies - replies, requests));
+        end
+        ring.check_register(REG_RING_ERR, 32'd0, "RING_ERR after the reset sweep");
+    endtask
+
     // Both resets together, from a random state and in mid-traffic
     task automatic test_reset_both();
         int              c;
@@ -1676,6 +1829,7 @@ module sylph_rpe_tb;
             "reset_cdc":                     budget = 300000;
             "xcheck":                        budget = 20000;
             "ring_release", "reply_forward": budget = 40000;
+            "reset_request":                 budget = 100000;
             default:                         budget = 200000;
         endcase
         watchdog_cycles = core_cycle + budget;
@@ -1693,6 +1847,7 @@ module sylph_rpe_tb;
             "reset_both":    test_reset_both();
             "ring_release":  test_ring_release();
             "reply_forward": test_reply_forward();
+            "reset_request": test_reset_request();
             "xcheck":        test_xcheck();
             default:         fail($sformatf("unknown test %s", name));
         endcase
