@@ -58,7 +58,7 @@
       "+test=backpressure +seed=2",
       "+test=backpressure +seed=7",
       "+test=edges",
-      "+test=late",
+      "+test=late +then=grid_low",
       "+test=reset_core",
       "+test=reset_ring +seed=3 +then=ring_release",
       "+test=reset_cdc +seed=4 +ring_ns=40.29 +then=reset_request",

@@ -11,6 +11,7 @@ package rpe_tb_cases;
     logic [31:0] calibration[1024];
     logic [31:0] signature[512];
     logic [31:0] distance[1024];
+    logic [31:0] distance_low[1024];
     logic [63:0] points[POINT_LIMIT];
     logic [31:0] expected[RECORD_LIMIT * RECORD_WORDS];
     logic [31:0] record_timing[2 * RECORD_LIMIT];
@@ -57,14 +58,15 @@ package rpe_tb_cases;
         if (loaded) begin
             return;
         end
-        if (!present("cal.hex") || !present("sig.hex") || !present("dist.hex") || !present("points.hex")
-            || !present("expect.hex") || !present("records.hex") || !present("index.hex")
-            || !present("index.txt")) begin
+        if (!present("cal.hex") || !present("sig.hex") || !present("dist.hex") || !present("dist_low.hex")
+            || !present("points.hex") || !present("expect.hex") || !present("records.hex")
+            || !present("index.hex") || !present("index.txt")) begin
             return;
         end
         $readmemh({directory, "/cal.hex"}, calibration);
         $readmemh({directory, "/sig.hex"}, signature);
         $readmemh({directory, "/dist.hex"}, distance);
+        $readmemh({directory, "/dist_low.hex"}, distance_low);
         $readmemh({directory, "/points.hex"}, points);
         $readmemh({directory, "/expect.hex"}, expected);
         $readmemh({directory, "/records.hex"}, record_timing);

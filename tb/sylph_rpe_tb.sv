@@ -208,11 +208,14 @@ module sylph_rpe_tb;
         end
     endtask
 
+    // Distance table in use, the second one only for case grid_low
+    bit low_grid = 1'b0;
+
     function automatic logic [31:0] table_word(logic [3:0] space, int address);
         case (space)
             SPACE_CALIBRATION: return calibration[address];
             SPACE_SIGNATURE:   return signature[address];
-            default:           return distance[address];
+            default:           return low_grid ? distance_low[address] : distance[address];
         endcase
     endfunction
 
@@ -833,7 +836,7 @@ module sylph_rpe_tb;
         load_tables();
         ran = 0;
         for (int c = 0; c < case_count; c++) begin
-            if (case_names[c] == "workload") begin
+            if (case_names[c] == "workload" || case_names[c] == "grid_low") begin
                 continue;
             end
             reset_for_case(c);
@@ -1343,6 +1346,51 @@ module sylph_rpe_tb;
         next_sequence = 0;
     endtask
 
+    // Second distance table
+    // A workload profile is checked on the first table, the engine is stopped and the second
+    // table written over it, and case grid_low runs from a core reset with its own DIST_ORIGIN.
+    // The first table is then written back and case grid_top checked on it.
+    task automatic test_grid_low();
+        int              c;
+        int              workload;
+        int              top;
+        longint unsigned base;
+
+        power_up();
+        load_tables();
+        workload = find("workload");
+        c        = find("grid_low");
+        top      = find("grid_top");
+        if (workload < 0 || c < 0 || top < 0) begin
+            return;
+        end
+
+        note("one profile on the first distance table");
+        start_engine(workload);
+        split_profiles(workload);
+        base = core_cycle + 16;
+        void'(send_profile(workload, 0, base));
+        wear.wait_records(COLUMNS + LATENCY_LIMIT + 100);
+        wear.check_all_arrived();
+        ring.write_word(SPACE_DISTANCE, 10'd0, distance_low[0], STATUS_BUSY);
+
+        // Load the second table only once every stage is idle
+        stop_engine();
+        note("loading the second distance table");
+        low_grid = 1'b1;
+        load_table(SPACE_DISTANCE);
+        reset_for_case(c);
+        run_case(c);
+
+        note("loading the first distance table again");
+        stop_engine();
+        low_grid = 1'b0;
+        load_table(SPACE_DISTANCE);
+        reset_for_case(top);
+        run_case(top);
+        stripe.check_pool("after both distance tables");
+    endtask
+
     // Core reset after a request has been accepted
     // The reset falls in each core cycle from the ring edge that takes the request's last flit to
     // three ring cycles after the reply of a quiet ring has left. Every request must get exactly
@@ -1830,6 +1878,7 @@ module sylph_rpe_tb;
             "xcheck":                        budget = 20000;
             "ring_release", "reply_forward": budget = 40000;
             "reset_request":                 budget = 100000;
+            "grid_low":                      budget = 120000;
             default:                         budget = 200000;
         endcase
         watchdog_cycles = core_cycle + budget;
@@ -1848,6 +1897,7 @@ module sylph_rpe_tb;
             "ring_release":  test_ring_release();
             "reply_forward": test_reply_forward();
             "reset_request": test_reset_request();
+            "grid_low":      test_grid_low();
             "xcheck":        test_xcheck();
             default:         fail($sformatf("unknown test %s", name));
         endcase

@@ -313,6 +313,11 @@ CHORD_GAPS = (9, 14, 21, 30)
 EDGE_NOMINAL_MM = (18.0, -36.0)
 CROWN_HALF_WIDTH = 12.0
 
+# Second distance grid, moved so that the head lies in its lower left corner
+LOW_ORIGIN_MM = (-40.0, -60.0)
+LOW_NOMINAL_MM = (30.0, -20.0)
+LOW_TABLE_FILE = "dist_low.hex"
+
 
 def base_settings(lanes=LANES):
     return rpe_model.Settings(
@@ -368,6 +373,8 @@ class Case:
         self.settings = settings
         self.points = []
         self.truths = []
+        self.distance = None
+        self.distance_file = None
 
     def send(self, points, start):
         for offset, (column, row, intensity) in enumerate(points):
@@ -585,7 +592,37 @@ def build_cases(origin, lanes):
     case.truths.append(None)
     cases.append(case)
 
+    # Final pass past the low edges of a second distance grid
+    # A rail profile is fitted in the moved grid first. Two straight sweeps follow whose fits do not
+    # converge, so that targets inside the grid in pass 5 leave it in the final pass, the rising
+    # sweep across its left edge and the level sweep across its bottom edge.
+    settings = base_settings(lanes)
+    settings.nominal_ty = to_units(LOW_NOMINAL_MM[0])
+    settings.nominal_tz = to_units(LOW_NOMINAL_MM[1])
+    settings.dist_origin_y = to_units(LOW_ORIGIN_MM[0])
+    settings.dist_origin_z = to_units(LOW_ORIGIN_MM[1])
+    case = Case("grid_low",
+                "distance grid of %s with DIST_ORIGIN (%g, %g) mm and NOMINAL (%g, %g) mm: a rail "
+                "profile, then a rising and a level sweep whose targets leave the grid at its left "
+                "and bottom edges in the final pass"
+                % ((LOW_TABLE_FILE,) + LOW_ORIGIN_MM + LOW_NOMINAL_MM),
+                settings)
+    case.distance = distance_nodes(LOW_ORIGIN_MM)
+    case.distance_file = LOW_TABLE_FILE
+    profile_case(case, rng, origin, nominal_pose(1.0, 1.0, -1.0), 1.0, 0)
+    case.send([(c, (c * 0xFFFF) // 2047, 200) for c in range(COLUMNS)], CADENCE)
+    case.truths.append(None)
+    case.send([(c, 0x8000, 200) for c in range(COLUMNS)], 2 * CADENCE)
+    case.truths.append(None)
+    cases.append(case)
+
     return cases
+
+
+def case_tables(case, tables):
+    if case.distance is None:
+        return tables
+    return rpe_model.Tables(tables.calibration, tables.signature, case.distance)
 
 
 def place_window(case, tables, lanes, lane=2, passes=1):
@@ -661,14 +698,14 @@ def main():
     cases = build_cases(origin, lanes)
     for case in cases:
         if case.name == "pose_kept":
-            place_window(case, tables, lanes)
+            place_window(case, case_tables(case, tables), lanes)
 
     points, expected, timing, index, lines = [], [], [], [], []
     for case in cases:
         cycles = [point[0] for point in case.points]
         if any(later <= earlier for earlier, later in zip(cycles, cycles[1:])):
             raise SystemExit("case %s sends two points in one cycle" % case.name)
-        result = rpe_model.run(case.points, tables, case.settings, lanes)
+        result = rpe_model.run(case.points, case_tables(case, tables), case.settings, lanes)
         records = result.records
         counters = result.counters
         print("  %-16s %6d points %3d records" % (case.name, len(case.points), len(records)))
@@ -697,6 +734,10 @@ def main():
     write_words("cal.hex", tables.calibration_words(), 8, "calibration grid, node index r*32+c")
     write_words("dist.hex", tables.distance_words(), 8, "distance grid, node index r*32+c")
     write_words("sig.hex", tables.signature_words(), 8, "design signature, sample index")
+    for case in cases:
+        if case.distance_file:
+            write_words(case.distance_file, case_tables(case, tables).distance_words(), 8,
+                        "distance grid of case %s, node index r*32+c" % case.name)
     write_words("points.hex", points, 16, "stripe points {cycle, column, row, intensity}")
     write_words("expect.hex", expected, 8, "expected wear record words")
     write_words("records.hex", timing, 8, "last point cycle and deadline of each record")
@@ -718,6 +759,8 @@ def describe(number, case, descriptor, records):
                                       for item in case.settings.register_words().items()),
             "  counters PROFILES %d RECORDS %d DROPPED %d ORDER_ERR %d INCOMPLETE %d OVERRUN %d"
             % tuple(half for word in descriptor[12:15] for half in (word >> 16, word & 0xFFFF))]
+    if case.distance_file:
+        text.append("  distance grid %s, loaded in place of dist.hex" % case.distance_file)
     for n, truth in enumerate(case.truths):
         if truth is None:
             text.append("  profile %d: synthetic sweep, no rail" % n)

@@ -221,6 +221,15 @@ the eight credits that the front end holds.
      - a straight sweep with NOMINAL (18, -36) mm, which does not converge. 170 targets that were
        inside the distance grid in pass 5 lie past its top edge in the final pass and read the edge
        cell.
+   * - grid_low
+     - 3
+     - a second distance table (``dist_low.hex``) with DIST_ORIGIN (-40, -60) mm, so that the head
+       lies in the grid's lower left corner, and NOMINAL (30, -20) mm. A rail profile is fitted in
+       it, then a rising and a level straight sweep whose fits do not converge. In the final pass
+       43 valid targets of the rising sweep lie past the grid's left edge and 35 of the level sweep
+       past its bottom edge, and read the edge cell. The table must be written over the ring with
+       the engine stopped, so the testbench runs this case in a test of its own, not in the edges
+       run.
 
 Files
 -----
