@@ -60,8 +60,8 @@ Bench runs
      - ``wear_ready`` random in every cycle, then held low for three lines so that profiles are
        dropped, then the recovery
    * - ``+test=edges``
-     - every case of ``tests/cases`` but the workload, each from a core reset: missing and
-       duplicated columns, overruns, few points, grid edges and targets off the grid
+     - every case of ``tests/cases`` but the workload and grid_low, each from a core reset: missing
+       and duplicated columns, overruns, few points, grid edges and targets off the grid
    * - ``+test=late``
      - a profile 1,000 cycles late, a short profile closing 500 cycles into a search, and a
        profile that stops mid-line
@@ -86,6 +86,18 @@ Bench runs
        apart. Every forwarded packet must come back unchanged and the reply whole and correct, after
        the forwarded packets. The forwarded packet must also leave ``ring_out`` sooner after the
        read than the reply does on a quiet ring, or the run no longer holds the reply back.
+   * - ``+test=reset_request``
+     - a six-word table read and a six-word table write, each with a core reset asserted in one
+       core cycle from the ring edge that takes the request's last flit to three ring cycles after
+       the reply of a quiet ring, every cycle in turn. Every request must get exactly one reply,
+       status reset or the whole correct reply, and a cut write may leave only a leading part of its
+       burst. A read sent as the reset pin rises is taken after the node must serve requests again,
+       so it must be answered ok.
+   * - ``+test=grid_low``
+     - a workload profile on the first distance table, then the second table (``dist_low.hex``)
+       written over the ring with the engine stopped and case grid_low run on it, whose final pass
+       takes targets past the grid's left and bottom edges. The first table is then written back
+       and case grid_top run on it.
 
 Resets are applied at their minimum lengths, 16 core cycles and one ring cycle. A run with
 ``+ring_ns`` moves the ring clock by less than 1% so that the two clocks drift through their
@@ -93,8 +105,9 @@ phases.
 
 The sign-off command accepts at most twelve runs, so ``+then=NAME`` starts a second test in the same
 simulation once the first has finished, from its own power-up. ``design.json`` runs
-``ring_release`` after ``reset_ring`` and ``reply_forward`` after ``ring``. Each can also be run
-alone with ``+test=NAME``.
+``reply_forward`` after ``ring``, ``grid_low`` after ``late``, ``ring_release`` after
+``reset_ring``, and ``reset_request`` after both ``reset_cdc`` runs, so that its sweep meets both
+drifts of the ring clock. Each can also be run alone with ``+test=NAME``.
 
 Running the testbench
 ---------------------

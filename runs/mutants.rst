@@ -2,8 +2,8 @@ Mutation check
 ==============
 
 ``make mutants`` runs the sign-off command's mutation check against the twelve testbench runs. On
-the RTL with LANES = 4 it now catches 29 of the 30 mutants drawn over all modules (at least 26
-needed) and 18 of the 20 drawn in control logic (at least 14 needed). The first run, before the
+the RTL with LANES = 4 it now catches all 30 mutants drawn over all modules (at least 26 needed)
+and 18 of the 20 drawn in control logic (at least 14 needed). The first run, before the
 cases for spacing extremes, back-to-back profiles, kept poses and the grid's top edge were added,
 caught 24 of 30 and 16 of 20.
 
@@ -21,6 +21,9 @@ caught 24 of 30 and 16 of 20.
      - 17 of 20
    * - with ``ring_release`` and ``reply_forward``
      - 29 of 30
+     - 18 of 20
+   * - with ``grid_low`` and ``reset_request`` (commits c2f572f and 0c80c3f)
+     - 30 of 30
      - 18 of 20
 
 Mutants 15 and 101 survived the runs of the second row, because none fixed the ring edge at which
@@ -50,18 +53,44 @@ still pass on them, which is why they survived. The draw is unchanged by the new
 mutants at the same numbers). The check ran on four cores in 6 minutes 43 seconds, and the twelve
 runs take 9.1 s in all in Verilator.
 
+Mutant 1 (``rpe_gn_refiner.sv``, bit 5 of the 0 that clamps a target below the distance grid's
+low edge in v, so that such a target reads half a millimetre above row 0) survived until the case
+grid_low was added. The clamped position reaches a record word only for a target that is inside
+the grid in the fifth iteration and outside it in the final pass. The first table's bottom edge
+lies 232 mm below the crown, and no generated case moved a target out there. grid_low brings a second distance table (``dist_low.hex``) with DIST_ORIGIN (-40, -60) mm,
+which puts the head in the grid's lower left corner. After a rail profile, a rising and a level
+sweep whose fits do not converge take 43 valid targets past the grid's left edge and 35 past its
+bottom edge in the final pass, and the engine model gives their edge-cell distances. The test
+``grid_low`` writes the table over the ring with the engine stopped, runs the case from a core
+reset, and follows ``late`` in the same simulation. The check's repeat of the mutant shows:
+
+.. code-block:: text
+
+    1,all,caught,"test=late,then=grid_low"
+    ERROR grid_low/1 core cycle 137577: record of sequence 2 (case record 55) word 157: got 764003fe, expected 7640041a
+
+Bit 5 of the same constant in the u clamp, which the draw does not hold, was applied to a copy of
+the RTL outside the repository. It fails ``grid_low`` in the simulator at word 19 of the rising
+sweep's record, and the edges run still passes on it.
+
+``reset_request``, added at the same time, asserts a core reset in each core cycle after the last
+flit of a six-word table read and write. It moves none of the figures, because no mutant of the
+draw needed it. A node that refuses requests for two ring cycles longer after a core reset than
+the interface document allows, applied to a copy of the RTL by hand, passes ``reset_core``,
+``reset_cdc`` and ``reset_both`` and fails ``reset_request`` with either ring clock (``read as the
+reset ends ... reply status 2``).
+
+The draw is unchanged by the new runs. The check ran on four cores in 6 minutes 35 seconds, and
+the twelve runs take 9.3 s in all in Verilator. With the new runs, ``--only design,bench``,
+``--only coverage`` and ``--only mutants`` were run on the RTL: all twelve runs pass, and coverage
+stays at 99.8% of lines and 99.1% of branches. The gate-level runs were not repeated.
+
 .. list-table:: Survivors
    :header-rows: 1
 
    * - Mutant
      - Change
      - Why it survives
-   * - 1 (all)
-     - ``rpe_gn_refiner.sv``: a bit of the 0 that clamps a target below the distance grid's low
-       edge in v
-     - The grid's bottom rows only see the rail's web, where the vertical gradient is zero, so no
-       target of the generated cases leaves the grid downwards between the fifth iteration and
-       the final pass. A case would need a second distance table.
    * - 90 (control)
      - ``rpe_cal_mapper.sv``: the marker pipe loses its reset
      - Not visible with a legal reset: the pipe is 10 stages and the shortest core reset is 16
