@@ -58,11 +58,11 @@
       "+test=backpressure +seed=2",
       "+test=backpressure +seed=7",
       "+test=edges",
-      "+test=late",
+      "+test=late +then=grid_low",
       "+test=reset_core",
       "+test=reset_ring +seed=3 +then=ring_release",
-      "+test=reset_cdc +seed=4 +ring_ns=40.29",
-      "+test=reset_cdc +seed=9 +ring_ns=39.83",
+      "+test=reset_cdc +seed=4 +ring_ns=40.29 +then=reset_request",
+      "+test=reset_cdc +seed=9 +ring_ns=39.83 +then=reset_request",
       "+test=reset_both +seed=5",
       "+test=reset_both +seed=6 +ring_ns=40.17"
     ]
