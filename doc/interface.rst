@@ -480,6 +480,9 @@ Where requests meet
      - the open profile and the stages finish, no new profile opens, STATUS.busy falls when all are idle
    * - any request during a core reset
      - reply status reset
+   * - request taken by the node before the node sees a core reset
+     - exactly one reply, either status reset or the complete reply. A write answered with status
+       reset may have written a leading part of its burst, each word at its own address.
    * - request in flight when the ring resets
      - dropped with no reply
    * - the node's reply ready while packets for other nodes pass through

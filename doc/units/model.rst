@@ -252,6 +252,9 @@ one word per line, so ``$readmemh`` reads it directly. Word indices below count 
    * - ``dist.hex``
      - 32
      - 1,024 distance nodes in ring order
+   * - ``dist_low.hex``
+     - 32
+     - 1,024 distance nodes of the second table, used by grid_low alone
    * - ``points.hex``
      - 64
      - the points of every case, case after case
@@ -347,6 +350,6 @@ Limits of the cases
 -------------------
 
 The fits of the overrun profile in skid_overrun, of the two sweeps in edges, of off_grid_part,
-fine_spacing, pose_kept and grid_top are meaningless by design. Their records still follow the
+fine_spacing, pose_kept and grid_top, and of the two sweeps in grid_low, are meaningless by design. Their records still follow the
 model bit for bit. The cases never hold ``wear_ready`` low, and they never reset the engine or
 clear CONTROL.run mid-stream.
