@@ -66,6 +66,18 @@ meet the latency. With no such profile the new one is dropped whole. Both cases 
 register, every point still returns its credit, and the profile sequence numbers in the records show
 the gap.
 
+Steep profiles
+~~~~~~~~~~~~~~
+
+The resampler writes one target every two cycles, so it keeps up with a profile of half a target a
+column, and a FIFO of 32 segments that hold targets absorbs bursts above that rate. A profile whose
+every W consecutive columns hold at most (W + 31) / 2 targets is never flagged overrun. The exact
+condition, which also admits single jumps between adjacent columns, is given in the resampler's
+unit document (Resampler, section Profile limit). SPACING must lie between 25 and 64 for the rail,
+so that 256 targets cover its visible profile and its gauge corner keeps at least 16 targets. At
+SPACING 25 the test rail leaves room in that condition for a jump of 64 spacings (25 mm) anywhere on
+its profile, which is as large as any jump that the close still writes whole at a profile's end.
+
 Units
 -----
 
@@ -251,7 +263,7 @@ ask for 3,227 x 2,152 um, which the rows and sites round to a core of 3,226.4 x 
 .. code-block:: text
 
     north  [ cal_even ] [  prof0   ] [  prof1   ] [ dist_even ]
-    west   stripe regs, mapper | skid FIFO, resampler | buffer ctrl, lanes | refiner | wear regs  east
+    west   stripe regs, mapper | segment FIFO, resampler | buffer ctrl, lanes | refiner | wear regs  east
     south  [ cal_odd  ] [  prof2   ] [   sig    ] [ dist_odd  ]
            ring node, scan and clock pins in the south channel
 

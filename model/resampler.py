@@ -3,7 +3,7 @@
 import math
 
 TARGETS = 256
-FIFO_DEPTH = 64
+FIFO_DEPTH = 32
 
 # Cycles from a profile's last point to its close on the mapper outputs
 CLOSE_TIMEOUT = 176
@@ -17,9 +17,9 @@ QUOTIENT_BITS = 12
 GAIN_SHIFT = 17
 LENGTH_SHIFT = GAIN_SHIFT + GUARD - 2
 
-# Latencies in cycles: a point on the mapper outputs to its FIFO entry being usable, an emitted
-# target to its point word request, and a chord issued to its angle word
-ENTRY_READY = 14
+# Latencies in cycles: a point on the mapper outputs to the FIFO decision on its segment, an
+# emitted target to its point word request, and a chord issued to its angle word
+SEGMENT_DECISION = 18
 POINT_REQUEST = 17
 ANGLE_LATENCY = 20
 
@@ -123,23 +123,30 @@ def simulate(mapped, spacing, cycles, close_cycle=None):
     mapped holds (y, z, bright) for every point of the profile in order, cycles the cycle in which
     each is on the mapper outputs, the first being the profile's open. close_cycle is the cycle of
     the mapper's close, or None for a profile that is never closed. Returns the writes as
-    (cycle, address, data), the cycle of fill_close, n_valid and the overrun flag.
+    (cycle, address, data), the cycle of fill_close, n_valid, the overrun flag and the most
+    segments that the FIFO held.
     """
     h = max(spacing, 1)
     step_arc = h << 2
     exponent, reciprocal = spacing_scale(spacing)
     arrivals = {cycle: point for cycle, point in zip(cycles, mapped)}
 
-    # Input and skid FIFO
+    # Arc and target count of each bright point, offset by H - 1 so that the quotient rounds up
+    input_previous = None
+    arc = step_arc - 1
+    count_previous = 0
+    offset_previous = 0
+    decisions = {}
+
+    # Segment FIFO
     fifo = []
     written = 0
     read = 0
-    input_previous = None
+    peak = 0
     overrun = 0
 
     # Target generator
     head = None
-    previous = None
     offset = 0
     index = 0
     emitted_last = False
@@ -162,49 +169,57 @@ def simulate(mapped, spacing, cycles, close_cycle=None):
 
     end = (close_cycle if close_cycle is not None else max(cycles) + 1200) + 2
     for cycle in range(min(cycles), end):
-        # Accept a bright point from the input register
+        # Measure a bright point from the input register and count the targets before it
         point = arrivals.get(cycle - 1)
         if point is not None and point[2]:
+            y, z = point[0], point[1]
+            if input_previous is None:
+                length = 0
+            else:
+                length = segment_length(y - input_previous[0], z - input_previous[1])
+            arc += length
+            if arc >= TARGETS * step_arc:
+                count, remainder = TARGETS, 0
+            else:
+                count, remainder = divmod(arc, step_arc)
+            if count > count_previous:
+                segment = (input_previous[0], input_previous[1], y, z, length, offset_previous)
+                decisions[cycle + SEGMENT_DECISION - 1] = segment
+            count_previous = count
+            offset_previous = step_arc - 1 - remainder
+            input_previous = (y, z)
+
+        # Queue a segment that holds a target, or drop it and every later one
+        segment = decisions.pop(cycle, None)
+        if segment is not None and not overrun:
             if written - read == FIFO_DEPTH:
                 overrun = 1
             else:
-                y, z = point[0], point[1]
-                if input_previous is None:
-                    length = 0
-                else:
-                    length = segment_length(y - input_previous[0], z - input_previous[1])
-                fifo.append((y, z, length, cycle + ENTRY_READY - 1))
+                fifo.append(segment + (cycle + 1,))
                 written += 1
-                input_previous = (y, z)
+                peak = max(peak, written - read)
 
         # Step the target generator
         pop = False
         emit = False
         if head is not None:
-            y1, z1, length = head
+            y0, z0, y1, z1, length = head
             if index == TARGETS:
                 pop = True
-            elif offset < length:
-                if not emitted_last:
-                    y0, z0 = previous
-                    fraction = divide(offset, length)
-                    target = (interpolate(y0, y1 - y0, fraction), interpolate(z0, z1 - z0, fraction))
-                    schedule(cycle + POINT_REQUEST, ("point", index, target))
-                    index += 1
-                    emit = True
-                    if offset + step_arc >= length:
-                        pop = True
-                        offset = offset + step_arc - length
-                    else:
-                        offset += step_arc
-            else:
-                pop = True
-                offset -= length
+            elif not emitted_last:
+                fraction = divide(offset, length)
+                target = (interpolate(y0, y1 - y0, fraction), interpolate(z0, z1 - z0, fraction))
+                schedule(cycle + POINT_REQUEST, ("point", index, target))
+                index += 1
+                emit = True
+                if offset + step_arc >= length:
+                    pop = True
+                else:
+                    offset += step_arc
         emitted_last = emit
-        if pop:
-            previous = (head[0], head[1])
-        if (head is None or pop) and read < len(fifo) and fifo[read][3] <= cycle:
-            head = fifo[read][:3]
+        if (head is None or pop) and read < len(fifo) and fifo[read][6] <= cycle:
+            head = fifo[read][:5]
+            offset = fifo[read][5]
             read += 1
         elif pop:
             head = None
@@ -268,6 +283,7 @@ def simulate(mapped, spacing, cycles, close_cycle=None):
         "close": None if close_cycle is None else close_cycle + 1,
         "n_valid": n_valid,
         "overrun": overrun,
+        "fifo_peak": peak,
     }
 
 
