@@ -16,6 +16,7 @@
     "rtl/rpe_resampler_length_cordic.sv",
     "rtl/rpe_resampler_angle_cordic.sv",
     "rtl/rpe_resampler_divider.sv",
+    "rtl/rpe_resampler_arc_divider.sv",
     "rtl/rpe_resampler_fifo.sv",
     "rtl/rpe_resampler.sv",
     "rtl/rpe_buffer_ctrl.sv",

@@ -71,8 +71,7 @@ module rpe_resampler
     logic        overrun;
     logic [8:0]  n_valid;
     logic [15:0] spacing;
-    logic        fifo_full;
-    logic [5:0]  push_index;
+    logic [15:0] spacing_next;
 
     assign fill_open    = in_open;
     assign fill_close   = in_close && active;
@@ -80,10 +79,9 @@ module rpe_resampler
     assign fill_flags   = {in_order_err, overrun, in_incomplete};
 
     // Clear the unit at every open and close
-    assign flush  = fill_close || in_open;
-    assign accept = in_valid && in_bright && (in_open ? fill_grant : active);
-    assign push   = accept && (in_open || !fifo_full);
-    assign drop   = accept && !push;
+    assign flush        = fill_close || in_open;
+    assign accept       = in_valid && in_bright && (in_open ? fill_grant : active);
+    assign spacing_next = (settings.spacing == 16'd0) ? 16'd1 : settings.spacing;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -101,7 +99,7 @@ module rpe_resampler
 
     always_ff @(posedge clk) begin
         if (in_open) begin
-            spacing <= (settings.spacing == 16'd0) ? 16'd1 : settings.spacing;
+            spacing <= spacing_next;
         end
     end
 
@@ -112,23 +110,21 @@ module rpe_resampler
     logic               segment_valid;
     logic signed [16:0] segment_dy;
     logic signed [16:0] segment_dz;
-    logic [5:0]         segment_index;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             has_previous  <= 1'b0;
             segment_valid <= 1'b0;
         end else begin
-            has_previous  <= push || (has_previous && !flush);
-            segment_valid <= push;
+            has_previous  <= accept || (has_previous && !flush);
+            segment_valid <= accept;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (push) begin
-            previous_y    <= in_y;
-            previous_z    <= in_z;
-            segment_index <= push_index;
+        if (accept) begin
+            previous_y <= in_y;
+            previous_z <= in_z;
             if (has_previous && !flush) begin
                 segment_dy <= 17'($signed(in_y)) - 17'($signed(previous_y));
                 segment_dz <= 17'($signed(in_z)) - 17'($signed(previous_z));
@@ -139,14 +135,14 @@ module rpe_resampler
         end
     end
 
-    // Measure the segment
+    // Measure the segment, carrying its end point
     logic        cordic_valid;
     logic [21:0] cordic_x;
-    logic [5:0]  cordic_index;
+    logic [31:0] cordic_point;
 
     rpe_resampler_length_cordic #(
         .ITERATIONS (8),
-        .TAG_WIDTH  (6)
+        .TAG_WIDTH  (32)
     ) u_length_cordic (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -154,10 +150,10 @@ module rpe_resampler
         .in_valid  (segment_valid),
         .in_dy     (segment_dy),
         .in_dz     (segment_dz),
-        .in_tag    (segment_index),
+        .in_tag    ({previous_y, previous_z}),
         .out_valid (cordic_valid),
         .out_x     (cordic_x),
-        .out_tag   (cordic_index)
+        .out_tag   (cordic_point)
     );
 
     // Scale the length to 1/256 mm
@@ -165,10 +161,10 @@ module rpe_resampler
     logic [27:0] gain_high;
     logic [27:0] gain_middle;
     logic [27:0] gain_low;
-    logic [5:0]  gain_index;
+    logic [31:0] gain_point;
     logic [39:0] gain_sum;
     logic        length_valid;
-    logic [5:0]  length_index;
+    logic [31:0] length_point;
     logic [18:0] segment_length;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -187,35 +183,116 @@ module rpe_resampler
         gain_high      <= cordic_x * GAIN_HIGH;
         gain_middle    <= cordic_x * GAIN_MIDDLE;
         gain_low       <= cordic_x * GAIN_LOW;
-        gain_index     <= cordic_index;
+        gain_point     <= cordic_point;
         segment_length <= gain_sum[37:19];
-        length_index   <= gain_index;
+        length_point   <= gain_point;
     end
 
-    // Queue points in the skid FIFO
+    // Accumulate the arc from the first bright point, starting at H - 1 so that the target
+    // count below rounds up
+    logic        arc_valid;
+    logic [26:0] arc;
+    logic [26:0] arc_sum;
+    logic [18:0] arc_length;
+    logic [31:0] arc_point;
+
+    assign arc_sum = 27'(arc[25:0]) + 27'(segment_length);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arc_valid <= 1'b0;
+        end else begin
+            arc_valid <= length_valid && !flush;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (in_open) begin
+            arc <= 27'({spacing_next - 16'd1, 2'b11});
+        end else if (length_valid && !flush) begin
+            arc <= {arc[26] || arc_sum[26], arc_sum[25:0]};
+        end
+        arc_length <= segment_length;
+        arc_point  <= length_point;
+    end
+
+    // Count the targets before each point
+    logic        divided_valid;
+    logic        divided_beyond;
+    logic [7:0]  divided_count;
+    logic [17:0] divided_remainder;
+    logic [50:0] divided_tag;
+
+    rpe_resampler_arc_divider #(
+        .TAG_WIDTH (51)
+    ) u_arc_divider (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .flush         (flush),
+        .in_valid      (arc_valid),
+        .in_arc        (arc),
+        .in_pitch      ({spacing, 2'b00}),
+        .in_tag        ({arc_length, arc_point}),
+        .out_valid     (divided_valid),
+        .out_beyond    (divided_beyond),
+        .out_count     (divided_count),
+        .out_remainder (divided_remainder),
+        .out_tag       (divided_tag)
+    );
+
+    // Queue only segments that hold a target, with the offset of their first target
+    logic [8:0]  count;
+    logic [8:0]  count_previous;
+    logic [17:0] offset_previous;
+    logic [31:0] point_previous;
+    logic        holds;
+    logic        fifo_full;
+
+    assign count = divided_beyond ? 9'd256 : {1'b0, divided_count};
+    assign holds = divided_valid && !flush && (count > count_previous);
+    assign push  = holds && !overrun && !fifo_full;
+    assign drop  = holds && !overrun && fifo_full;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_previous <= '0;
+        end else if (flush) begin
+            count_previous <= '0;
+        end else if (divided_valid) begin
+            count_previous <= count;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (divided_valid) begin
+            offset_previous <= {spacing, 2'b00} + ~divided_remainder;
+            point_previous  <= divided_tag[31:0];
+        end
+    end
+
     logic        fifo_pop;
     logic        fifo_available;
-    logic [15:0] fifo_y;
-    logic [15:0] fifo_z;
+    logic [31:0] fifo_start;
+    logic [31:0] fifo_end;
     logic [18:0] fifo_length;
+    logic [17:0] fifo_offset;
 
     rpe_resampler_fifo u_fifo (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .flush        (flush),
-        .push         (push),
-        .push_y       (in_y),
-        .push_z       (in_z),
-        .push_index   (push_index),
-        .full         (fifo_full),
-        .length_valid (length_valid && !flush),
-        .length_index (length_index),
-        .length_value (segment_length),
-        .pop          (fifo_pop),
-        .available    (fifo_available),
-        .head_y       (fifo_y),
-        .head_z       (fifo_z),
-        .head_length  (fifo_length)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .flush       (flush),
+        .push        (push),
+        .push_start  (point_previous),
+        .push_end    (divided_tag[31:0]),
+        .push_length (divided_tag[50:32]),
+        .push_offset (offset_previous),
+        .full        (fifo_full),
+        .pop         (fifo_pop),
+        .available   (fifo_available),
+        .head_start  (fifo_start),
+        .head_end    (fifo_end),
+        .head_length (fifo_length),
+        .head_offset (fifo_offset)
     );
 
     // Place targets along the arc
@@ -229,8 +306,6 @@ module rpe_resampler
     logic [8:0]  target_count;
     logic        emitted_last;
     logic [19:0] offset_step;
-    logic [19:0] offset_past;
-    logic        below;
     logic        reach;
     logic        finished;
     logic        emit;
@@ -238,24 +313,20 @@ module rpe_resampler
 
     assign finished    = target_count[8];
     assign offset_step = 20'(offset) + 20'({spacing, 2'b00});
-    assign offset_past = offset_step - 20'(head_length);
-    assign below       = offset < head_length;
     assign reach       = offset_step >= 20'(head_length);
 
     // Emit at most every other cycle, since each target takes two buffer words
-    assign emit     = head_valid && !finished && below && !emitted_last;
-    assign pop      = head_valid && (finished || !below || (emit && reach));
+    assign emit     = head_valid && !finished && !emitted_last;
+    assign pop      = head_valid && (finished || (emit && reach));
     assign fifo_pop = (!head_valid || pop) && fifo_available;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_valid   <= 1'b0;
-            offset       <= '0;
             target_count <= '0;
             emitted_last <= 1'b0;
         end else if (flush) begin
             head_valid   <= 1'b0;
-            offset       <= '0;
             target_count <= '0;
             emitted_last <= 1'b0;
         end else begin
@@ -263,22 +334,20 @@ module rpe_resampler
             emitted_last <= emit;
             if (emit) begin
                 target_count <= target_count + 9'd1;
-                offset       <= reach ? offset_past[18:0] : offset_step[18:0];
-            end else if (head_valid && !finished && !below) begin
-                offset <= offset - head_length;
             end
         end
     end
 
     always_ff @(posedge clk) begin
         if (fifo_pop) begin
-            head_y      <= fifo_y;
-            head_z      <= fifo_z;
+            start_y     <= fifo_start[31:16];
+            start_z     <= fifo_start[15:0];
+            head_y      <= fifo_end[31:16];
+            head_z      <= fifo_end[15:0];
             head_length <= fifo_length;
-        end
-        if (pop) begin
-            start_y <= head_y;
-            start_z <= head_z;
+            offset      <= 19'(fifo_offset);
+        end else if (emit) begin
+            offset <= offset_step[18:0];
         end
     end
 
