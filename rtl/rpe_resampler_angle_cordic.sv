@@ -89,18 +89,21 @@ module rpe_resampler_angle_cordic #(
     end
 
     // Two iterations per stage, one a cycle, because chords come at most every other cycle
-    logic                    arrived [STAGES];
-    logic                    done    [STAGES];
-    logic signed [WIDTH-1:0] x       [STAGES];
-    logic signed [WIDTH-1:0] y       [STAGES];
-    logic [19:0]             angle   [STAGES];
-    logic [TAG_WIDTH-1:0]    tag     [STAGES];
+    logic                    arrived    [STAGES];
+    logic                    done       [STAGES];
+    logic signed [WIDTH-1:0] x          [STAGES];
+    logic signed [WIDTH-1:0] y          [STAGES];
+    logic [19:0]             angle      [STAGES-1];
+    logic [19:2]             last_angle;
+    logic [TAG_WIDTH-1:0]    tag        [STAGES];
 
     for (genvar s = 0; s < STAGES; s++) begin : g_stage
         logic                    enter;
         logic signed [WIDTH-1:0] source_x;
         logic signed [WIDTH-1:0] source_y;
         logic [19:0]             source_angle;
+        logic [19:0]             own_angle;
+        logic [19:0]             next_angle;
         logic [TAG_WIDTH-1:0]    source_tag;
         logic signed [WIDTH-1:0] x_shift;
         logic signed [WIDTH-1:0] y_shift;
@@ -114,7 +117,7 @@ module rpe_resampler_angle_cordic #(
             assign source_tag   = scaled_tag;
             assign source_x     = arrived[s] ? x[s] : scaled_x;
             assign source_y     = arrived[s] ? y[s] : scaled_y;
-            assign source_angle = arrived[s] ? angle[s] : scaled_angle;
+            assign source_angle = arrived[s] ? own_angle : scaled_angle;
             assign x_round      = arrived[s] && source_x[0];
             assign y_round      = arrived[s] && source_y[0];
         end else begin : g_from_stage
@@ -122,15 +125,36 @@ module rpe_resampler_angle_cordic #(
             assign source_tag   = tag[s-1];
             assign source_x     = arrived[s] ? x[s] : x[s-1];
             assign source_y     = arrived[s] ? y[s] : y[s-1];
-            assign source_angle = arrived[s] ? angle[s] : angle[s-1];
+            assign source_angle = arrived[s] ? own_angle : angle[s-1];
             assign x_round      = arrived[s] ? source_x[2*s] : source_x[2*s-1];
             assign y_round      = arrived[s] ? source_y[2*s] : source_y[2*s-1];
         end
 
         assign x_shift = arrived[s] ? source_x >>> (2 * s + 1) : source_x >>> (2 * s);
         assign y_shift = arrived[s] ? source_y >>> (2 * s + 1) : source_y >>> (2 * s);
-        assign step    = arrived[s] ? ATAN[2*s+1] : ATAN[2*s];
-        assign below   = source_y[WIDTH-1];
+        assign step       = arrived[s] ? ATAN[2*s+1] : ATAN[2*s];
+        assign below      = source_y[WIDTH-1];
+        assign next_angle = below ? source_angle - step : source_angle + step;
+
+        // Keep bits 19:2 of the last angle, since its second step (20) leaves the two low bits as
+        // they are and the output rounds at bit 3
+        if (s < STAGES - 1) begin : g_angle
+            assign own_angle = angle[s];
+
+            always_ff @(posedge clk) begin
+                if (enter || arrived[s]) begin
+                    angle[s] <= next_angle;
+                end
+            end
+        end else begin : g_last_angle
+            assign own_angle = {last_angle, 2'b00};
+
+            always_ff @(posedge clk) begin
+                if (enter || arrived[s]) begin
+                    last_angle <= next_angle[19:2];
+                end
+            end
+        end
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -144,9 +168,8 @@ module rpe_resampler_angle_cordic #(
 
         always_ff @(posedge clk) begin
             if (enter || arrived[s]) begin
-                x[s]     <= source_x + (y_shift ^ {WIDTH{below}}) + WIDTH'(below ^ y_round);
-                y[s]     <= source_y + (x_shift ^ {WIDTH{!below}}) + WIDTH'(!below ^ x_round);
-                angle[s] <= below ? source_angle - step : source_angle + step;
+                x[s] <= source_x + (y_shift ^ {WIDTH{below}}) + WIDTH'(below ^ y_round);
+                y[s] <= source_y + (x_shift ^ {WIDTH{!below}}) + WIDTH'(!below ^ x_round);
             end
             if (enter) begin
                 tag[s] <= source_tag;
@@ -155,7 +178,7 @@ module rpe_resampler_angle_cordic #(
     end
 
     assign out_valid = done[STAGES-1];
-    assign out_angle = angle[STAGES-1];
+    assign out_angle = {last_angle, 2'b00};
     assign out_tag   = tag[STAGES-1];
 
 endmodule
