@@ -57,8 +57,3 @@ reason = "each reset input releases through its own two-flop reset synchronizer"
 scheme = "reset"
 from = ["u_core_reset_sync.stage[1]", "u_ring_reset_sync.stage[1]"]
 reason = "each domain's synchronized reset clears the other side of the ring crossing through a two-flop synchronizer"
-
-# Register removed in synthesis
-[[retimed]]
-registers = ["u_resampler.*"]
-reason = "synthesis removes u_resampler.u_angle_cordic.angle[6][0], which feeds only itself and an unused output bit, and without it the register check pairs none of the resampler's pipeline; make equivalence proves the placed netlist equal to the RTL, and the random runs cover the resampler"
