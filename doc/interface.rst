@@ -187,7 +187,10 @@ Header
      - the profile closed without column 2047
    * - 1
      - overrun
-     - a point found the resampler's skid FIFO full and was lost
+     - a segment that holds a target found the resampler's segment FIFO full. It and every later
+       segment of the profile are lost, so the profile ends at the last target before it. A profile
+       within the limit of the specification (Sylph-RPE specification, section Steep profiles) is
+       never flagged.
    * - 2
      - order
      - points of this profile were dropped for column order
@@ -327,7 +330,8 @@ ignored, and an address with no register gets status bad address.
      - SPACING
      - RW
      - 48
-     - bits 15:0, arc spacing h of the targets, 1/64 mm
+     - bits 15:0, arc spacing h of the targets, 1/64 mm. 25 to 64 suit the rail (Sylph-RPE
+       specification, section Steep profiles).
    * - 0x005
      - N_MIN
      - RW
