@@ -3,6 +3,12 @@
 # Free scan_en so that shift paths get hold repair
 unset_case_analysis [get_ports scan_en]
 
+# Repair the reset release at the synchronizers
+# The functional mode takes the reset inputs out of hold, but the shift mode
+# times them as tester inputs, with a removal check at every register that
+# they clear directly. Lifting the exception here lets repair pad those paths.
+unset_path_exceptions -hold -from [get_ports {core_rst_n ring_rst_n}]
+
 source /opt/signoff/sdc.tcl
 
 # Scan chains 0 to 21 shift on core_clk and chains 22 and 23 on ring_clk

@@ -48,7 +48,7 @@ set ring_chains {22 23}
 # that its buffer tree to every scan flop and both clock gates gets a delay and
 # transition check. The functional D paths are then timed at the shift period too.
 set_input_delay -max $tester_budget {*}[at_mean_arrival core_clk] [get_ports scan_en]
-set_input_delay -min 0.0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
+set_input_delay -min 0.0 {*}[at_mean_arrival core_clk] -add_delay [get_ports scan_en]
 set_input_delay -max $tester_budget {*}[at_mean_arrival ring_clk] -add_delay [get_ports scan_en]
 set_input_delay -min 0.0 {*}[at_mean_arrival ring_clk] -add_delay [get_ports scan_en]
 
