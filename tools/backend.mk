@@ -43,3 +43,10 @@ define eco_figures
 	    FIGURE_CORNER=$(3) FIGURE_OUT=$(4) laypnr -exit eco/figures.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
 endef
 
+# Worst path of each interface group of layout $(2) at corner $(1), with parasitics
+# $(3) (CORNER in the name, or empty for the global routes' estimate), into report $(4)
+define report_groups
+	GROUP_CORNER=$(1) GROUP_SDC=constraints/$(TOP)_func.sdc LAYOUT=$(2) LAYOUT_SPEF=$(3) GROUP_REPORT=$(4) \
+	    laypnr -exit flow/report_groups.tcl > $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; exit 1; }
+	cat $(4)
+endef
