@@ -47,7 +47,7 @@ include tools/backend.mk
 
 .PHONY: all synth floorplan outline place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault picture ci-flow tool-versions \
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
-    route views check-routed check-routed-fault scan-shift scan-shift-fault routed-picture signoff-route signoff \
+    route views check-routed check-routed-fault groups scan-shift scan-shift-fault routed-picture signoff-route signoff \
     eco eco-cells check-eco check-eco-fault signoff-eco \
     clean FORCE
 
@@ -192,6 +192,12 @@ check-routed-fault: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef
 	    $(ROUTED_DEF) > $(FLOW_DIR)/fault_routed.def
 	! $(call check_routed,constraints/$(TOP)_func.sdc,slow,$(FLOW_DIR)/fault_routed.def,$(BUILD)/check-routed-fault.log,$(ROUTED_SPEF))
 	grep -E "^FAIL (hold_share|clock/core_clk/slow/registers|eco_load)" $(BUILD)/check-routed-fault.log
+
+# Worst setup path at ss and hold path at ff of each interface group
+groups: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef flow/report_groups.tcl flow/judge.tcl \
+    flow/load_corner.tcl
+	$(call report_groups,slow,$(ROUTED_DEF),$(ROUTED_SPEF),$(BUILD)/groups-setup.rpt)
+	$(call report_groups,fast,$(ROUTED_DEF),$(ROUTED_SPEF),$(BUILD)/groups-hold.rpt)
 
 # Scan shift through every chain of a netlist
 SCAN_DIR := $(BUILD)/scan
