@@ -72,18 +72,9 @@ foreach {row top} [list $north_row $north_top $south_row $south_top] {
     }
 }
 
-# Lower the density over the refiner between the distance-grid banks
-# Its pose multipliers read both banks and make the densest wiring in the block.
-set even [[dict get $sram_by_wrapper u_dist_even] getBBox]
-set odd [[dict get $sram_by_wrapper u_dist_odd] getBBox]
-set halo [expr {round($macro_halo * $dbu)}]
-set refiner [odb::dbBlockage_create $block [$odd xMin] [expr {[$odd yMax] + $halo}] \
-    [$odd xMax] [expr {[$even yMin] - $halo}]]
-$refiner setMaxDensity $refiner_max_density
-puts "Refiner region density limit: $refiner_max_density%"
-
 # Keep logic out of the channels between SRAMs of a row, except for buffers
 if {$channel_blockages} {
+    set halo [expr {round($macro_halo * $dbu)}]
     foreach row [list $north_row $south_row] {
         set boxes [lmap {wrapper orientation} $row { [dict get $sram_by_wrapper $wrapper] getBBox }]
         foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {

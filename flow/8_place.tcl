@@ -13,11 +13,24 @@ if {[file size $out_dir/$stage.check_setup.rpt] > 0} {
 
 global_placement -timing_driven -density $place_density
 
-# Drop the density limits, which only the global placer reads
-foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage getMaxDensity] > 0} {
-        odb::dbBlockage_destroy $blockage
+# Count the refiner's cells that stayed in their region, then drop the region
+# Repair and clock buffers join no group, so the region serves global
+# placement only.
+set block [ord::get_db_block]
+set region [$block findRegion refiner]
+set box [lindex [$region getBoundaries] 0]
+set group [lindex [$region getGroups] 0]
+set members [$group getInsts]
+set inside 0
+foreach inst $members {
+    set cell [$inst getBBox]
+    if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin]
+        && [$cell yMax] <= [$box yMax]} {
+        incr inside
     }
 }
+puts "Refiner cells inside their region: $inside of [llength $members]"
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 source $flow_dir/save.tcl

@@ -55,11 +55,15 @@ set chip_grid_pitch 54.4
 
 # Placement
 # A target near the band's own fill spreads the logic along the data flow
-# instead of packing it round the profile buffers. The placer reads the
-# refiner region's limit against its own target.
+# instead of packing it round the profile buffers.
 set place_density 0.45
-set refiner_max_density 80
 set channel_blockages 0
+
+# Refiner region between the distance banks
+# It is sized at the block's own density. Lower densities (0.40, 0.35) gave
+# about the same global-route overflow and no more setup slack.
+set refiner_unit u_gn_refiner
+set refiner_density 0.45
 
 # Scan
 set scan_chains {
