@@ -158,6 +158,24 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 0
      - 0
      - 3.19 mm2 (46.0%)
+   * - ``refiner-place.rst``, refiner west of the distance banks
+     - 3a45552, LANES=4, layout c99e99e
+     - global route, with the router's estimate
+     - +0.287 ns
+     - 0
+     - +0.063 ns
+     - 1,734 tracks on 1,129 edges
+     - not routed
+     - 3.18 mm2 (45.9%)
+   * - ``refiner-place.rst``, refiner in a region between the distance banks
+     - 3a45552, LANES=4, layout 4ac1896
+     - global route, with the router's estimate
+     - +0.447 ns
+     - 0
+     - +0.068 ns
+     - 90 tracks on 84 edges
+     - not routed
+     - 3.17 mm2 (45.8%)
 
 Cell counts after synthesis:
 
