@@ -45,6 +45,7 @@ export NETLIST := $(SYNTH_NETLIST)
 include tools/tools.mk
 include tools/backend.mk
 
+.PHONY: unit-cells
 .PHONY: all synth floorplan outline place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault picture ci-flow tool-versions \
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     route views check-routed check-routed-fault groups scan-shift scan-shift-fault routed-picture signoff-route signoff \
@@ -313,6 +314,10 @@ picture: runs/placed.png
 
 # Flow part of CI: synthesis to placement, equivalence, early sign-off and the floorplan check
 ci-flow: place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault
+
+# Cells of each unit in the synthesized netlist
+unit-cells: $(SYNTH_NETLIST)
+	python3 scripts/unit_cells.py $(SYNTH_NETLIST)
 
 # Model self-tests
 model-tests:

@@ -5,8 +5,11 @@ Sylph-RPE is the rail-profile engine of the track-inspection camera. It takes on
 profile of 2,048 points and turns it into a fitted rail pose and 256 wear distances. A new profile
 arrives every 25 us (40,000 profiles/s), and the engine keeps up with that rate indefinitely.
 
-The engine is one flat sky130hd block, ``sylph_rpe``, clocked at 90 MHz. It holds about 36,000
-standard cells and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. What is seen at its ports and
+The engine is one flat sky130hd block, ``sylph_rpe``, clocked at 90 MHz. It holds 68,597 standard
+cells after synthesis, 15,279 of them flip-flops, with LANES = 4, and eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The Sylph-RPE partition hand-off sheet estimated
+about 36,000 cells. The refiner's multipliers and the resampler's segment FIFO take most of the
+difference, as the section Units explains. What is seen at its ports and
 registers is specified in the interface document (Sylph-RPE interface), which you need to drive the
 block. This document describes how the engine works inside, with its floorplan, clocks and budgets.
 
@@ -87,39 +90,48 @@ Units
    * - Unit
      - Modules
      - Job
-     - Planned cells
+     - Cells after synthesis
    * - Stripe receiver
      - ``rpe_stripe_rx``
      - port registers, credit return, column order check, profile boundaries
-     - 400
+     - 210
    * - Calibration mapper
      - ``rpe_cal_mapper``
      - cell index and fraction, four node reads, bilinear y and z
-     - 4,500
+     - 4,624
    * - Resampler
      - ``rpe_resampler``
      - segment length, arc length, interpolation, chord angle, curvature, buffer writes
-     - 11,000
+     - 25,395
    * - Buffer control
      - ``rpe_buffer_ctrl``
      - buffer ownership, search and refine scheduling, drop decision
-     - 600
+     - 701
    * - Correlation search
      - ``rpe_corr_search``, ``rpe_corr_lane`` x LANES
      - signature window, lanes, best offset, mean angle difference
-     - 6,000
+     - 4,331
    * - Gauss-Newton refiner
      - ``rpe_gn_refiner``, ``rpe_gn_solver``
      - pose transform, distance-grid lookup, normal equation, 3x3 solve, final pass
-     - 12,000
+     - 24,246
    * - Wear output
      - ``rpe_wear_tx``
      - output register and valid/ready port
-     - 800
+     - 207
    * - Register ring
      - ``rpe_ring_node``, ``rpe_ring_cdc``, ``rpe_regs``
      - ring packets, clock-domain crossing, registers and table access
-     - 2,000
+     - 7,442
+
+The counts come from ``make unit-cells`` on the synthesized netlist. A register belongs to the unit
+that its name gives, and a logic cell to the unit whose registers alone it feeds. The rest of the
+68,589 standard cells are the SRAM wrappers' read capture (985), the profile-buffer read selection
+at the top (204), logic that feeds several units (212) or only ports (24), and the clock gates and
+reset synchronizers (8). The resampler and the refiner are each about twice the first estimate. The
+resampler keeps every point's coordinates in its length pipeline and holds a 32-segment FIFO of
+start point, end point, length and offset, and the refiner needs about 24 multipliers working on one
+target a cycle to finish five iterations and its final pass inside the 2,048-cycle slot.
 
 SRAMs, clock gates and synchronizers stand behind the wrappers ``rpe_sram_512x32``,
 ``rpe_clock_gate``, ``rpe_sync`` and ``rpe_reset_sync``. The parameter ``LANES`` sets the number of
@@ -282,10 +294,11 @@ leaves 55.7 um at the west and east edges. The rows stand about 104 um in from t
 a band of about 2,149 - 2 x (416.5 + 104) = 1,108 um between them for the logic. The logic runs west
 to east in that band and follows the data flow. Each macro faces the band with the port that carries
 its stage's critical read: port 1 for the profile buffers, port 0 for the calibration and distance
-banks. The refiner's pose multipliers should sit between ``u_dist_even`` and ``u_dist_odd``, which is
-the densest wiring in the block, so that region gets a lower placement density. In the frozen layout
-the placer puts most of the refiner's registers just west of the two banks instead, and the region
-between the banks holds little logic, as the run record of the RTL freeze shows.
+banks. The refiner's pose multipliers sit between ``u_dist_even`` and ``u_dist_odd``, which is the
+densest wiring in the block. The placement puts the refiner's cells in a region that spans the band
+between the two banks, sized from the refiner's cell area at the block's density of 0.45 and centred
+on the pins that the refiner connects to, as far as the band allows. The run record "Refiner between
+the distance banks" derives the region and compares it with the placement that it replaced.
 
 The stripe link's pins stand on the west edge at the band, the wear stream's on the east edge at the
 band, and every other pin on the south edge. Signals route on met1 to met4. Met5 carries the chip's
