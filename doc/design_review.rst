@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases
 through it: ordinary operation, limits and errors, and the budgets. A second review of the plan
-added four cases (S1 to S4). Each row gives the failing case, its severity, the change made or the
+added six cases (S1 to S6), and a review of the signed-off layout four more (L1 to L4). Each row gives the failing case, its severity, the change made or the
 reason for none, and the test or run that covers it. Bench runs are named by their ``+test``
 argument (Sylph-RPE verification, Bench runs).
 
@@ -141,3 +141,52 @@ argument (Sylph-RPE verification, Bench runs).
      - A closed fill waits for the search, and the search is handed on only by its own 2,250-cycle
        timer.
      - ``+test=late`` (short profile closing 500 cycles into a search)
+   * - S5
+     - The target generator spends a cycle on every segment, also one without a target, and emits a
+       target every two cycles, so the skid FIFO never drains while bright points arrive. Two jumps
+       of 40 target spacings between adjacent columns, 500 columns apart, need 78 places against 64,
+       and the profile is flagged overrun.
+     - serious
+     - The resampler counts the targets before each point at one point a cycle and queues only the
+       segments that hold a target, 32 of them. The specification states the steepest profile that
+       is never flagged overrun (Sylph-RPE specification, section Steep profiles) and the SPACING
+       range of 25 to 64 for the rail.
+     - model tests (two jumps, bursts at the limit and one cycle past it), resampler unit bench,
+       ``+test=edges`` (cases two_jumps and fifo_limit)
+   * - S6
+     - A read is pushed into the request crossing FIFO, and the core reset falls before the core
+       side answers. The node sees the reset two or three ring cycles later and clears both FIFOs,
+       and the interface document does not say what the request gets.
+     - serious
+     - No change was needed: every such request gets exactly one reply, status reset or the complete
+       reply. The interface document states it (Sylph-RPE interface, section Where requests meet).
+     - ``+test=reset_request`` (core reset at each core cycle from the request's last flit to after
+       the node sees it, reads and writes, both ring clock drifts)
+   * - L1
+     - Synthesis removed one dead bit of the angle CORDIC, and the register check's exception for it
+       took the whole resampler out of that check.
+     - minor
+     - The dead bits are removed from the RTL and the exception is gone.
+     - whole sign-off, register check (rtl)
+   * - L2
+     - ``scan_en`` was a case constant in both modes, so its buffer tree to about 14,600 scan-enable
+       pins and the clock gates' SCE pins had no delay or transition check at sign-off.
+     - serious
+     - The ``shift`` mode times ``scan_en`` as a tester input on both clocks. The functional D paths
+       are then timed at 40 ns as well (Sylph-RPE specification, section Clocks, resets and modes).
+     - whole sign-off, slack and electrical checks in the ``shift`` mode
+   * - L3
+     - Mutant 1, the refiner's low-edge clamp of a target below the distance grid, survived because
+       no case moves a target off the grid downwards.
+     - minor
+     - A second distance table, loaded over the ring with the engine stopped, puts targets of two
+       sweeps past the grid's left and bottom edges.
+     - ``+test=grid_low``, mutation check
+   * - L4
+     - The band between the distance banks stayed nearly empty, although the plan puts the refiner's
+       pose multipliers there, in the densest wiring of the block.
+     - minor
+     - The refiner's cells are placed in a region between the banks, derived from its cell area and
+       connections. Global-route overflow fell from 1,734 to 90 tracks.
+     - run record "Refiner between the distance banks", worst paths by group in the run record
+       "Closure of the layout review"

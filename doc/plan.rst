@@ -5,7 +5,7 @@ Sylph-RPE is the rail-profile engine of the track-inspection camera. It takes on
 profile of 2,048 points and turns it into a fitted rail pose and 256 wear distances. A new profile
 arrives every 25 us (40,000 profiles/s), and the engine keeps up with that rate indefinitely.
 
-The engine is one flat sky130hd block, ``sylph_rpe``, clocked at 90 MHz. It holds 68,597 standard
+The engine is one flat sky130hd block, ``sylph_rpe``, clocked at 90 MHz. It holds 68,589 standard
 cells after synthesis, 15,279 of them flip-flops, with LANES = 4, and eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The Sylph-RPE partition hand-off sheet estimated
 about 36,000 cells. The refiner's multipliers and the resampler's segment FIFO take most of the

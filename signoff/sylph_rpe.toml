@@ -55,5 +55,12 @@ reason = "each reset input releases through its own two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_ring_cdc.u_core_reset_to_ring.stage1", "u_ring_cdc.u_ring_reset_to_core.stage1"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so in the shift mode each reset input reaches the other domain's two-flop synchronizer directly, and scan_en, which is timed there, leaves that D input live"
+
+[[crossing]]
+scheme = "reset"
 from = ["u_core_reset_sync.stage[1]", "u_ring_reset_sync.stage[1]"]
 reason = "each domain's synchronized reset clears the other side of the ring crossing through a two-flop synchronizer"
