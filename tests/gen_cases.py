@@ -2,6 +2,7 @@
 # Test case generator
 
 import argparse
+import collections
 import functools
 import math
 import os
@@ -12,7 +13,7 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model import resampler, rpe_model
+from model import cal_mapper, resampler, rpe_model
 
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 COMMAND = " ".join(["python3", "tests/gen_cases.py"] + sys.argv[1:])
@@ -313,6 +314,10 @@ CHORD_GAPS = (9, 14, 21, 30)
 EDGE_NOMINAL_MM = (18.0, -36.0)
 CROWN_HALF_WIDTH = 12.0
 
+# Stray reflection that overruns the segment FIFO
+STRAY_COLUMN = 50
+STRAY_ROWS = -900
+
 # Second distance grid, moved so that the head lies in its lower left corner
 LOW_ORIGIN_MM = (-40.0, -60.0)
 LOW_NOMINAL_MM = (30.0, -20.0)
@@ -366,6 +371,10 @@ def first_point_design(pose, wear_scale):
 
 # Cases
 
+# Expected overrun flag of a profile, whether every target is written, and the segment FIFO's peak
+Fill = collections.namedtuple("Fill", "overrun whole peak", defaults=(None, None))
+
+
 class Case:
     def __init__(self, name, purpose, settings):
         self.name = name
@@ -375,6 +384,7 @@ class Case:
         self.truths = []
         self.distance = None
         self.distance_file = None
+        self.fill_checks = {}
 
     def send(self, points, start):
         for offset, (column, row, intensity) in enumerate(points):
@@ -430,6 +440,10 @@ def crown_only(points, pose, half_width=CROWN_HALF_WIDTH):
     return kept
 
 
+def stray(points, column, rows):
+    return [(c, min(max(r + rows * 32, 0), 0xFFFF) if c == column else r, i) for c, r, i in points]
+
+
 def build_cases(origin, lanes):
     rng = np.random.default_rng(20261225)
     cases = []
@@ -468,20 +482,27 @@ def build_cases(origin, lanes):
     cases.append(case)
 
     # Long segments
+    # The rail leaves the sensor before column 2047 at this pose, so column 2047 is placed level with
+    # column 1399 to end the profile on a long segment.
     case = Case("tail_overrun",
-                "columns 1400-2046 dark, so the last segment spans many targets, "
-                "and the next column 0 at once",
+                "columns 1400-2046 dark and column 2047 bright, so the last segment spans many "
+                "targets, and the next column 0 at once",
                 base_settings(lanes))
+    case.fill_checks = {0: Fill(overrun=0, whole=False), 1: Fill(overrun=0)}
     last = profile_case(case, rng, origin, nominal_pose(0.0, 3.0, -3.0), 1.0, 0,
-                        lambda p: dark(p, 1400, 2046))
+                        lambda p: dark(p, 1400, 2046)[:-1] + [(2047, p[1399][1], 200)])
     last = profile_case(case, rng, origin, nominal_pose(1.0, -3.0, 3.0), 1.0, last + 1)
     profile_case(case, rng, origin, nominal_pose(-1.0, 0.0, 0.0), 1.0, last - 2047 + CADENCE)
     cases.append(case)
 
-    case = Case("skid_overrun",
-                "columns 500-1700 dark, so one segment fills the skid FIFO",
+    case = Case("fifo_overrun",
+                "column %d sees a stray reflection %d rows off the rail, so the two jumps hold far "
+                "more targets than the segment FIFO absorbs" % (STRAY_COLUMN, abs(STRAY_ROWS)),
                 base_settings(lanes))
-    profile_case(case, rng, origin, nominal_pose(), 1.0, 0, lambda p: dark(p, 500, 1700))
+    case.fill_checks = {0: Fill(overrun=1, peak=resampler.FIFO_DEPTH),
+                        1: Fill(overrun=0, whole=True)}
+    profile_case(case, rng, origin, nominal_pose(), 1.0, 0,
+                 lambda p: stray(p, STRAY_COLUMN, STRAY_ROWS))
     profile_case(case, rng, origin, nominal_pose(0.5, 0.5, 0.5), 1.0, CADENCE)
     cases.append(case)
 
@@ -637,6 +658,39 @@ def place_window(case, tables, lanes, lane=2, passes=1):
     raise SystemExit("case %s: no search window puts the best offset in lane %d" % (case.name, lane))
 
 
+# Resampler checks
+
+def fill_lines(case, tables):
+    """Resample the profiles that a case's purpose rests on, and stop where one misses it."""
+    profiles, _ = rpe_model.receive(case.points)
+    pitch = 4 * max(case.settings.spacing, 1)
+    lines = []
+    for k, fill in sorted(case.fill_checks.items()):
+        profile = profiles[k]
+        mapped = []
+        arc = 0
+        previous = None
+        for column, row, intensity in profile["points"]:
+            y, z = cal_mapper.map_point(tables.calibration, column, row)
+            bright = intensity >= case.settings.threshold
+            mapped.append((y, z, bright))
+            if bright and previous is not None:
+                arc += resampler.segment_length(y - previous[0], z - previous[1])
+            if bright:
+                previous = (y, z)
+        targets = min(-(-arc // pitch), rpe_model.TARGETS)
+        run = resampler.simulate(mapped, case.settings.spacing, profile["cycles"],
+                                 profile["close_cycle"])
+        line = ("profile %d: %d targets, n_valid %d, overrun %d, segment FIFO peak %d"
+                % (k, targets, run["n_valid"], run["overrun"], run["fifo_peak"]))
+        if (run["overrun"] != fill.overrun
+                or (fill.whole is not None and (run["n_valid"] == targets) != fill.whole)
+                or (fill.peak is not None and run["fifo_peak"] != fill.peak)):
+            raise SystemExit("case %s %s, which misses its purpose" % (case.name, line))
+        lines.append(line)
+    return lines
+
+
 # Design signature
 
 def design_signature(origin):
@@ -728,7 +782,8 @@ def main():
             if record.deadline < record.refine_done:
                 print("    warning: record %d ends after its deadline" % record.sequence)
             timing.extend([record.last_point_cycle, record.deadline])
-        lines.append(describe(len(index) - 1, case, index[-1], records))
+        lines.append(describe(len(index) - 1, case, index[-1], records,
+                              fill_lines(case, case_tables(case, tables))))
 
     print("writing %s" % CASES_DIR)
     write_words("cal.hex", tables.calibration_words(), 8, "calibration grid, node index r*32+c")
@@ -751,7 +806,7 @@ def main():
     print("done")
 
 
-def describe(number, case, descriptor, records):
+def describe(number, case, descriptor, records, fills):
     text = ["", "case %d %s: %s" % (number, case.name, case.purpose),
             "  points %d from %d, records %d from %d, run length %d cycles"
             % (descriptor[1], descriptor[0], descriptor[3], descriptor[2], descriptor[4]),
@@ -763,7 +818,7 @@ def describe(number, case, descriptor, records):
         text.append("  distance grid %s, loaded in place of dist.hex" % case.distance_file)
     for n, truth in enumerate(case.truths):
         if truth is None:
-            text.append("  profile %d: synthetic sweep, no rail" % n)
+            text.append("  profile %d: synthetic stripe, no rail" % n)
             continue
         theta, ty, tz = truth["pose"]
         line = ("  profile %d: true pose theta %+.3f deg ty %+.3f mm tz %+.3f mm, wear x%.2f"
@@ -773,6 +828,7 @@ def describe(number, case, descriptor, records):
         if case.settings.spacing == SPACING:
             line += ", o* about %.1f" % truth["sample"]
         text.append(line)
+    text.extend("  resampler " + line for line in fills)
     for record in records:
         text.append("  record seq %d: flags %02X n_valid %d o* %d theta %d ty %d tz %d, "
                     "last point %d, refine done by %d (latency %d), deadline %d"

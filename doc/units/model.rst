@@ -173,12 +173,17 @@ the eight credits that the front end holds.
      - column 1000 twice, so the first profile is flagged order
    * - tail_overrun
      - 3
-     - columns 1400 to 2046 dark, so the last segment spans many targets, and the next column 0
-       follows column 2047 at once. The first profile is cut short and the second is not flagged
-       overrun.
-   * - skid_overrun
+     - columns 1400 to 2046 dark and column 2047 placed level with column 1399, past the end of the
+       rail, so the last segment holds 56 targets. The next column 0 follows column 2047 at once and
+       closes the profile while that segment is still being measured, so none of its targets is
+       written (n_valid 153 of 209). The second profile starts empty and is not flagged overrun.
+   * - fifo_overrun
      - 2
-     - columns 500 to 1700 dark, so one segment fills the skid FIFO and the profile is flagged overrun
+     - column 50 sees a stray reflection 900 rows off the rail. The jumps to it and back hold 87
+       targets each, so the 32 target columns that follow fill the segment FIFO, and the profile
+       breaks the specification's limit (Resampler, section Profile limit) by 125 cycles. It is
+       flagged overrun and ends at the last target queued before the full FIFO (n_valid 219). The
+       second profile is not flagged.
    * - burst
      - 7
      - six profiles of every third column, 700 cycles apart, then a full profile. Three of the six
@@ -198,8 +203,8 @@ the eight credits that the front end holds.
      - NOMINAL ty 200 mm off, so every target lies outside it
    * - fine_spacing
      - 2
-     - SPACING 6, under 8 units, so the curvature scale takes its shortest shift and the skid FIFO
-       overruns
+     - SPACING 6, under 8 units, so the curvature scale takes its shortest shift. The spacing lies
+       far below the specification's 25, and the second profile is flagged overrun (n_valid 61).
    * - back_to_back
      - 12
      - four groups of three profiles with no blanking. The second profile's column 0 comes 3 cycles
@@ -309,7 +314,10 @@ Regenerating
 ------------
 
 Run ``python3 tests/gen_cases.py`` from the repository root. It takes a few seconds and rewrites
-every file in ``tests/cases/``. Add ``--lanes N`` for another lane count, or ``--out DIR`` to
+every file in ``tests/cases/``. The profiles whose purpose is an overrun or a cut at the close are
+also run through the resampler model on their own, and the generator stops if one of them no longer
+gives the flag, the written targets or the FIFO fill that its case needs. ``index.txt`` lists these
+figures on the lines that begin with ``resampler``. Add ``--lanes N`` for another lane count, or ``--out DIR`` to
 write the files elsewhere. The output depends only on the unit models and the fixed seeds, so you
 need to regenerate only after a model changes, and the change in ``expect.hex`` then shows what the
 model change did to the records.
@@ -349,7 +357,7 @@ the 1.5 mm of gauge-corner wear is reported as about 0.85 mm.
 Limits of the cases
 -------------------
 
-The fits of the overrun profile in skid_overrun, of the two sweeps in edges, of off_grid_part,
-fine_spacing, pose_kept and grid_top, and of the two sweeps in grid_low, are meaningless by design. Their records still follow the
-model bit for bit. The cases never hold ``wear_ready`` low, and they never reset the engine or
+The fits of the overrun profile in fifo_overrun, of the two sweeps in edges, of off_grid_part,
+fine_spacing, pose_kept and grid_top, and of the two sweeps in grid_low, are meaningless by design.
+Their records still follow the model bit for bit. The cases never hold ``wear_ready`` low, and they never reset the engine or
 clear CONTROL.run mid-stream.
