@@ -61,7 +61,11 @@ Bench runs
        dropped, then the recovery
    * - ``+test=edges``
      - every case of ``tests/cases`` but the workload and grid_low, each from a core reset: missing
-       and duplicated columns, overruns, few points, grid edges and targets off the grid
+       and duplicated columns, long segments cut at the close, few points, grid edges and targets
+       off the grid, and steep profiles. These are two jumps of 40 spacings that must be written
+       whole, a burst that fills the segment FIFO exactly at the specification's limit without an
+       overrun, the same burst one cycle past it, and a stray reflection far past it, both flagged
+       overrun.
    * - ``+test=late``
      - a profile 1,000 cycles late, a short profile closing 500 cycles into a search, and a
        profile that stops mid-line

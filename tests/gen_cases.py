@@ -314,9 +314,14 @@ CHORD_GAPS = (9, 14, 21, 30)
 EDGE_NOMINAL_MM = (18.0, -36.0)
 CROWN_HALF_WIDTH = 12.0
 
-# Stray reflection that overruns the segment FIFO
+# Steep profiles against the segment FIFO
 STRAY_COLUMN = 50
 STRAY_ROWS = -900
+JUMP_SPACINGS = 40
+JUMP_COLUMNS = (600, 1099)
+LIMIT_JUMP = 64
+BURST_COLUMN = 1000
+BURST_ROW = 300
 
 # Second distance grid, moved so that the head lies in its lower left corner
 LOW_ORIGIN_MM = (-40.0, -60.0)
@@ -440,12 +445,84 @@ def crown_only(points, pose, half_width=CROWN_HALF_WIDTH):
     return kept
 
 
+# Steep profiles
+
+def segment(nodes, start, end):
+    """Length in 1/256 mm of the segment between two sensor points, as the resampler measures it."""
+    y0, z0 = cal_mapper.map_point(nodes, start[0], start[1])
+    y1, z1 = cal_mapper.map_point(nodes, end[0], end[1])
+    return resampler.segment_length(y1 - y0, z1 - z0)
+
+
+def row_at_length(nodes, start, column, low, length):
+    """Row of a column, from low upwards, whose point lies nearest to length from start."""
+    high = 0xFFFF
+    if not segment(nodes, start, (column, low)) <= length <= segment(nodes, start, (column, high)):
+        raise SystemExit("no row of column %d lies %d units from column %d"
+                         % (column, length, start[0]))
+    while high - low > 1:
+        middle = (low + high) // 2
+        if segment(nodes, start, (column, middle)) < length:
+            low = middle
+        else:
+            high = middle
+    return min((low, high), key=lambda row: abs(segment(nodes, start, (column, row)) - length))
+
+
+def shifted_section(points, nodes, first, last, spacings):
+    """Shift columns first to last so that the stripe jumps by the given spacings at both ends."""
+    if any(points[c][2] < 16 for c in (first - 1, first, last, last + 1)):
+        raise SystemExit("shifted columns %d to %d do not start and end on the rail" % (first, last))
+    length = spacings * 4 * SPACING
+    rise = row_at_length(nodes, points[first - 1][:2], first, points[first][1], length)
+    fall = row_at_length(nodes, points[last + 1][:2], last, points[last][1], length)
+    rise -= points[first][1]
+    fall -= points[last][1]
+
+    # Blend the two offsets across the section so that each end meets its own jump
+    shifted = list(points)
+    for c in range(first, last + 1):
+        offset = rise + (fall - rise) * (c - first) // (last - first)
+        shifted[c] = (c, min(points[c][1] + offset, 0xFFFF), points[c][2])
+    return shifted
+
+
 def stray(points, column, rows):
     return [(c, min(max(r + rows * 32, 0), 0xFFFF) if c == column else r, i) for c, r, i in points]
 
 
+def burst_profile(nodes, jump, gap):
+    """Dark columns around a burst: one bright point, a jump of the given targets in the next column,
+    a target in each of the next FIFO_DEPTH columns, and one more bright column gap columns after
+    the jump."""
+    pitch = 4 * SPACING
+    row = BURST_ROW * 32
+    points = [(c, row, 3) for c in range(COLUMNS)]
+    points[BURST_COLUMN] = (BURST_COLUMN, row, 200)
+    previous = (BURST_COLUMN, row)
+
+    # Aim each point at the middle between two targets so that rounding cannot move a target
+    arc = 0
+    for n in range(resampler.FIFO_DEPTH + 1):
+        column = BURST_COLUMN + 1 + n
+        wanted = jump + n
+        length = round((wanted - 0.5) * pitch) - arc
+        row = row_at_length(nodes, previous, column, previous[1], length)
+        arc += segment(nodes, previous, (column, row))
+        if -(-arc // pitch) != wanted:
+            raise SystemExit("burst column %d does not end at target %d" % (column, wanted))
+        points[column] = (column, row, 200)
+        previous = (column, row)
+
+    # Take the last target column level with the burst, across the dark columns
+    column = BURST_COLUMN + 1 + gap
+    points[column] = (column, previous[1], 200)
+    return points
+
+
 def build_cases(origin, lanes):
     rng = np.random.default_rng(20261225)
+    nodes = calibration_nodes()
     cases = []
 
     # Workload at the line cadence
@@ -634,6 +711,31 @@ def build_cases(origin, lanes):
     case.send([(c, (c * 0xFFFF) // 2047, 200) for c in range(COLUMNS)], CADENCE)
     case.truths.append(None)
     case.send([(c, 0x8000, 200) for c in range(COLUMNS)], 2 * CADENCE)
+    case.truths.append(None)
+    cases.append(case)
+
+    # Jumps that the segment FIFO must absorb
+    case = Case("two_jumps",
+                "columns %d to %d shifted off the rail, so the stripe jumps by %d spacings at both "
+                "ends"
+                % (JUMP_COLUMNS + (JUMP_SPACINGS,)),
+                base_settings(lanes))
+    case.fill_checks = {0: Fill(overrun=0, whole=True)}
+    profile_case(case, rng, origin, nominal_pose(0.5, 1.0, -1.0), 1.0, 0,
+                 lambda p: shifted_section(p, nodes, JUMP_COLUMNS[0], JUMP_COLUMNS[1], JUMP_SPACINGS))
+    cases.append(case)
+
+    # Fill the segment FIFO exactly at the limit, then overrun it one column past
+    case = Case("fifo_limit",
+                "a jump of %d targets and %d columns of one target each, with the next target "
+                "column %d and then %d columns after the jump"
+                % (LIMIT_JUMP, resampler.FIFO_DEPTH, 2 * LIMIT_JUMP + 1, 2 * LIMIT_JUMP),
+                base_settings(lanes))
+    case.fill_checks = {0: Fill(overrun=0, whole=True, peak=resampler.FIFO_DEPTH),
+                        1: Fill(overrun=1, peak=resampler.FIFO_DEPTH)}
+    case.send(burst_profile(nodes, LIMIT_JUMP, 2 * LIMIT_JUMP + 1), 0)
+    case.truths.append(None)
+    case.send(burst_profile(nodes, LIMIT_JUMP, 2 * LIMIT_JUMP), CADENCE)
     case.truths.append(None)
     cases.append(case)
 

@@ -235,6 +235,19 @@ the eight credits that the front end holds.
        past its bottom edge, and read the edge cell. The table must be written over the ring with
        the engine stopped, so the testbench runs this case in a test of its own, not in the edges
        run.
+   * - two_jumps
+     - 1
+     - a rail profile whose columns 600 to 1099 are shifted off the rail, so that the segments ending
+       at columns 600 and 1100 hold 40 targets each, 500 columns apart. The segment FIFO holds at
+       most 9 segments, the profile is not flagged overrun, and all 256 targets are written.
+   * - fifo_limit
+     - 2
+     - two synthetic stripes, dark but for a burst. A bright column is followed by a jump of 64
+       targets, then 32 columns of one target each, which fill the segment FIFO to 32. In the first
+       profile the next target column comes 129 columns after the jump, exactly at the
+       specification's limit, so no segment is lost and all 105 targets are written. In the second
+       it comes 128 columns after the jump, one cycle past the limit, so it finds the FIFO full and
+       the profile is flagged overrun with n_valid 96.
 
 Files
 -----
@@ -358,6 +371,7 @@ Limits of the cases
 -------------------
 
 The fits of the overrun profile in fifo_overrun, of the two sweeps in edges, of off_grid_part,
-fine_spacing, pose_kept and grid_top, and of the two sweeps in grid_low, are meaningless by design.
-Their records still follow the model bit for bit. The cases never hold ``wear_ready`` low, and they never reset the engine or
+fine_spacing, pose_kept and grid_top, of the two sweeps in grid_low, of the shifted profile in
+two_jumps and of the two stripes in fifo_limit are meaningless by design. Their records still follow
+the model bit for bit. The cases never hold ``wear_ready`` low, and they never reset the engine or
 clear CONTROL.run mid-stream.
