@@ -57,7 +57,7 @@
       "+test=workload",
       "+test=ring +then=reply_forward",
       "+test=backpressure +seed=2",
-      "+test=backpressure +seed=7",
+      "+test=backpressure +seed=7 +then=spacing_write",
       "+test=edges",
       "+test=late +then=grid_low",
       "+test=reset_core",

@@ -97,6 +97,10 @@ Bench runs
        status reset or the whole correct reply, and a cut write may leave only a leading part of its
        burst. A read sent as the reset pin rises is taken after the node must serve requests again,
        so it must be answered ok.
+   * - ``+test=spacing_write``
+     - SPACING changed over the ring from column 300 to column 1200 of a workload profile. A profile
+       keeps the spacing that it opened with (Resampler, section Ports), so every record must still
+       match the workload case.
    * - ``+test=grid_low``
      - a workload profile on the first distance table, then the second table (``dist_low.hex``)
        written over the ring with the engine stopped and case grid_low run on it, whose final pass
@@ -109,9 +113,10 @@ phases.
 
 The sign-off command accepts at most twelve runs, so ``+then=NAME`` starts a second test in the same
 simulation once the first has finished, from its own power-up. ``design.json`` runs
-``reply_forward`` after ``ring``, ``grid_low`` after ``late``, ``ring_release`` after
-``reset_ring``, and ``reset_request`` after both ``reset_cdc`` runs, so that its sweep meets both
-drifts of the ring clock. Each can also be run alone with ``+test=NAME``.
+``reply_forward`` after ``ring``, ``spacing_write`` after the second ``backpressure`` run,
+``grid_low`` after ``late``, ``ring_release`` after ``reset_ring``, and ``reset_request`` after both
+``reset_cdc`` runs, so that its sweep meets both drifts of the ring clock. Each can also be run
+alone with ``+test=NAME``.
 
 Running the testbench
 ---------------------

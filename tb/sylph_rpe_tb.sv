@@ -893,6 +893,48 @@ module sylph_rpe_tb;
         stripe.check_pool("after the late profiles");
     endtask
 
+    // SPACING written while a profile is open
+    // A profile keeps the spacing that it opened with, so a value written from column 300 to column
+    // 1200 of the second profile must leave every record as the workload case gives it.
+    task automatic test_spacing_write();
+        int              c;
+        longint unsigned base;
+        logic [31:0]     spacing;
+
+        power_up();
+        load_tables();
+        c = find("workload");
+        if (c < 0) begin
+            return;
+        end
+        start_engine(c);
+        split_profiles(c);
+        spacing = setting(c, 1);
+
+        base = core_cycle + 16;
+        for (int k = 0; k < 3; k++) begin
+            void'(send_profile(c, k, base + k * LINE_CYCLES));
+        end
+
+        // Change SPACING in mid-profile and read it back
+        wait_until(base + LINE_CYCLES + 300);
+        note("SPACING 64 written at column 300 of the second profile");
+        ring.write_word(SPACE_REGS, REG_SPACING, 32'd64, STATUS_OK);
+        ring.check_register(REG_SPACING, 32'd64, "SPACING in mid-profile");
+
+        // Restore it well before the third profile opens
+        wait_until(base + LINE_CYCLES + 1200);
+        note($sformatf("SPACING %0d written back at column 1200", spacing));
+        ring.write_word(SPACE_REGS, REG_SPACING, spacing, STATUS_OK);
+        if (core_cycle + 100 > base + 2 * LINE_CYCLES) begin
+            fail("SPACING was written back too close to the third profile's column 0");
+        end
+
+        wait_until(base + 2 * LINE_CYCLES + 2047 + LATENCY_LIMIT);
+        wear.check_all_arrived();
+        stripe.check_pool("after the SPACING writes");
+    endtask
+
     // Core reset alone in mid-traffic
     task automatic test_reset_core();
         int              c;
@@ -1898,6 +1940,7 @@ module sylph_rpe_tb;
             "reply_forward": test_reply_forward();
             "reset_request": test_reset_request();
             "grid_low":      test_grid_low();
+            "spacing_write": test_spacing_write();
             "xcheck":        test_xcheck();
             default:         fail($sformatf("unknown test %s", name));
         endcase
