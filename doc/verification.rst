@@ -161,7 +161,8 @@ Mutants
 -------
 
 The sign-off command's mutation check runs the twelve runs against single-bit faults in the RTL.
-The survivors that remain, and why each survives, are in the run record of the check
+They catch all 30 mutants drawn over all modules and 18 of the 20 drawn in control logic, where the
+check needs 26 and 14. The two survivors, and why each survives, are in the run record of the check
 (``runs/mutants.rst``).
 
 Checks of the netlist and layout

@@ -25,6 +25,12 @@ caught 24 of 30 and 16 of 20.
    * - with ``grid_low`` and ``reset_request`` (commits c2f572f and 0c80c3f)
      - 30 of 30
      - 18 of 20
+   * - reworked resampler, regenerated and steep-profile cases (commit 612df68)
+     - 30 of 30
+     - 17 of 20
+   * - with ``spacing_write`` (commit 01a856a)
+     - 30 of 30
+     - 18 of 20
 
 Mutants 15 and 101 survived the runs of the second row, because none fixed the ring edge at which
 the node takes its first header after a ring reset, and none sent forwarded traffic behind a
@@ -104,3 +110,44 @@ With the two tests, ``signoff run --only lock,design,bench,coverage,mutants,gate
 the frozen layout passed every check: all twelve runs on the RTL, 29 of 30 and 18 of 20 mutants,
 99.8% of lines and 99.1% of branches, and the 24 gate-level runs on the synthesized and routed
 netlists.
+
+Reworked resampler
+------------------
+
+The resampler was reworked to queue only segments that hold a target, in a 32-entry FIFO. Its new
+text changed three mutants of the draw: mutant 9 (a count bit of the arc divider) and mutant 24 (bit 3
+of the FIFO's write pointer stuck at 1 in its fill count) are caught, the first by the workload run
+and the second by case fifo_overrun in the edges run. Mutant numbers in this record belong to the
+draw of the run that they come from, and the numbers of the other mutants shifted with the new
+draw. The check on the reworked RTL, with the cases regenerated and the steep-profile cases added,
+passed with one new survivor in control logic:
+
+.. code-block:: text
+
+    note: survivor 104 (control): rtl/rpe_resampler.sv:102: u_resampler.in_open inverted as the
+    condition of 'spacing <= spacing_next;', in the logic of u_resampler.spacing
+
+The mutant reloads the spacing register in every cycle but the one in which a profile opens. Every
+case writes SPACING before it sets CONTROL.run, so the register never changes while a profile is
+open, and no run could tell the two apart. The test ``spacing_write`` changes SPACING from column 300
+to column 1200 of a workload profile and writes it back before the next profile. A profile keeps
+the spacing that it opened with (Resampler, section Ports), so every record must match the workload
+case. It follows ``backpressure +seed=7`` in the same simulation. The check's repeat of the mutant
+shows:
+
+.. code-block:: text
+
+    104,control,caught,"test=backpressure,seed=7,then=spacing_write"
+    ERROR spacing_write/7 core cycle 141271: record of sequence 1 (case record 1) word 0: got 8101723c, expected 8101e04e
+
+The same fault applied to a copy of the RTL outside the repository fails ``spacing_write`` in the
+simulator, and the edges, workload and back-pressure runs still pass on it.
+
+The steep-profile cases check the FIFO's depth directly. With the FIFO made one entry shorter in a
+copy of the RTL, the profile of case fifo_limit that lies exactly at the limit is flagged overrun
+and the edges run fails in the simulator (``fifo_limit: OVERRUN reads 2, expected 1``).
+
+With the reworked resampler and all its cases, ``--only lock,design,bench,coverage`` and
+``--only mutants`` were run on the RTL of commit 01a856a. All twelve runs pass, in 9.2 s in all in
+Verilator, and coverage is 99.8% of lines and 99.3% of branches. The check ran on four cores in
+6 minutes 40 seconds. The gate-level runs were not repeated.
