@@ -61,7 +61,11 @@ Bench runs
        dropped, then the recovery
    * - ``+test=edges``
      - every case of ``tests/cases`` but the workload and grid_low, each from a core reset: missing
-       and duplicated columns, overruns, few points, grid edges and targets off the grid
+       and duplicated columns, long segments cut at the close, few points, grid edges and targets
+       off the grid, and steep profiles. These are two jumps of 40 spacings that must be written
+       whole, a burst that fills the segment FIFO exactly at the specification's limit without an
+       overrun, the same burst one cycle past it, and a stray reflection far past it, both flagged
+       overrun.
    * - ``+test=late``
      - a profile 1,000 cycles late, a short profile closing 500 cycles into a search, and a
        profile that stops mid-line
@@ -93,6 +97,10 @@ Bench runs
        status reset or the whole correct reply, and a cut write may leave only a leading part of its
        burst. A read sent as the reset pin rises is taken after the node must serve requests again,
        so it must be answered ok.
+   * - ``+test=spacing_write``
+     - SPACING changed over the ring from column 300 to column 1200 of a workload profile. A profile
+       keeps the spacing that it opened with (Resampler, section Ports), so every record must still
+       match the workload case.
    * - ``+test=grid_low``
      - a workload profile on the first distance table, then the second table (``dist_low.hex``)
        written over the ring with the engine stopped and case grid_low run on it, whose final pass
@@ -105,9 +113,10 @@ phases.
 
 The sign-off command accepts at most twelve runs, so ``+then=NAME`` starts a second test in the same
 simulation once the first has finished, from its own power-up. ``design.json`` runs
-``reply_forward`` after ``ring``, ``grid_low`` after ``late``, ``ring_release`` after
-``reset_ring``, and ``reset_request`` after both ``reset_cdc`` runs, so that its sweep meets both
-drifts of the ring clock. Each can also be run alone with ``+test=NAME``.
+``reply_forward`` after ``ring``, ``spacing_write`` after the second ``backpressure`` run,
+``grid_low`` after ``late``, ``ring_release`` after ``reset_ring``, and ``reset_request`` after both
+``reset_cdc`` runs, so that its sweep meets both drifts of the ring clock. Each can also be run
+alone with ``+test=NAME``.
 
 Running the testbench
 ---------------------
@@ -152,7 +161,8 @@ Mutants
 -------
 
 The sign-off command's mutation check runs the twelve runs against single-bit faults in the RTL.
-The survivors that remain, and why each survives, are in the run record of the check
+They catch all 30 mutants drawn over all modules and 18 of the 20 drawn in control logic, where the
+check needs 26 and 14. The two survivors, and why each survives, are in the run record of the check
 (``runs/mutants.rst``).
 
 Checks of the netlist and layout

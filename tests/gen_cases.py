@@ -2,6 +2,7 @@
 # Test case generator
 
 import argparse
+import collections
 import functools
 import math
 import os
@@ -12,7 +13,7 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model import resampler, rpe_model
+from model import cal_mapper, resampler, rpe_model
 
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 COMMAND = " ".join(["python3", "tests/gen_cases.py"] + sys.argv[1:])
@@ -313,6 +314,15 @@ CHORD_GAPS = (9, 14, 21, 30)
 EDGE_NOMINAL_MM = (18.0, -36.0)
 CROWN_HALF_WIDTH = 12.0
 
+# Steep profiles against the segment FIFO
+STRAY_COLUMN = 50
+STRAY_ROWS = -900
+JUMP_SPACINGS = 40
+JUMP_COLUMNS = (600, 1099)
+LIMIT_JUMP = 64
+BURST_COLUMN = 1000
+BURST_ROW = 300
+
 # Second distance grid, moved so that the head lies in its lower left corner
 LOW_ORIGIN_MM = (-40.0, -60.0)
 LOW_NOMINAL_MM = (30.0, -20.0)
@@ -366,6 +376,10 @@ def first_point_design(pose, wear_scale):
 
 # Cases
 
+# Expected overrun flag of a profile, whether every target is written, and the segment FIFO's peak
+Fill = collections.namedtuple("Fill", "overrun whole peak", defaults=(None, None))
+
+
 class Case:
     def __init__(self, name, purpose, settings):
         self.name = name
@@ -375,6 +389,7 @@ class Case:
         self.truths = []
         self.distance = None
         self.distance_file = None
+        self.fill_checks = {}
 
     def send(self, points, start):
         for offset, (column, row, intensity) in enumerate(points):
@@ -430,8 +445,84 @@ def crown_only(points, pose, half_width=CROWN_HALF_WIDTH):
     return kept
 
 
+# Steep profiles
+
+def segment(nodes, start, end):
+    """Length in 1/256 mm of the segment between two sensor points, as the resampler measures it."""
+    y0, z0 = cal_mapper.map_point(nodes, start[0], start[1])
+    y1, z1 = cal_mapper.map_point(nodes, end[0], end[1])
+    return resampler.segment_length(y1 - y0, z1 - z0)
+
+
+def row_at_length(nodes, start, column, low, length):
+    """Row of a column, from low upwards, whose point lies nearest to length from start."""
+    high = 0xFFFF
+    if not segment(nodes, start, (column, low)) <= length <= segment(nodes, start, (column, high)):
+        raise SystemExit("no row of column %d lies %d units from column %d"
+                         % (column, length, start[0]))
+    while high - low > 1:
+        middle = (low + high) // 2
+        if segment(nodes, start, (column, middle)) < length:
+            low = middle
+        else:
+            high = middle
+    return min((low, high), key=lambda row: abs(segment(nodes, start, (column, row)) - length))
+
+
+def shifted_section(points, nodes, first, last, spacings):
+    """Shift columns first to last so that the stripe jumps by the given spacings at both ends."""
+    if any(points[c][2] < 16 for c in (first - 1, first, last, last + 1)):
+        raise SystemExit("shifted columns %d to %d do not start and end on the rail" % (first, last))
+    length = spacings * 4 * SPACING
+    rise = row_at_length(nodes, points[first - 1][:2], first, points[first][1], length)
+    fall = row_at_length(nodes, points[last + 1][:2], last, points[last][1], length)
+    rise -= points[first][1]
+    fall -= points[last][1]
+
+    # Blend the two offsets across the section so that each end meets its own jump
+    shifted = list(points)
+    for c in range(first, last + 1):
+        offset = rise + (fall - rise) * (c - first) // (last - first)
+        shifted[c] = (c, min(points[c][1] + offset, 0xFFFF), points[c][2])
+    return shifted
+
+
+def stray(points, column, rows):
+    return [(c, min(max(r + rows * 32, 0), 0xFFFF) if c == column else r, i) for c, r, i in points]
+
+
+def burst_profile(nodes, jump, gap):
+    """Dark columns around a burst: one bright point, a jump of the given targets in the next column,
+    a target in each of the next FIFO_DEPTH columns, and one more bright column gap columns after
+    the jump."""
+    pitch = 4 * SPACING
+    row = BURST_ROW * 32
+    points = [(c, row, 3) for c in range(COLUMNS)]
+    points[BURST_COLUMN] = (BURST_COLUMN, row, 200)
+    previous = (BURST_COLUMN, row)
+
+    # Aim each point at the middle between two targets so that rounding cannot move a target
+    arc = 0
+    for n in range(resampler.FIFO_DEPTH + 1):
+        column = BURST_COLUMN + 1 + n
+        wanted = jump + n
+        length = round((wanted - 0.5) * pitch) - arc
+        row = row_at_length(nodes, previous, column, previous[1], length)
+        arc += segment(nodes, previous, (column, row))
+        if -(-arc // pitch) != wanted:
+            raise SystemExit("burst column %d does not end at target %d" % (column, wanted))
+        points[column] = (column, row, 200)
+        previous = (column, row)
+
+    # Take the last target column level with the burst, across the dark columns
+    column = BURST_COLUMN + 1 + gap
+    points[column] = (column, previous[1], 200)
+    return points
+
+
 def build_cases(origin, lanes):
     rng = np.random.default_rng(20261225)
+    nodes = calibration_nodes()
     cases = []
 
     # Workload at the line cadence
@@ -468,20 +559,27 @@ def build_cases(origin, lanes):
     cases.append(case)
 
     # Long segments
+    # The rail leaves the sensor before column 2047 at this pose, so column 2047 is placed level with
+    # column 1399 to end the profile on a long segment.
     case = Case("tail_overrun",
-                "columns 1400-2046 dark, so the last segment spans many targets, "
-                "and the next column 0 at once",
+                "columns 1400-2046 dark and column 2047 bright, so the last segment spans many "
+                "targets, and the next column 0 at once",
                 base_settings(lanes))
+    case.fill_checks = {0: Fill(overrun=0, whole=False), 1: Fill(overrun=0)}
     last = profile_case(case, rng, origin, nominal_pose(0.0, 3.0, -3.0), 1.0, 0,
-                        lambda p: dark(p, 1400, 2046))
+                        lambda p: dark(p, 1400, 2046)[:-1] + [(2047, p[1399][1], 200)])
     last = profile_case(case, rng, origin, nominal_pose(1.0, -3.0, 3.0), 1.0, last + 1)
     profile_case(case, rng, origin, nominal_pose(-1.0, 0.0, 0.0), 1.0, last - 2047 + CADENCE)
     cases.append(case)
 
-    case = Case("skid_overrun",
-                "columns 500-1700 dark, so one segment fills the skid FIFO",
+    case = Case("fifo_overrun",
+                "column %d sees a stray reflection %d rows off the rail, so the two jumps hold far "
+                "more targets than the segment FIFO absorbs" % (STRAY_COLUMN, abs(STRAY_ROWS)),
                 base_settings(lanes))
-    profile_case(case, rng, origin, nominal_pose(), 1.0, 0, lambda p: dark(p, 500, 1700))
+    case.fill_checks = {0: Fill(overrun=1, peak=resampler.FIFO_DEPTH),
+                        1: Fill(overrun=0, whole=True)}
+    profile_case(case, rng, origin, nominal_pose(), 1.0, 0,
+                 lambda p: stray(p, STRAY_COLUMN, STRAY_ROWS))
     profile_case(case, rng, origin, nominal_pose(0.5, 0.5, 0.5), 1.0, CADENCE)
     cases.append(case)
 
@@ -616,6 +714,31 @@ def build_cases(origin, lanes):
     case.truths.append(None)
     cases.append(case)
 
+    # Jumps that the segment FIFO must absorb
+    case = Case("two_jumps",
+                "columns %d to %d shifted off the rail, so the stripe jumps by %d spacings at both "
+                "ends"
+                % (JUMP_COLUMNS + (JUMP_SPACINGS,)),
+                base_settings(lanes))
+    case.fill_checks = {0: Fill(overrun=0, whole=True)}
+    profile_case(case, rng, origin, nominal_pose(0.5, 1.0, -1.0), 1.0, 0,
+                 lambda p: shifted_section(p, nodes, JUMP_COLUMNS[0], JUMP_COLUMNS[1], JUMP_SPACINGS))
+    cases.append(case)
+
+    # Fill the segment FIFO exactly at the limit, then overrun it one column past
+    case = Case("fifo_limit",
+                "a jump of %d targets and %d columns of one target each, with the next target "
+                "column %d and then %d columns after the jump"
+                % (LIMIT_JUMP, resampler.FIFO_DEPTH, 2 * LIMIT_JUMP + 1, 2 * LIMIT_JUMP),
+                base_settings(lanes))
+    case.fill_checks = {0: Fill(overrun=0, whole=True, peak=resampler.FIFO_DEPTH),
+                        1: Fill(overrun=1, peak=resampler.FIFO_DEPTH)}
+    case.send(burst_profile(nodes, LIMIT_JUMP, 2 * LIMIT_JUMP + 1), 0)
+    case.truths.append(None)
+    case.send(burst_profile(nodes, LIMIT_JUMP, 2 * LIMIT_JUMP), CADENCE)
+    case.truths.append(None)
+    cases.append(case)
+
     return cases
 
 
@@ -635,6 +758,39 @@ def place_window(case, tables, lanes, lane=2, passes=1):
             return
         case.settings.search_base = (o_star - passes * lanes - lane) % rpe_model.SIGNATURE_LEN
     raise SystemExit("case %s: no search window puts the best offset in lane %d" % (case.name, lane))
+
+
+# Resampler checks
+
+def fill_lines(case, tables):
+    """Resample the profiles that a case's purpose rests on, and stop where one misses it."""
+    profiles, _ = rpe_model.receive(case.points)
+    pitch = 4 * max(case.settings.spacing, 1)
+    lines = []
+    for k, fill in sorted(case.fill_checks.items()):
+        profile = profiles[k]
+        mapped = []
+        arc = 0
+        previous = None
+        for column, row, intensity in profile["points"]:
+            y, z = cal_mapper.map_point(tables.calibration, column, row)
+            bright = intensity >= case.settings.threshold
+            mapped.append((y, z, bright))
+            if bright and previous is not None:
+                arc += resampler.segment_length(y - previous[0], z - previous[1])
+            if bright:
+                previous = (y, z)
+        targets = min(-(-arc // pitch), rpe_model.TARGETS)
+        run = resampler.simulate(mapped, case.settings.spacing, profile["cycles"],
+                                 profile["close_cycle"])
+        line = ("profile %d: %d targets, n_valid %d, overrun %d, segment FIFO peak %d"
+                % (k, targets, run["n_valid"], run["overrun"], run["fifo_peak"]))
+        if (run["overrun"] != fill.overrun
+                or (fill.whole is not None and (run["n_valid"] == targets) != fill.whole)
+                or (fill.peak is not None and run["fifo_peak"] != fill.peak)):
+            raise SystemExit("case %s %s, which misses its purpose" % (case.name, line))
+        lines.append(line)
+    return lines
 
 
 # Design signature
@@ -728,7 +884,8 @@ def main():
             if record.deadline < record.refine_done:
                 print("    warning: record %d ends after its deadline" % record.sequence)
             timing.extend([record.last_point_cycle, record.deadline])
-        lines.append(describe(len(index) - 1, case, index[-1], records))
+        lines.append(describe(len(index) - 1, case, index[-1], records,
+                              fill_lines(case, case_tables(case, tables))))
 
     print("writing %s" % CASES_DIR)
     write_words("cal.hex", tables.calibration_words(), 8, "calibration grid, node index r*32+c")
@@ -751,7 +908,7 @@ def main():
     print("done")
 
 
-def describe(number, case, descriptor, records):
+def describe(number, case, descriptor, records, fills):
     text = ["", "case %d %s: %s" % (number, case.name, case.purpose),
             "  points %d from %d, records %d from %d, run length %d cycles"
             % (descriptor[1], descriptor[0], descriptor[3], descriptor[2], descriptor[4]),
@@ -763,7 +920,7 @@ def describe(number, case, descriptor, records):
         text.append("  distance grid %s, loaded in place of dist.hex" % case.distance_file)
     for n, truth in enumerate(case.truths):
         if truth is None:
-            text.append("  profile %d: synthetic sweep, no rail" % n)
+            text.append("  profile %d: synthetic stripe, no rail" % n)
             continue
         theta, ty, tz = truth["pose"]
         line = ("  profile %d: true pose theta %+.3f deg ty %+.3f mm tz %+.3f mm, wear x%.2f"
@@ -773,6 +930,7 @@ def describe(number, case, descriptor, records):
         if case.settings.spacing == SPACING:
             line += ", o* about %.1f" % truth["sample"]
         text.append(line)
+    text.extend("  resampler " + line for line in fills)
     for record in records:
         text.append("  record seq %d: flags %02X n_valid %d o* %d theta %d ty %d tz %d, "
                     "last point %d, refine done by %d (latency %d), deadline %d"
