@@ -331,7 +331,8 @@ ignored, and an address with no register gets status bad address.
      - RW
      - 48
      - bits 15:0, arc spacing h of the targets, 1/64 mm. 25 to 64 suit the rail (Sylph-RPE
-       specification, section Steep profiles).
+       specification, section Steep profiles). It is read when a profile opens, so a write takes
+       effect from the next profile.
    * - 0x005
      - N_MIN
      - RW
