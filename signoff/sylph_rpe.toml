@@ -54,11 +54,10 @@ modes = ["func"]
 reason = "each reset input releases through its own two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
-to = ["u_ring_cdc.u_core_reset_to_ring.stage1", "u_ring_cdc.u_ring_reset_to_core.stage1"]
 modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so in the shift mode each reset input reaches the other domain's two-flop synchronizer directly, and scan_en, which is timed there, leaves that D input live"
+reason = "scan_mode bypasses the reset synchronizers, so in the shift mode each reset input clears its own domain directly and also reaches the D input of the other domain's two-flop synchronizer, which the timed scan_en leaves live; the tester holds both resets released while it shifts, and the shift constraints time them as tester inputs with recovery and removal checks"
 
 [[crossing]]
 scheme = "reset"
