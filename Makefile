@@ -142,7 +142,8 @@ route: $(ROUTED)
 # The final stage writes the netlist, the abstract and the parasitics of each corner.
 $(addprefix $(VIEWS_DIR)/$(TOP),.v .lef _slow.spef _typical.spef _fast.spef): $(ROUTED) ;
 
-$(VIEWS_DIR)/$(TOP).sdc: constraints/$(TOP)_func.sdc
+# Constraints of each mode, as signed off
+$(addprefix $(VIEWS_DIR)/$(TOP)_,func.sdc shift.sdc): $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -157,7 +158,8 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(ROUTED) $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(T
 $(VIEWS_DIR)/$(TOP).gds: $(ROUTED) flow/merge_gds.py
 	$(call merge_gds,$(ROUTED_DEF),$@)
 
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _slow.lib _typical.lib _fast.lib .v _slow.spef _typical.spef _fast.spef .sdc)
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _slow.lib _typical.lib _fast.lib .v _slow.spef _typical.spef _fast.spef \
+    _func.sdc _shift.sdc)
 
 views: $(VIEWS)
 
@@ -379,11 +381,15 @@ $(ECO).odb: $(STAMPS)/eco
 
 $(addprefix $(ECO),.def .v .lef _slow.spef _typical.spef _fast.spef) $(ECO_DIR)/touched.txt: $(ECO).odb ;
 
-# Hand-off constraints: the base's with the ECO's targets
-$(ECO).sdc: constraints/$(TOP)_func.sdc eco/$(TOP)_eco_func.sdc
-	{ cat constraints/$(TOP)_func.sdc; echo; sed -n '/^# ECO targets/,$$p' eco/$(TOP)_eco_func.sdc; } > $@
+# Hand-off constraints of each mode: the base's with the ECO's targets
+# The ECO's own files source the base's by a path inside the checkout, so the
+# hand-off copy holds both in one file.
+$(ECO)_func.sdc $(ECO)_shift.sdc: $(ECO)_%.sdc: constraints/$(TOP)_%.sdc eco/$(TOP)_eco_%.sdc
+	mkdir -p $(@D)
+	{ cat constraints/$(TOP)_$*.sdc; echo; sed -n '/^# ECO targets/,$$p' eco/$(TOP)_eco_$*.sdc; } > $@
+	grep -q '^# ECO targets' $@
 
-$(ECO)_view.sdc: $(ECO).sdc
+$(ECO)_view.sdc: $(ECO)_func.sdc
 	sed '/set_driving_cell/d' $< > $@
 
 $(ECO)_%.lib: $(ECO).odb $(ECO)_%.spef $(ECO)_view.sdc flow/views.tcl flow/load_corner.tcl
@@ -392,7 +398,8 @@ $(ECO)_%.lib: $(ECO).odb $(ECO)_%.spef $(ECO)_view.sdc flow/views.tcl flow/load_
 $(ECO).gds: $(ECO).odb flow/merge_gds.py
 	$(call merge_gds,$(ECO).def,$@)
 
-ECO_VIEWS := $(addprefix $(ECO),.gds .lef _slow.lib _typical.lib _fast.lib .v _slow.spef _typical.spef _fast.spef .sdc)
+ECO_VIEWS := $(addprefix $(ECO),.gds .lef _slow.lib _typical.lib _fast.lib .v _slow.spef _typical.spef _fast.spef \
+    _func.sdc _shift.sdc)
 
 eco: $(ECO_VIEWS)
 
