@@ -49,7 +49,7 @@ include tools/backend.mk
 .PHONY: all synth floorplan outline place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault picture ci-flow tool-versions \
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     route views check-routed check-routed-fault groups scan-shift scan-shift-fault routed-picture signoff-route signoff \
-    eco eco-cells check-eco check-eco-fault signoff-eco \
+    eco eco-cells check-eco check-eco-fault signoff-eco read-views read-views-fault \
     clean FORCE
 
 all: place equivalence early check-floorplan picture route views check-routed routed-picture eco check-eco \
@@ -444,8 +444,46 @@ signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault scan-shift scan-
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	signoff run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff_eco $(SIGNOFF_FLAGS)
 
+# Hand-off views read back, a fresh timer session for each corner
+# The sign-off reports that the netlists are compared with must be of the same
+# layouts.
+READ_DIR := $(BUILD)/read-views
+READ_FILES := flow/read_views.tcl flow/judge.tcl tests/views/$(TOP)_wrapper.v
+SIGNOFF_REPORT ?= $(BUILD)/signoff_full/report.json
+ECO_SIGNOFF_REPORT ?= $(BUILD)/signoff_eco/report.json
+
+# Read views $(1) with constraints $(2), layout $(3) and sign-off report $(4),
+# with logs and port slacks in $(5)
+define read_views
+	rm -rf $(5) && mkdir -p $(5); \
+	for corner in slow fast; do \
+	    for kind in block wrapper; do \
+	        echo "Reading $(notdir $(1)) views, $$kind at the $$corner corner"; \
+	        READ_KIND=$$kind READ_CORNER=$$corner READ_VIEW=$(1) READ_SDC=$(2) READ_LAYOUT=$(3) READ_REPORT=$(4) \
+	            READ_WRAPPER=tests/views/$(TOP)_wrapper.v READ_OUT=$(5) \
+	            sta -no_init -no_splash -threads 8 -exit flow/read_views.tcl > $(5)/$$kind-$$corner.log 2>&1 || status=1; \
+	        grep -E "^(PASS|FAIL|FIGURE)" $(5)/$$kind-$$corner.log || { status=1; tail -5 $(5)/$$kind-$$corner.log; }; \
+	    done; \
+	done
+endef
+
+read-views: $(VIEWS) $(ECO_VIEWS) $(READ_FILES)
+	status=0; \
+	$(call read_views,$(VIEWS_DIR)/$(TOP),$(VIEWS_DIR)/$(TOP)_func.sdc,$(ROUTED_DEF),$(SIGNOFF_REPORT),$(READ_DIR)/base); \
+	$(call read_views,$(ECO),$(ECO)_func.sdc,$(ECO).def,$(ECO_SIGNOFF_REPORT),$(READ_DIR)/eco); \
+	test $$status -eq 0
+
+# Show that the read-back fails on a netlist without its parasitics
+read-views-fault: $(VIEWS) $(READ_FILES)
+	rm -rf $(READ_DIR)/fault && mkdir -p $(READ_DIR)/fault
+	ln -s $(abspath $(VIEWS_DIR)/$(TOP).v) $(READ_DIR)/fault/$(TOP).v
+	! READ_KIND=block READ_CORNER=slow READ_VIEW=$(READ_DIR)/fault/$(TOP) READ_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc \
+	    READ_LAYOUT=$(ROUTED_DEF) READ_REPORT=$(SIGNOFF_REPORT) READ_OUT=$(READ_DIR)/fault \
+	    sta -no_init -no_splash -threads 8 -exit flow/read_views.tcl > $(READ_DIR)/fault/block-slow.log 2>&1
+	grep "^FAIL read: cannot read .*/fault/$(TOP)_slow.spef" $(READ_DIR)/fault/block-slow.log
+
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence $(VIEWS_DIR) $(ECO_DIR)
 	rm -f $(addprefix $(BUILD)/,equivalence.pass early.pass early.log check-floorplan.pass check-floorplan.log \
 	    check-floorplan-fault.log check-floorplan-chain-fault.log fault-chain-end.log picture.log routed.png routed-picture.log scan-shift.pass) $(BUILD)/check-routed*
-	rm -rf $(SCAN_DIR)
+	rm -rf $(SCAN_DIR) $(READ_DIR)
