@@ -416,7 +416,7 @@ $(BUILD)/check-eco.pass: $(ROUTED_DEF) $(ECO).def $(ECO)_slow.spef $(ECO)_fast.s
 	@echo "ECO check of $(ECO).def"
 	python3 eco/check_eco.py $(ROUTED_DEF) $(ECO).def > $(BUILD)/check-eco.log 2>&1 || { cat $(BUILD)/check-eco.log; exit 1; }
 	grep -E "^(PASS|FAIL|FIGURE)" $(BUILD)/check-eco.log
-	$(call routed_checks,eco/$(TOP)_eco_,$(ECO).def,$(ECO)_CORNER.spef,$(BUILD)/check-eco-)
+	export ROUTED_TARGETS=eco; $(call routed_checks,eco/$(TOP)_eco_,$(ECO).def,$(ECO)_CORNER.spef,$(BUILD)/check-eco-)
 	touch $@
 
 check-eco: $(BUILD)/check-eco.pass

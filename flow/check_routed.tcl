@@ -89,9 +89,16 @@ puts [format "FIGURE setup_wns_%s %.3f" $corner [worst_slack -max]]
 puts [format "FIGURE hold_wns_60ps_%s %.3f" $corner [worst_slack -min]]
 puts "FIGURE slew_over_1ns_$corner $slow_nets"
 puts "FIGURE hold_under_60ps_$corner [dict size $narrow_hold]"
-set eco_load [expr {$slow_nets + [dict size $narrow_hold]}]
-judge [expr {$eco_load <= $eco_cell_limit}] eco_load \
-    "$slow_nets pins over $eco_slew_limit ns and [dict size $narrow_hold] endpoints under 60 ps of hold, at most $eco_cell_limit"
+
+# Hold the ECO revision to its own targets, and the base to what the ECO can mend
+if {[info exists ::env(ROUTED_TARGETS)] && $::env(ROUTED_TARGETS) eq "eco"} {
+    judge [expr {$slow_nets == 0 && [dict size $narrow_hold] == 0}] eco_targets \
+        "$slow_nets pins over $eco_slew_limit ns and [dict size $narrow_hold] endpoints under 60 ps of hold, none allowed"
+} else {
+    set eco_load [expr {$slow_nets + [dict size $narrow_hold]}]
+    judge [expr {$eco_load <= $eco_cell_limit}] eco_load \
+        "$slow_nets pins over $eco_slew_limit ns and [dict size $narrow_hold] endpoints under 60 ps of hold, at most $eco_cell_limit"
+}
 
 if {$failures} {
     puts "FAIL routed check: $failures items"
