@@ -1,0 +1,449 @@
+Sylph-RPE chip integration
+==========================
+
+Sylph-RPE, the rail-profile engine of the camera ASIC, comes to the chip as one hard block,
+``sylph_rpe``. It is a flat sky130hd layout of about 68,000 standard cells and eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, clocked at 90 MHz, and it fills a slot beside the
+frame packer. What the block does at its ports is given in the interface document (Sylph-RPE
+interface).
+
+Each figure here names the run it comes from. Both revisions were signed off on the frozen layout
+(commits 8f7d73c and 65196f3). The layout that the current checkout builds is the closure layout
+(run record "Closure of the layout review"). It keeps the outline, the supply straps and the side
+and layer of each pin, but its pin positions and clock tree are new. Where a figure below belongs to
+one layout only, the text says which.
+
+The slot
+--------
+
+The block is a rectangle of 3,247 x 2,172 um (1.5:1). Its core measures 3,226.44 x 2,148.80 um,
+starts at (10.12, 10.88) um and is filled to 44.96% by the frozen netlist (run record "RTL freeze
+and its outline"). The SRAMs stand in a row of four along the north edge and a row of four along the
+south edge. The logic runs west to east in the band between the rows, in the order of the data flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - stripe link, from the front end across the die
+     - 37
+   * - East
+     - wear stream
+     - 34
+   * - South
+     - register ring, clocks, resets and scan
+     - 88
+   * - North
+     - none
+     - 0
+
+Place the block in orientation N and do not rotate or mirror it. A half turn or a mirror about the
+vertical axis puts the stripe link on the east edge and the wear stream on the west edge. A mirror
+about the horizontal axis moves the ring, clock, reset and scan pins to the north edge. A quarter
+turn also turns the met5 supply straps across the chip grid and leaves the met2 and met3 pins
+against the routing direction of their layers.
+
+Pins
+----
+
+The signal pins lie on the outline: met3 on the west and east edges and met2 on the south edge. The
+pin script fixes the edge and layer of each group, keeps the west and east pins inside the band
+between the SRAM rows (y = 532.10 to 1,640.46 um), keeps 60 um clear of each corner and puts each
+chain's ``scan_in`` next to its ``scan_out``. The position along the edge is left to the pin placer,
+which orders pins by their connections in the netlist. The bits of a bus are therefore not in index
+order, and a new netlist moves them. The frozen layout had the same groups on the same edges and
+layers, at other positions. The timing ECO keeps its base's pins unchanged. Take the position of
+each pin from the abstract of the revision that you receive.
+
+The tables give the pin centres of the closure layout in um from the block's lower-left corner,
+south to north on the west and east edges and west to east on the south edge. The west and east pins
+are met3 shapes of 0.80 x 0.30 um, and the south pins are met2 shapes of 0.14 x 0.485 um.
+
+.. list-table:: West edge, met3
+   :header-rows: 1
+
+   * - Order
+     - Ports
+     - y
+   * - 1
+     - ``stripe_row[15:0]``
+     - 785.06 to 805.46
+   * - 2
+     - ``stripe_column[10:0]``
+     - 829.94 to 854.42
+   * - 3
+     - ``stripe_credit``
+     - 870.74
+   * - 4
+     - ``stripe_valid``
+     - 874.82
+   * - 5
+     - ``stripe_intensity[7:0]``
+     - 900.66 to 910.18
+
+.. list-table:: East edge, met3
+   :header-rows: 1
+
+   * - Order
+     - Ports
+     - y
+   * - 1
+     - ``wear_valid``
+     - 987.70
+   * - 2
+     - ``wear_ready``
+     - 989.06
+   * - 3
+     - ``wear_data[31:0]``
+     - 1,012.18 to 1,055.70
+
+.. list-table:: South edge, met2
+   :header-rows: 1
+
+   * - Order
+     - Ports
+     - x
+   * - 1
+     - ``core_clk``
+     - 1,304.79
+   * - 2
+     - ``scan_in[n]`` and ``scan_out[n]`` in pairs, input first, for chains 22, 20, 19, 18, 16, 10,
+       8, 7, 2, 6, 4, 3, 9, 5, 0, 15, 1, 14, 13, 11, 12, 17, 21 and 23
+     - 1,363.67 to 1,408.75
+   * - 3
+     - ``ring_in_data[15:0]`` and ``ring_out_data[15:0]``, interleaved, with ``ring_clk`` at
+       1,635.99, ``ring_in_valid`` at 1,640.59, ``ring_out_valid`` at 1,643.35 and ``ring_rst_n`` at
+       1,661.75 among them
+     - 1,593.67 to 1,689.35
+   * - 4
+     - ``scan_en``
+     - 1,796.07
+   * - 5
+     - ``core_rst_n``
+     - 2,365.55
+   * - 6
+     - ``scan_mode``
+     - 2,371.07
+
+Supply
+------
+
+The block has two supply nets, VDD and VSS, and its only supply pins are horizontal met5 straps
+across the core. Inside, met1 rails feed the cells, vertical met4 straps 1.6 um wide at a pitch of
+27.2 um join the rails, and the met5 straps join the met4 straps and the SRAMs' met4 supply pins.
+The figures below are the same in the frozen and the closure layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strap
+     - VDD
+     - VSS
+   * - Layer and direction
+     - met5, horizontal
+     - met5, horizontal
+   * - Width
+     - 3.2 um
+     - 3.2 um
+   * - Pitch of each net
+     - 54.4 um
+     - 54.4 um
+   * - Count
+     - 39
+     - 40
+   * - Centres, y
+     - 65.28 to 2,132.48 um
+     - 38.08 to 2,159.68 um
+   * - Ends, x
+     - 10.12 and 3,236.56 um
+     - 10.12 and 3,236.56 um
+
+VDD and VSS straps alternate 27.2 um apart. The 54.4 um pitch and the 3.2 um width are those assumed
+for the chip's met5 grid. They are an assumption until the chip grid is known. Place the block with
+one of your VSS straps 38.08 um above its origin, modulo 54.4 um, so that each of its straps lies on
+a strap of yours of the same net, and join your straps to the block's at its west and east edges.
+Note that the abstract obstructs all layers up to met5 over the whole outline, including the
+10.12 um between each strap's end and the edge. Check that your router and your checks accept the
+strap joins across that margin.
+
+If your grid has another pitch, width or order of nets, the block's straps must be rebuilt to match
+it. The grid is built before placement, so this takes a new layout of the base from the floorplan
+on, and the timing ECO must then be run again on that layout, because it keeps the grid frozen. Both
+revisions then need their whole sign-off again, the IR drop included.
+
+The block draws 157.2 mW on the testbench's workload run, 88.0 mW of it in the SRAMs, which is about
+87 mA on each rail at 1.80 V (whole sign-off of the base, ``make signoff`` on commit 8f7d73c). The
+specification estimated 48 mW for the SRAMs and about 35 mW for the rest (Sylph-RPE specification,
+section Power), so plan the chip's supply on the measured figure.
+
+IR drop
+-------
+
+The specification allows a static drop of 3% on each rail, and the drops of the block's grid and of
+the chip grid above it add. The block's share is what its grid drops between the met5 straps and its
+cells, measured with all straps held at the full supply. The rest is left for your grid, between the
+chip's supply and the block's straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop on each rail
+     - Figure
+     - Source
+   * - Limit
+     - 3% (54 mV at 1.80 V)
+     - the specification
+   * - Block's grid, worst rail
+     - 0.07% (1.2 mV)
+     - whole sign-off of the base, ``make signoff`` on commit 8f7d73c
+   * - Left for the chip grid
+     - 2.93% (52.8 mV)
+     - 3% less the block's figure
+
+The ECO revision measures 0.064% on VDD and 0.068% on VSS (whole ECO sign-off, ``make signoff-eco``
+on commit 65196f3). Your figure must be the worst drop at any point of the block's straps with the
+block drawing its workload power, because the block's figure assumes the full supply on each strap.
+The block's drop is measured again at each sign-off, and any rise comes out of your share.
+
+Clocks and resets
+-----------------
+
+The block has two clocks, and both clock pins are on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mean arrival at the registers, ss / tt / ff
+     - Port registers from the mean, ss
+   * - ``core_clk``
+     - 11.111 ns (90 MHz)
+     - 3.202 / 1.813 / 1.232 ns
+     - within 0.069 ns
+   * - ``ring_clk``
+     - 40 ns (25 MHz), asynchronous to ``core_clk``
+     - 1.354 / 0.759 / 0.508 ns
+     - within 0.012 ns
+
+The arrivals are the frozen layout's, from the whole ECO sign-off (``make signoff-eco`` on commit
+65196f3), whose clock tree is the base's unchanged. The base's sign-off (8f7d73c) gives the same
+3.20 ns at ss, a skew of 0.142 ns over all ``core_clk`` registers and a clock-pin slew of 117.0 ps
+at typical. The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The closure layout has a
+new clock tree, so its arrivals differ.
+
+Your tree must deliver each clock to the block's pin earlier than to your registers by the block's
+insertion delay, so that the mean arrival at the block's registers lines up with the arrival at your
+registers across each interface. The insertion of ``core_clk`` at ss is about 2.6 times that at ff,
+so balance the block as a sink with its delay at each corner rather than with one fixed figure. The
+Liberty view of each corner gives it as the minimum and maximum clock tree path of each clock pin.
+The block's timing carries 0.33 ns of setup uncertainty and 40 ps of hold uncertainty (60 ps in the
+ECO revision), and the jitter of the clocks that you deliver must fit within them.
+
+Both reset pins are active low and may be asserted at any time. Each is synchronized inside the
+block, so you need no synchronizer for them, and they may be released in either order. Both clocks
+must run while a reset is held, because the core logic clears on a clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Alone
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles (178 ns)
+     - Every profile in the engine is lost, the registers and counters return to their reset values
+       and CONTROL.run is cleared. ``stripe_credit`` and ``wear_valid`` go low at once. The ring
+       node keeps forwarding and answers its own requests with status reset. The tables are kept.
+   * - ``ring_rst_n``
+     - 1 ``ring_clk`` cycle (40 ns)
+     - The ring node drops every request in flight with no reply, and ``ring_out_valid`` is low. The
+       engine keeps running and loses no profile.
+
+The interface document gives the reasons for these lengths and the first cycles after each reset
+(Sylph-RPE interface, section Resets).
+
+Port budgets
+------------
+
+Each budget is the time outside the block at one interface. It counts from the mean clock arrival at
+the block's registers, not from the clock pin, so the block's insertion delay cancels. The minimum
+delay outside is 0 at all ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside the block, in and out
+   * - Stripe link
+     - ``stripe_valid``, ``stripe_column``, ``stripe_row``, ``stripe_intensity`` in,
+       ``stripe_credit`` out
+     - ``core_clk``
+     - 7.222 ns (65% of the period)
+   * - Wear stream
+     - ``wear_ready`` in, ``wear_valid`` and ``wear_data`` out
+     - ``core_clk``
+     - 5.0 ns
+   * - Register ring
+     - ``ring_in_valid`` and ``ring_in_data`` in, ``ring_out_valid`` and ``ring_out_data`` out
+     - ``ring_clk``
+     - 20 ns
+   * - All ports in the shift mode
+     - all
+     - the port's clock
+     - 20 ns
+
+Each input is timed as driven by a ``sky130_fd_sc_hd__buf_4`` and each output into a load of 20 fF.
+Where your wire to a pin is long, put a buffer next to the pin so that the block sees that drive and
+load. Each port is registered at its pin except ``wear_ready``, which drives the load enable of the
+wear output register directly so that the stream can move one word a cycle. It is timed to the same
+5.0 ns.
+
+The budgets assume that your registers across each interface are clocked at the block's mean
+arrival, and they hold no share for skew between the two. If your registers are clocked d later than
+the block's mean, your launch into the block loses d of its budget, and your capture from the block
+needs at least d plus its hold time of delay on the shortest path outside. If they are clocked d
+earlier, your capture loses d of its budget and your launch needs at least d of delay on the
+shortest path outside. On the block's side the port registers lie within 0.069 ns of the mean for
+``core_clk`` and 0.012 ns for ``ring_clk`` at ss (table above), which the sign-off holds within
+0.5 ns and 1.2 ns. The block's margin beyond each budget, port group by port group, is in the run
+record "Refiner between the distance banks" (section Group report). It belongs to that layout and is
+not part of your budget.
+
+Scan
+----
+
+The block has full scan in 24 chains, with one clock a chain and at most 1,000 flip-flops a chain.
+Connect each ``scan_in[n]`` and ``scan_out[n]`` pair to your test network.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops a chain, frozen layout
+   * - 0 to 21
+     - ``core_clk``
+     - 599 or 600
+   * - 22 and 23
+     - ``ring_clk``
+     - 700 and 699
+
+The lengths come from ``make scan-shift`` in ``make signoff`` on commit 8f7d73c (run record "Scan
+shift through every chain"). The chains are stitched by placement, so their members and lengths
+change with each layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Functional use
+     - Test
+   * - ``scan_mode``
+     - held at 0
+     - held at 1. The reset synchronizers are bypassed, so each reset pin reaches its flip-flops
+       directly, and all SRAMs are held deselected.
+   * - ``scan_en``
+     - held at 0
+     - 1 to shift, 0 to capture. It also opens both clock gates.
+
+Shift runs both clock pins at 25 MHz (40 ns). They need no fixed phase to each other, because no
+chain mixes the two clocks. The tester's budget is 20 ns outside the block at each port, counted
+from the mean clock arrival as above, and ``scan_en`` is timed to it on both clocks. Because
+``scan_en`` is timed rather than held at a constant, capture at the shift period is timed as well.
+No at-speed capture mode is timed. A full load of the longest chain takes 700 cycles, 28 us at
+25 MHz.
+
+Hold both reset pins released while you shift. With ``scan_mode`` high each reset pin reaches the
+flip-flops of its domain and the other domain's synchronizer directly, and the shift mode times both
+pins as tester inputs with recovery and removal checks.
+
+Revisions
+---------
+
+Both revisions are delivered, and each is signed off to its own targets. Use the base for the pilot
+cameras and the timing ECO for the customer's rail-authority qualification, which requires the ECO's
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Timing ECO
+   * - Hold uncertainty
+     - 40 ps
+     - 60 ps
+   * - Maximum transition
+     - 1.5 ns
+     - 1.0 ns
+   * - Setup at ss, worst of both modes
+     - +0.833 ns
+     - +0.833 ns
+   * - Hold at ff, worst of both modes
+     - +0.038 ns
+     - +0.074 ns
+   * - Cells against the base
+     -
+     - 52 added (19 transition buffers, 20 hold buffers, 13 antenna diodes), none resized, moved or
+       removed
+   * - Sign-off
+     - ``SIGNOFF PASS``, 29 checks, ``make signoff`` on commit 8f7d73c
+     - ``SIGNOFF PASS``, 30 checks, ``make signoff-eco`` on commit 65196f3
+
+The ECO is a script on the routed base. It leaves the SRAMs, pins, pin order, outline, power grid
+and clock tree as they are, and its netlist is proved equivalent to the unchanged RTL (run record
+"Timing ECO"). The two revisions share one abstract, with the same macro name, pins, obstructions
+and supply straps, so you can exchange them without changing the chip's floorplan, grid or clock
+tree. Time the chip with the netlist, parasitics and Liberty views of the revision that you place,
+because the ECO's buffers change delays inside the block. The 1.0 ns limit of the ECO stands in its
+constraints, which its sign-off reads, because the locked limits hold the base's 1.5 ns. The ECO's
+list of the cells it touched, with figures before and after, is described in the same run record.
+
+Known limits
+------------
+
+The SRAMs have a timing view at the typical corner only. It is used at all corners with twice the
+on-chip variation derate on the macro's own delays (10% instead of 5%), so each path that starts or
+ends at an SRAM is an estimate. On the frozen layout the least such margins are +2.406 ns of setup
+at ss on the ``u_sig`` read data and +0.251 ns of hold at ff on the ``u_cal_odd`` inputs
+(``make groups`` on the routed base, run record "Refiner between the distance banks"). The same view
+limits the SRAM address and mask pins to a 0.04 ns transition, which no cell meets, so the sign-off
+holds those pins to the constraints' limit instead, on a written reason.
+
+Two mutants survive the testbench in the mutation check on the RTL of commit 01a856a (run record
+"Mutation check"). Mutant 90 removes the reset of the calibration mapper's marker pipe. It cannot be
+seen with a legal reset, because the pipe is 10 stages long and a core reset of at least 16 cycles
+shifts zeros through it, so the minimum core reset length matters here too. Mutant 98 holds the
+search's done flag high on a skipped search. It cannot be seen at the ports, because buffer control
+copies the search results at the handoff 2,250 cycles after the start, when the real result has
+always arrived.
+
+In the shift mode the crossing check takes both reset inputs on a written reason, because through
+the reset bypass they also reach the other domain's synchronizer. The reason rests on the tester
+holding both resets released while it shifts, which the check does not verify (run record "Closure
+of the layout review").
+
+The scan shift simulation runs on the base's routed netlist only, not on the ECO's. It has no
+timing, and it exercises neither capture, nor the reset bypass, nor the SRAM deselect under
+``scan_mode`` (run record "Scan shift through every chain"). The shift mode of each sign-off times
+the chains of both revisions.
+
+The block holds about 1.9 times the estimated 36,000 cells: 67,035 after synthesis in the frozen
+netlist (whole sign-off of the base, 8f7d73c) and 68,589 in the closure netlist (Sylph-RPE
+specification, section Units). The refiner needs about 24 multipliers to finish its five iterations
+within its 2,048-cycle stage, and the resampler keeps each point in its length pipeline and a
+32-segment FIFO. The outline was sized from the measured netlist, so the slot holds it, but the
+power is about twice the estimate, as given under Supply.
+
+At commit 263522c nothing stands in the pending list of the sign-off or of the testbench.
+
+Hand-off files
+--------------
+
+The table of hand-off files of both revisions is given in the run record "Hand-off views".
