@@ -58,7 +58,7 @@ Structure
 
 The clock gates take their enables from ``lanes_enable`` of the search and ``refiner_enable`` of
 the refiner, and ``scan_en`` opens both through the gate cell's SCE pin. ``scan_out`` is tied low in
-the RTL, because the scan chains are stitched after placement: fourteen chains on ``core_clk`` and
+the RTL, because the scan chains are stitched after placement: twenty-two chains on ``core_clk`` and
 two on ``ring_clk``.
 
 Memory ports
