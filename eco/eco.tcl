@@ -59,6 +59,11 @@ foreach inst [$block getInsts] {
 # seen.
 set eco_slew_margin 8
 set eco_hold_margin 0.015
+
+# Bar buffers of the smallest drive from transition repair
+# Chosen on estimated wires, a buf_1 in front of an SRAM address pin and its
+# antenna diodes left that pin at 1.10 ns once the net was routed.
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_mode]
