@@ -89,13 +89,13 @@ module rpe_resampler_angle_cordic #(
     end
 
     // Two iterations per stage, one a cycle, because chords come at most every other cycle
-    logic                    arrived    [STAGES];
-    logic                    done       [STAGES];
-    logic signed [WIDTH-1:0] x          [STAGES];
-    logic signed [WIDTH-1:0] y          [STAGES];
-    logic [19:0]             angle      [STAGES-1];
+    logic                    arrived    [STAGES-1:0];
+    logic                    done       [STAGES-1:0];
+    logic signed [WIDTH-1:0] x          [STAGES-1:0];
+    logic signed [WIDTH-1:0] y          [STAGES-1:0];
+    logic [19:0]             angle      [STAGES-2:0];
     logic [19:2]             last_angle;
-    logic [TAG_WIDTH-1:0]    tag        [STAGES];
+    logic [TAG_WIDTH-1:0]    tag        [STAGES-1:0];
 
     for (genvar s = 0; s < STAGES; s++) begin : g_stage
         logic                    enter;

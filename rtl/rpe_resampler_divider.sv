@@ -18,12 +18,12 @@ module rpe_resampler_divider #(
     localparam int STAGES = QUOTIENT_BITS / 2;
 
     // Two quotient bits per stage, one a cycle, because targets come at most every other cycle
-    logic                     arrived   [STAGES];
-    logic                     done      [STAGES];
-    logic [18:0]              remainder [STAGES];
-    logic [18:0]              length    [STAGES];
-    logic [QUOTIENT_BITS-1:0] quotient  [STAGES];
-    logic [TAG_WIDTH-1:0]     tag       [STAGES];
+    logic                     arrived   [STAGES-1:0];
+    logic                     done      [STAGES-1:0];
+    logic [18:0]              remainder [STAGES-1:0];
+    logic [18:0]              length    [STAGES-1:0];
+    logic [QUOTIENT_BITS-1:0] quotient  [STAGES-1:0];
+    logic [TAG_WIDTH-1:0]     tag       [STAGES-1:0];
 
     for (genvar s = 0; s < STAGES; s++) begin : g_stage
         logic                     enter;

@@ -17,10 +17,10 @@ module rpe_resampler_length_cordic #(
 
     localparam int WIDTH = 23;
 
-    logic                    valid [ITERATIONS+1];
-    logic signed [WIDTH-1:0] x     [ITERATIONS+1];
-    logic signed [WIDTH-1:0] y     [ITERATIONS+1];
-    logic [TAG_WIDTH-1:0]    tag   [ITERATIONS+1];
+    logic                    valid [ITERATIONS:0];
+    logic signed [WIDTH-1:0] x     [ITERATIONS:0];
+    logic signed [WIDTH-1:0] y     [ITERATIONS:0];
+    logic [TAG_WIDTH-1:0]    tag   [ITERATIONS:0];
 
     // Fold into the right half plane and add four guard bits
     logic               negative;
