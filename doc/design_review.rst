@@ -166,7 +166,10 @@ argument (Sylph-RPE verification, Bench runs).
      - Synthesis removed one dead bit of the angle CORDIC, and the register check's exception for it
        took the whole resampler out of that check.
      - minor
-     - The dead bits are removed from the RTL and the exception is gone.
+     - The dead bits are removed from the RTL and the exception is gone. Without it the check found
+       1,107 resampler registers paired with the wrong array elements, because its reader of the
+       RTL puts element 0 of a C-style array at the top bit. Those arrays are now declared with
+       descending ranges, and the netlist is unchanged.
      - whole sign-off, register check (rtl)
    * - L2
      - ``scan_en`` was a case constant in both modes, so its buffer tree to about 14,600 scan-enable

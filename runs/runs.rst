@@ -176,6 +176,15 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 90 tracks on 84 edges
      - not routed
      - 3.17 mm2 (45.8%)
+   * - ``closure.rst``, closure layout, refiner region, reset release padded
+     - 4ebc41f, LANES=4, layout b02971c
+     - detailed route, with the router's extraction
+     - +0.600 ns
+     - 0
+     - +0.051 ns
+     - 195 tracks on 193 edges
+     - 0
+     - 3.17 mm2 (45.8%)
 
 Cell counts after synthesis:
 
@@ -212,6 +221,12 @@ Cell counts after synthesis:
      - 14,587
      - 493
      - 0.674 mm2
+   * - 4ebc41f
+     - 4
+     - 68,597
+     - 15,279
+     - 490
+     - 0.692 mm2
 
 Every cell count includes the two clock gates, two tie cells and the eight SRAMs. ``make picture``
 writes the layout picture of the latest run, ``placed.png``. ``flow-checks.rst`` shows the flow's own

@@ -1,19 +1,19 @@
 name,figure,value
 sylph_rpe,bench_latency_cycles,4439
 sylph_rpe,bench_profile_cycles,2250
-sylph_rpe,cell_area_um2,839176
+sylph_rpe,cell_area_um2,847384
 sylph_rpe,core_area_um2,6.93297e+06
 sylph_rpe,die_area_um2,7.05248e+06
-sylph_rpe,excepted_endpoints,3422
-sylph_rpe,exceptions,18
-sylph_rpe,hold_slack_ns,0.038444
+sylph_rpe,excepted_endpoints,33826
+sylph_rpe,exceptions,17
+sylph_rpe,hold_slack_ns,0.045935
 sylph_rpe,max_delays_ns,51.111
 sylph_rpe,period_ns,11.111
-sylph_rpe,power_mw,157.243
-sylph_rpe,setup_slack_ns,0.832525
-sylph_rpe,synth_cells,67035
-sylph_rpe,timed_endpoints,61081
-sylph_rpe,wire_length_um,4.20541e+06
+sylph_rpe,power_mw,159.288
+sylph_rpe,setup_slack_ns,0.683356
+sylph_rpe,synth_cells,68589
+sylph_rpe,timed_endpoints,79023
+sylph_rpe,wire_length_um,4.39954e+06
 sylph_rpe_eco,bench_latency_cycles,4439
 sylph_rpe_eco,bench_profile_cycles,2250
 sylph_rpe_eco,cell_area_um2,839394
