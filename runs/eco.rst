@@ -2,8 +2,9 @@ Timing ECO
 ==========
 
 The second revision raises the hold uncertainty from 40 to 60 ps and lowers the maximum transition
-from 1.5 to 1.0 ns. ``make eco`` runs ``eco/eco.tcl`` on the routed base of commit 8f7d73c with the
-base's extracted parasitics. The SRAMs, pins, power grid and clock tree stay as built, and every
+from 1.5 to 1.0 ns. ``make eco`` runs ``eco/eco.tcl`` on the routed base with the base's extracted
+parasitics. The sections up to Checks record its first run, on the base of commit 8f7d73c. The
+section "On the closure base" records the run on the present base. The SRAMs, pins, power grid and clock tree stay as built, and every
 start cell is locked while the new cells are placed.
 
 What the limits caught
@@ -96,3 +97,76 @@ so the 1.0 ns limit stands in the ECO's constraints, which the sign-off's electr
 The sign-off's frozen check counts 39 cells added, since it leaves the 13 diodes out, and 89 nets
 routed again. Its figures are in ``signoff.csv`` under ``sylph_rpe_eco`` and its verdict lines in
 ``excerpts/signoff-eco.txt``.
+
+On the closure base
+-------------------
+
+The closure changed the resampler and the refiner's placement, so the ECO ran again on the new
+routed base (run record "Closure of the layout review"). With the ECO's constraints the base showed
+38 pins over 1.0 ns at ss and no endpoint under 60 ps of hold.
+
+The first run put a ``buf_1`` in front of ``u_dist_odd.u_macro/addr0[8]`` and its eight antenna
+diodes. Repair chose it on estimated wires, and once the net was routed the pin read 1.10 ns, worse
+than the 0.958 ns of the base. The routed check passed that layout, because it judged the ECO by the
+base's criterion, the load that the ECO may mend. It now holds the ECO layout to no pin over 1.0 ns
+and no endpoint under 60 ps of hold, and failed on that layout. The ECO bars drive-1 buffers from
+its transition repair (commit 6f8bcf8):
+
+.. code-block:: text
+
+    Pins over 1.0 ns before the ECO: 38
+    [INFO RSZ-0038] Inserted 33 buffers in 32 nets.
+    [INFO RSZ-0032] Inserted 13 hold buffers.
+    [INFO GRT-0015] Inserted 37 diodes.
+    Pins over 1.0 ns after the ECO: 0
+    Hold WNS after the ECO: slow 0.356, fast 0.058
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, router's extraction
+     - Closure base
+     - ECO (6f8bcf8)
+   * - Pins over 1.0 ns at ss
+     - 38
+     - 0
+   * - Hold WNS at ff with 60 ps uncertainty
+     - +0.031 ns
+     - +0.058 ns
+   * - Hold WNS at ss with 60 ps uncertainty
+     - +0.283 ns
+     - +0.356 ns
+   * - Setup WNS at ss
+     - +0.600 ns
+     - +0.600 ns
+   * - Cells added, resized, start cells moved
+     -
+     - 83, 0, 0
+   * - Routing DRC, antennas
+     - 0, 0
+     - 0, 0
+
+The 83 cells are 33 transition buffers (``buf_2`` to ``buf_6``), 13 hold buffers (``clkbuf_2``) and
+37 diodes. The transition buffers brought their nets from at most 1.18 ns to at most 0.899 ns, at a
+cost of setup slack on those pins (least 1.830 ns before, 1.628 ns after). The hold buffers raised
+their endpoints' hold slack at ff from at least +0.034 ns to at least +0.097 ns.
+
+``make signoff SIGNOFF_FLAGS=--record``, started on commit 4ebc41f with the ECO of commit 6f8bcf8,
+passes the ECO revision:
+
+.. code-block:: text
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  frozen       7 of 7 items passed
+    figures: ... power_mw=159.29 period_ns=11.111 setup_slack_ns=0.68336 hold_slack_ns=0.045765 ...
+    SIGNOFF PASS sylph_rpe_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The worst transition is 0.932 ns at ss (``u_sig.u_macro/addr0[7]``), and the frozen check finds no
+change to ports, logic, clock tree, placement, pins, pin order or outline, with 46 cells added and
+113 nets routed again. Its verdict lines are in ``excerpts/signoff-eco-closure.txt``.
+
+The requirements allow 1,500 cells added or resized. The own check counts every cell that the ECO
+adds, diodes included, so 83 cells count against that limit. The sign-off's frozen check counts 46,
+because it leaves the antenna diodes out. A diode is a cell that the ECO adds to the layout, so the
+larger count is the one held to the limit.

@@ -185,6 +185,24 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 195 tracks on 193 edges
      - 0
      - 3.17 mm2 (45.8%)
+   * - fourth whole sign-off, ``excerpts/signoff-closure.txt``
+     - 4ebc41f, LANES=4, layout b02971c
+     - whole sign-off, SIGNOFF PASS
+     - +0.683 ns
+     - 0
+     - +0.046 ns
+     - 0
+     - 0
+     - 3.20 mm2 (46.2%)
+   * - ``eco.rst``, ECO on the closure base, ``excerpts/signoff-eco-closure.txt``
+     - 4ebc41f, LANES=4, ECO 6f8bcf8
+     - whole ECO sign-off, SIGNOFF PASS, hold with 60 ps uncertainty
+     - +0.683 ns
+     - 0
+     - +0.046 ns
+     - 0
+     - 0
+     - 3.20 mm2 (46.2%)
 
 Cell counts after synthesis:
 
