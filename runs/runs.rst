@@ -176,6 +176,33 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 90 tracks on 84 edges
      - not routed
      - 3.17 mm2 (45.8%)
+   * - ``closure.rst``, closure layout, refiner region, reset release padded
+     - 4ebc41f, LANES=4, layout b02971c
+     - detailed route, with the router's extraction
+     - +0.600 ns
+     - 0
+     - +0.051 ns
+     - 195 tracks on 193 edges
+     - 0
+     - 3.17 mm2 (45.8%)
+   * - fourth whole sign-off, ``excerpts/signoff-closure.txt``
+     - 4ebc41f, LANES=4, layout b02971c
+     - whole sign-off, SIGNOFF PASS
+     - +0.683 ns
+     - 0
+     - +0.046 ns
+     - 0
+     - 0
+     - 3.20 mm2 (46.2%)
+   * - ``eco.rst``, ECO on the closure base, ``excerpts/signoff-eco-closure.txt``
+     - 4ebc41f, LANES=4, ECO 6f8bcf8
+     - whole ECO sign-off, SIGNOFF PASS, hold with 60 ps uncertainty
+     - +0.683 ns
+     - 0
+     - +0.046 ns
+     - 0
+     - 0
+     - 3.20 mm2 (46.2%)
 
 Cell counts after synthesis:
 
@@ -212,6 +239,12 @@ Cell counts after synthesis:
      - 14,587
      - 493
      - 0.674 mm2
+   * - 4ebc41f
+     - 4
+     - 68,597
+     - 15,279
+     - 490
+     - 0.692 mm2
 
 Every cell count includes the two clock gates, two tie cells and the eight SRAMs. ``make picture``
 writes the layout picture of the latest run, ``placed.png``. ``flow-checks.rst`` shows the flow's own
