@@ -44,5 +44,8 @@ for number in range(67, 73):
     copied += region.count()
 print(f"Copied {copied} pin shapes to datatype 20")
 
-layout.write(output)
+# Write no dates, so that a rebuild gives the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(output, save_options)
 print(f"Wrote {output}: top cell {top.name}, {layout.cells()} cells")
