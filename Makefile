@@ -45,7 +45,7 @@ export NETLIST := $(SYNTH_NETLIST)
 include tools/tools.mk
 include tools/backend.mk
 
-.PHONY: unit-cells
+.PHONY: unit-cells scan-shift-eco
 .PHONY: all synth floorplan outline place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault picture ci-flow tool-versions \
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     route views check-routed check-routed-fault groups scan-shift scan-shift-fault routed-picture signoff-route signoff \
@@ -428,6 +428,14 @@ $(BUILD)/check-eco.pass: $(ROUTED_DEF) $(ECO).def $(ECO)_slow.spef $(ECO)_fast.s
 
 check-eco: $(BUILD)/check-eco.pass
 
+# The ECO's hold buffers may stand on scan paths, so its netlist is shifted too
+$(BUILD)/scan-shift-eco.pass: $(ECO).v $(SCAN_SRAM_MODEL) $(SCAN_FILES)
+	@echo "Scan shift of $<"
+	$(call scan_shift,$<,$(SCAN_DIR)/eco)
+	touch $@
+
+scan-shift-eco: $(BUILD)/scan-shift-eco.pass
+
 # Show that the ECO check fails on a start cell moved by 20 um
 check-eco-fault: $(ECO).def eco/check_eco.py
 	python3 eco/fault_move.py $(ECO).def $(ECO_DIR)/fault_moved.def
@@ -435,12 +443,12 @@ check-eco-fault: $(ECO).def eco/check_eco.py
 	grep "^FAIL moves: " $(BUILD)/check-eco-fault.log
 
 # Whole sign-off of the ECO revision
-signoff-eco: $(ECO_VIEWS) $(BUILD)/check-eco.pass check-eco-fault runs/eco-cells.csv
+signoff-eco: $(ECO_VIEWS) $(BUILD)/check-eco.pass check-eco-fault $(BUILD)/scan-shift-eco.pass runs/eco-cells.csv
 	signoff run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff_eco $(SIGNOFF_FLAGS)
 
 # Whole sign-off of the routed block, with the own checks that the command does not make
 signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault scan-shift scan-shift-fault bench-sim four-state \
-    check-gate-idle $(ECO_VIEWS) $(BUILD)/check-eco.pass check-eco-fault runs/eco-cells.csv
+    check-gate-idle $(ECO_VIEWS) $(BUILD)/check-eco.pass check-eco-fault $(BUILD)/scan-shift-eco.pass runs/eco-cells.csv
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	signoff run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff_eco $(SIGNOFF_FLAGS)
 
