@@ -2,24 +2,25 @@ Sylph-RPE chip integration
 ==========================
 
 Sylph-RPE, the rail-profile engine of the camera ASIC, comes to the chip as one hard block,
-``sylph_rpe``. It is a flat sky130hd layout of about 68,000 standard cells and eight
+``sylph_rpe``. It is a flat sky130hd layout of about 68,600 standard cells and eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, clocked at 90 MHz, and it fills a slot beside the
 frame packer. What the block does at its ports is given in the interface document (Sylph-RPE
 interface).
 
-Each figure here names the run it comes from. Both revisions were signed off on the frozen layout
-(commits 8f7d73c and 65196f3). The layout that the current checkout builds is the closure layout
-(run record "Closure of the layout review"). It keeps the outline, the supply straps and the side
-and layer of each pin, but its pin positions and clock tree are new. Where a figure below belongs to
-one layout only, the text says which.
+Each figure here names the run it comes from. Both revisions were signed off on the layout that the
+current checkout builds, in one ``make signoff`` started on commit 4ebc41f (run record "Closure of
+the layout review"). Below, "whole sign-off of the base" and "whole ECO sign-off" name the two
+sign-offs of that run. The ECO revision was built with the ECO script of commit 6f8bcf8.
 
 The slot
 --------
 
-The block is a rectangle of 3,247 x 2,172 um (1.5:1). Its core measures 3,226.44 x 2,148.80 um,
-starts at (10.12, 10.88) um and is filled to 44.96% by the frozen netlist (run record "RTL freeze
-and its outline"). The SRAMs stand in a row of four along the north edge and a row of four along the
-south edge. The logic runs west to east in the band between the rows, in the order of the data flow.
+The block is a rectangle of 3,247 x 2,172 um (1.5:1). Its core measures 3,226.44 x 2,148.80 um and
+starts at (10.12, 10.88) um. The outline was fixed at RTL freeze, when the netlist of that time
+filled the core to 44.96% (run record "RTL freeze and its outline"). The routed cells, taps and
+SRAMs fill 46.2% of it (whole sign-off of the base). The SRAMs stand in a row of four along the
+north edge and a row of four along the south edge. The logic runs west to east in the band between
+the rows, in the order of the data flow.
 
 .. list-table::
    :header-rows: 1
@@ -54,11 +55,10 @@ pin script fixes the edge and layer of each group, keeps the west and east pins 
 between the SRAM rows (y = 532.10 to 1,640.46 um), keeps 60 um clear of each corner and puts each
 chain's ``scan_in`` next to its ``scan_out``. The position along the edge is left to the pin placer,
 which orders pins by their connections in the netlist. The bits of a bus are therefore not in index
-order, and a new netlist moves them. The frozen layout had the same groups on the same edges and
-layers, at other positions. The timing ECO keeps its base's pins unchanged. Take the position of
-each pin from the abstract of the revision that you receive.
+order, and a new netlist moves them. The timing ECO keeps its base's pins unchanged. Take the
+position of each pin from the abstract of the revision that you receive.
 
-The tables give the pin centres of the closure layout in um from the block's lower-left corner,
+The tables give the pin centres of both revisions in um from the block's lower-left corner,
 south to north on the west and east edges and west to east on the south edge. The west and east pins
 are met3 shapes of 0.80 x 0.30 um, and the south pins are met2 shapes of 0.14 x 0.485 um.
 
@@ -134,7 +134,6 @@ Supply
 The block has two supply nets, VDD and VSS, and its only supply pins are horizontal met5 straps
 across the core. Inside, met1 rails feed the cells, vertical met4 straps 1.6 um wide at a pitch of
 27.2 um join the rails, and the met5 straps join the met4 straps and the SRAMs' met4 supply pins.
-The figures below are the same in the frozen and the closure layout.
 
 .. list-table::
    :header-rows: 1
@@ -165,19 +164,17 @@ VDD and VSS straps alternate 27.2 um apart. The 54.4 um pitch and the 3.2 um wid
 for the chip's met5 grid. They are an assumption until the chip grid is known. Place the block with
 one of your VSS straps 38.08 um above its origin, modulo 54.4 um, so that each of its straps lies on
 a strap of yours of the same net, and join your straps to the block's at its west and east edges.
-Note that the abstract obstructs all layers up to met5 over the whole outline, including the
-10.12 um between each strap's end and the edge. Check that your router and your checks accept the
-strap joins across that margin.
+The abstract obstructs met5 at those joins (see Known limits).
 
 If your grid has another pitch, width or order of nets, the block's straps must be rebuilt to match
 it. The grid is built before placement, so this takes a new layout of the base from the floorplan
 on, and the timing ECO must then be run again on that layout, because it keeps the grid frozen. Both
 revisions then need their whole sign-off again, the IR drop included.
 
-The block draws 157.2 mW on the testbench's workload run, 88.0 mW of it in the SRAMs, which is about
-87 mA on each rail at 1.80 V (whole sign-off of the base, ``make signoff`` on commit 8f7d73c). The
-specification estimated 48 mW for the SRAMs and about 35 mW for the rest (Sylph-RPE specification,
-section Power), so plan the chip's supply on the measured figure.
+The block draws 159.3 mW on the testbench's workload run at tt_025C_1v80, 88.0 mW of it in the
+SRAMs, which is about 88.5 mA on each rail at 1.80 V (whole sign-off of the base). The ECO revision
+draws the same. The specification estimated 48 mW for the SRAMs and about 35 mW for the rest
+(Sylph-RPE specification, section Power), so plan the chip's supply on the measured figure.
 
 IR drop
 -------
@@ -197,16 +194,17 @@ chip's supply and the block's straps.
      - 3% (54 mV at 1.80 V)
      - the specification
    * - Block's grid, worst rail
-     - 0.07% (1.2 mV)
-     - whole sign-off of the base, ``make signoff`` on commit 8f7d73c
+     - 0.068% (1.22 mV)
+     - whole sign-off of the base
    * - Left for the chip grid
      - 2.93% (52.8 mV)
      - 3% less the block's figure
 
-The ECO revision measures 0.064% on VDD and 0.068% on VSS (whole ECO sign-off, ``make signoff-eco``
-on commit 65196f3). Your figure must be the worst drop at any point of the block's straps with the
-block drawing its workload power, because the block's figure assumes the full supply on each strap.
-The block's drop is measured again at each sign-off, and any rise comes out of your share.
+The base measures 0.064% (1.15 mV) on VDD and 0.068% (1.22 mV) on VSS, both at an SRAM of the
+calibration table, and the whole ECO sign-off gives the same figures. Your figure must be the worst
+drop at any point of the block's straps with the block drawing its workload power, because the
+block's figure assumes the full supply on each strap. The block's drop is measured again at each
+sign-off, and any rise comes out of your share.
 
 Clocks and resets
 -----------------
@@ -222,18 +220,17 @@ The block has two clocks, and both clock pins are on the south edge.
      - Port registers from the mean, ss
    * - ``core_clk``
      - 11.111 ns (90 MHz)
-     - 3.202 / 1.813 / 1.232 ns
-     - within 0.069 ns
+     - 2.933 / 1.659 / 1.116 ns
+     - within 0.054 ns
    * - ``ring_clk``
      - 40 ns (25 MHz), asynchronous to ``core_clk``
-     - 1.354 / 0.759 / 0.508 ns
-     - within 0.012 ns
+     - 1.375 / 0.784 / 0.533 ns
+     - within 0.018 ns
 
-The arrivals are the frozen layout's, from the whole ECO sign-off (``make signoff-eco`` on commit
-65196f3), whose clock tree is the base's unchanged. The base's sign-off (8f7d73c) gives the same
-3.20 ns at ss, a skew of 0.142 ns over all ``core_clk`` registers and a clock-pin slew of 117.0 ps
-at typical. The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The closure layout has a
-new clock tree, so its arrivals differ.
+The arrivals come from the whole sign-off of the base, at the corners ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95, and are the same in both modes. The whole ECO sign-off gives them to within 0.1 ps,
+because the ECO leaves the clock tree as it is. The base's sign-off also reports 0.243 ns of clock
+skew and a clock-pin slew of 128.6 ps at typical.
 
 Your tree must deliver each clock to the block's pin earlier than to your registers by the block's
 insertion delay, so that the mean arrival at the block's registers lines up with the arrival at your
@@ -309,11 +306,11 @@ arrival, and they hold no share for skew between the two. If your registers are 
 the block's mean, your launch into the block loses d of its budget, and your capture from the block
 needs at least d plus its hold time of delay on the shortest path outside. If they are clocked d
 earlier, your capture loses d of its budget and your launch needs at least d of delay on the
-shortest path outside. On the block's side the port registers lie within 0.069 ns of the mean for
-``core_clk`` and 0.012 ns for ``ring_clk`` at ss (table above), which the sign-off holds within
-0.5 ns and 1.2 ns. The block's margin beyond each budget, port group by port group, is in the run
-record "Refiner between the distance banks" (section Group report). It belongs to that layout and is
-not part of your budget.
+shortest path outside. On the block's side the port registers lie close to the mean (table above),
+and the sign-off holds them within 0.5 ns for ``core_clk`` and 1.2 ns for ``ring_clk``. The block's
+margin beyond each budget, port group by port group, is in the run record "Closure of the layout
+review" (section Worst path of each group). It is the block's own margin and not part of your
+budget.
 
 Scan
 ----
@@ -326,17 +323,17 @@ Connect each ``scan_in[n]`` and ``scan_out[n]`` pair to your test network.
 
    * - Chains
      - Clock
-     - Flip-flops a chain, frozen layout
+     - Flip-flops a chain
    * - 0 to 21
      - ``core_clk``
-     - 599 or 600
+     - 630 or 631
    * - 22 and 23
      - ``ring_clk``
-     - 700 and 699
+     - 699 and 700
 
-The lengths come from ``make scan-shift`` in ``make signoff`` on commit 8f7d73c (run record "Scan
-shift through every chain"). The chains are stitched by placement, so their members and lengths
-change with each layout.
+The lengths come from ``make scan-shift`` in the ``make signoff`` started on commit 4ebc41f, which
+traced and shifted every chain of the base netlist (run record "Scan shift through every chain").
+The chains are stitched by placement, so a new layout changes their members and lengths.
 
 .. list-table::
    :header-rows: 1
@@ -383,67 +380,158 @@ figures.
      - 1.5 ns
      - 1.0 ns
    * - Setup at ss, worst of both modes
-     - +0.833 ns
-     - +0.833 ns
+     - +0.683 ns
+     - +0.683 ns
    * - Hold at ff, worst of both modes
-     - +0.038 ns
-     - +0.074 ns
+     - +0.046 ns
+     - +0.046 ns
    * - Cells against the base
      -
-     - 52 added (19 transition buffers, 20 hold buffers, 13 antenna diodes), none resized, moved or
+     - 83 added (33 transition buffers, 13 hold buffers, 37 antenna diodes), none resized, moved or
        removed
    * - Sign-off
-     - ``SIGNOFF PASS``, 29 checks, ``make signoff`` on commit 8f7d73c
-     - ``SIGNOFF PASS``, 30 checks, ``make signoff-eco`` on commit 65196f3
+     - ``SIGNOFF PASS``, 29 checks passed
+     - ``SIGNOFF PASS``, 30 checks passed
+
+The slacks and verdicts are those of the whole sign-off of the base and the whole ECO sign-off, both
+in the ``make signoff`` started on commit 4ebc41f. The cell counts come from ``make check-eco``. The
+sign-off's frozen check counts 46 added cells, because it leaves the antenna diodes out.
 
 The ECO is a script on the routed base. It leaves the SRAMs, pins, pin order, outline, power grid
 and clock tree as they are, and its netlist is proved equivalent to the unchanged RTL (run record
-"Timing ECO"). The two revisions share one abstract, with the same macro name, pins, obstructions
-and supply straps, so you can exchange them without changing the chip's floorplan, grid or clock
-tree. Time the chip with the netlist, parasitics and Liberty views of the revision that you place,
-because the ECO's buffers change delays inside the block. The 1.0 ns limit of the ECO stands in its
-constraints, which its sign-off reads, because the locked limits hold the base's 1.5 ns. The ECO's
-list of the cells it touched, with figures before and after, is described in the same run record.
+"Timing ECO", section On the closure base). The two revisions share one abstract, with the same
+macro name, pins, obstructions and supply straps, so you can exchange them without changing the
+chip's floorplan, grid or clock tree. Time the chip with the netlist, parasitics and Liberty views
+of the revision that you place, because the ECO's buffers change delays inside the block. The 1.0 ns
+limit of the ECO stands in its constraints, which its sign-off reads, because the locked limits hold
+the base's 1.5 ns. The ECO's list of the cells it touched, with figures before and after, is
+described in the same run record.
 
 Known limits
 ------------
 
 The SRAMs have a timing view at the typical corner only. It is used at all corners with twice the
 on-chip variation derate on the macro's own delays (10% instead of 5%), so each path that starts or
-ends at an SRAM is an estimate. On the frozen layout the least such margins are +2.406 ns of setup
-at ss on the ``u_sig`` read data and +0.251 ns of hold at ff on the ``u_cal_odd`` inputs
-(``make groups`` on the routed base, run record "Refiner between the distance banks"). The same view
-limits the SRAM address and mask pins to a 0.04 ns transition, which no cell meets, so the sign-off
-holds those pins to the constraints' limit instead, on a written reason.
+ends at an SRAM is an estimate. The least such margins are +2.584 ns of setup at ss on the ``u_sig``
+read data and +0.271 ns of hold at ff on the ``u_cal_odd`` inputs (``make groups`` on the routed
+base with the parasitics of its hand-off views, run record "Closure of the layout review", section
+Worst path of each group). The same view limits the SRAM address and mask pins to a 0.04 ns
+transition, which no cell meets, so the sign-off holds those pins to the constraints' limit instead,
+on a written reason.
 
-Two mutants survive the testbench in the mutation check on the RTL of commit 01a856a (run record
-"Mutation check"). Mutant 90 removes the reset of the calibration mapper's marker pipe. It cannot be
-seen with a legal reset, because the pipe is 10 stages long and a core reset of at least 16 cycles
-shifts zeros through it, so the minimum core reset length matters here too. Mutant 98 holds the
-search's done flag high on a skipped search. It cannot be seen at the ports, because buffer control
-copies the search results at the handoff 2,250 cycles after the start, when the real result has
-always arrived.
+In the whole sign-off of the base the testbench catches all 30 mutants drawn over all modules and 18
+of the 20 drawn in the control logic. Mutants 90 and 98 survive (run record "Mutation check").
+Mutant 90 removes the reset of the calibration mapper's marker pipe. It cannot be seen with a legal
+reset, because the pipe is 10 stages long and a core reset of at least 16 cycles shifts zeros
+through it, so the minimum core reset length matters here too. Mutant 98 holds the search's done
+flag high on a skipped search. It cannot be seen at the ports, because buffer control copies the
+search results at the handoff 2,250 cycles after the start, when the real result has always arrived.
 
 In the shift mode the crossing check takes both reset inputs on a written reason, because through
 the reset bypass they also reach the other domain's synchronizer. The reason rests on the tester
 holding both resets released while it shifts, which the check does not verify (run record "Closure
 of the layout review").
 
-The scan shift simulation runs on the base's routed netlist only, not on the ECO's. It has no
-timing, and it exercises neither capture, nor the reset bypass, nor the SRAM deselect under
-``scan_mode`` (run record "Scan shift through every chain"). The shift mode of each sign-off times
-the chains of both revisions.
+The scan shift simulation has no timing, and it exercises neither capture, nor the reset bypass,
+nor the SRAM deselect under ``scan_mode`` (run record "Scan shift through every chain"). In the
+``make signoff`` started on commit 4ebc41f it ran on the base's routed netlist only. The ECO
+netlist was shifted after that run, by ``make scan-shift-eco`` (commit 091ec51), which found the
+same chain lengths and passed. It is part of ``make signoff`` from that commit on, but no whole run
+has included it yet. The shift mode of each sign-off times the chains of both revisions.
 
-The block holds about 1.9 times the estimated 36,000 cells: 67,035 after synthesis in the frozen
-netlist (whole sign-off of the base, 8f7d73c) and 68,589 in the closure netlist (Sylph-RPE
-specification, section Units). The refiner needs about 24 multipliers to finish its five iterations
-within its 2,048-cycle stage, and the resampler keeps each point in its length pipeline and a
-32-segment FIFO. The outline was sized from the measured netlist, so the slot holds it, but the
-power is about twice the estimate, as given under Supply.
+The abstract obstructs every layer up to met5 over the whole outline, including the 10.12 um between
+the end of each met5 strap and the edge, where your straps join the block's. Whether a router and
+the chip's checks accept a join across that obstruction has not been tried, so check it before you
+route the chip grid.
 
-At commit 263522c nothing stands in the pending list of the sign-off or of the testbench.
+The block holds about 1.9 times the estimated 36,000 cells, 68,589 after synthesis with 15,279
+flip-flops (whole sign-off of the base). The refiner needs about 24 multipliers to finish its five
+iterations within its 2,048-cycle stage, and the resampler keeps each point in its length pipeline
+and a 32-segment FIFO. The outline was sized from the measured netlist, so the slot holds it, but
+the power is about twice the estimate, as given under Supply.
+
+Nothing stands in the pending list of the sign-off or of the testbench, on commit 4ebc41f or since.
 
 Hand-off files
 --------------
 
-The table of hand-off files of both revisions is given in the run record "Hand-off views".
+``make`` builds the views of the base in ``build/views`` and those of the timing ECO in
+``build/eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File under ``build/``
+     - Revision
+     - Corner or mode
+   * - ``views/sylph_rpe.gds``
+     - base
+     - layout, every corner and mode
+   * - ``views/sylph_rpe.lef``
+     - base
+     - abstract, every corner and mode
+   * - ``views/sylph_rpe.v``
+     - base
+     - netlist, every corner and mode
+   * - ``views/sylph_rpe_slow.lib``
+     - base
+     - ss_100C_1v60, ``func`` constraints
+   * - ``views/sylph_rpe_typical.lib``
+     - base
+     - tt_025C_1v80, ``func`` constraints
+   * - ``views/sylph_rpe_fast.lib``
+     - base
+     - ff_n40C_1v95, ``func`` constraints
+   * - ``views/sylph_rpe_slow.spef``
+     - base
+     - ss_100C_1v60 (maximum RC)
+   * - ``views/sylph_rpe_typical.spef``
+     - base
+     - tt_025C_1v80 (nominal RC)
+   * - ``views/sylph_rpe_fast.spef``
+     - base
+     - ff_n40C_1v95 (minimum RC)
+   * - ``views/sylph_rpe_func.sdc``
+     - base
+     - ``func``
+   * - ``views/sylph_rpe_shift.sdc``
+     - base
+     - ``shift``
+   * - ``eco/sylph_rpe_eco.gds``
+     - ECO
+     - layout, every corner and mode
+   * - ``eco/sylph_rpe_eco.lef``
+     - ECO
+     - abstract, every corner and mode
+   * - ``eco/sylph_rpe_eco.v``
+     - ECO
+     - netlist, every corner and mode
+   * - ``eco/sylph_rpe_eco_slow.lib``
+     - ECO
+     - ss_100C_1v60, ``func`` constraints
+   * - ``eco/sylph_rpe_eco_typical.lib``
+     - ECO
+     - tt_025C_1v80, ``func`` constraints
+   * - ``eco/sylph_rpe_eco_fast.lib``
+     - ECO
+     - ff_n40C_1v95, ``func`` constraints
+   * - ``eco/sylph_rpe_eco_slow.spef``
+     - ECO
+     - ss_100C_1v60 (maximum RC)
+   * - ``eco/sylph_rpe_eco_typical.spef``
+     - ECO
+     - tt_025C_1v80 (nominal RC)
+   * - ``eco/sylph_rpe_eco_fast.spef``
+     - ECO
+     - ff_n40C_1v95 (minimum RC)
+   * - ``eco/sylph_rpe_eco_func.sdc``
+     - ECO
+     - ``func``
+   * - ``eco/sylph_rpe_eco_shift.sdc``
+     - ECO
+     - ``shift``
+
+``make read-views`` read the netlist, SPEF and ``func`` SDC of each revision back at ss_100C_1v60
+and ff_n40C_1v95 in fresh timer sessions, compared the worst setup and hold slack with the whole
+sign-off of the same layout and each port's slack through the Liberty view with the netlist's, and
+passed (run record "Hand-off views").
