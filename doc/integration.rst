@@ -439,6 +439,12 @@ netlist was shifted after that run, by ``make scan-shift-eco`` (commit 091ec51),
 same chain lengths and passed. It is part of ``make signoff`` from that commit on, but no whole run
 has included it yet. The shift mode of each sign-off times the chains of both revisions.
 
+The SDC of each mode is the sign-off's constraints file as it stands. It counts the port delays from
+the mean clock arrival at the block's registers through a helper procedure that the sign-off
+installs, and it needs the variable ``clock_tree_built`` set to 1 before it is read. Without both,
+the port budgets move by about the clock insertion, 2.9 ns at ss. A self-contained SDC with the
+reference pins written out is not delivered yet (run record "Hand-off views").
+
 The abstract obstructs every layer up to met5 over the whole outline, including the 10.12 um between
 the end of each met5 strap and the edge, where your straps join the block's. Whether a router and
 the chip's checks accept a join across that obstruction has not been tried, so check it before you
