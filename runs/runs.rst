@@ -203,6 +203,15 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 0
      - 0
      - 3.20 mm2 (46.2%)
+   * - ``release-1.0.rst``, release 1.0, fresh clone, ``excerpts/release-1.0.txt``
+     - 4ebc41f, LANES=4, release 94a8538
+     - whole sign-off of both revisions, SIGNOFF PASS
+     - +0.683 ns
+     - 0
+     - +0.046 ns
+     - 0
+     - 0
+     - 3.20 mm2 (46.2%)
 
 Cell counts after synthesis:
 
