@@ -6,6 +6,7 @@ import os
 import random
 import sys
 
+from profiles import burst, moves
 from resampler import (CLOSE_TIMEOUT, FIFO_DEPTH, TARGETS, resample, segment_length, simulate,
                        to_signed)
 
@@ -21,19 +22,6 @@ def check(name, passed, detail=""):
 
 def line(count, step):
     return [(-6000 + i * step[0], 100 + i * step[1], True) for i in range(count)]
-
-
-def moves(steps, start=(-12000, 500)):
-    """One point a column from start, moved by each step, or dark where the step is None."""
-    y, z = start
-    points = [(y, z, True)]
-    for step in steps:
-        if step is None:
-            points.append((y, z, False))
-        else:
-            y, z = y + step[0], z + step[1]
-            points.append((y, z, True))
-    return points
 
 
 def target_columns(mapped, spacing, cycles):
@@ -80,15 +68,6 @@ def tail_slack(columns, last_cycle):
         margin = last_cycle - cycle + TAIL_MARGIN - 2 * targets
         slack = margin if slack is None else min(slack, margin)
     return slack
-
-
-def burst(jump, gap, spacing=25):
-    """A jump of jump spacings, FIFO_DEPTH columns of one target each, then one more target column
-    gap columns after the jump, with dark columns between and after."""
-    pitch = max(spacing, 1)
-    steps = [(jump * pitch, 0)] + [(pitch, 0)] * FIFO_DEPTH
-    steps += [None] * (gap - FIFO_DEPTH - 1) + [(pitch, 0)] + [None] * 20
-    return moves(steps)
 
 
 def complete(points, spacing, cycles):

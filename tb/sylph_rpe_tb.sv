@@ -292,6 +292,17 @@ module sylph_rpe_tb;
         end
     endtask
 
+    // Start the workload case from power-up, with its profiles split
+    task automatic start_workload(output int c);
+        power_up();
+        load_tables();
+        c = find("workload");
+        if (c >= 0) begin
+            start_engine(c);
+            split_profiles(c);
+        end
+    endtask
+
     // Read the six profile counters and compare them with a case's descriptor
     task automatic check_counters(input logic [15:0] profiles, input logic [15:0] records,
                                   input logic [15:0] dropped, input logic [15:0] order_errors,
@@ -766,14 +777,10 @@ module sylph_rpe_tb;
         longint unsigned low_from;
         longint unsigned low_to;
 
-        power_up();
-        load_tables();
-        c = find("workload");
+        start_workload(c);
         if (c < 0) begin
             return;
         end
-        start_engine(c);
-        split_profiles(c);
         profiles = profile_start.size() - 1;
 
         // Random ready each cycle, every word once and in order
@@ -855,14 +862,10 @@ module sylph_rpe_tb;
         longint unsigned base;
         longint unsigned start_edge;
 
-        power_up();
-        load_tables();
-        c = find("workload");
+        start_workload(c);
         if (c < 0) begin
             return;
         end
-        start_engine(c);
-        split_profiles(c);
 
         // A profile 1,000 cycles late must not delay the record before it
         note("profile 1,000 cycles late");
@@ -901,14 +904,10 @@ module sylph_rpe_tb;
         longint unsigned base;
         logic [31:0]     spacing;
 
-        power_up();
-        load_tables();
-        c = find("workload");
+        start_workload(c);
         if (c < 0) begin
             return;
         end
-        start_engine(c);
-        split_profiles(c);
         spacing = setting(c, 1);
 
         base = core_cycle + 16;
@@ -945,14 +944,10 @@ module sylph_rpe_tb;
         logic [31:0]     data;
         bit              timely;
 
-        power_up();
-        load_tables();
-        c = find("workload");
+        start_workload(c);
         if (c < 0) begin
             return;
         end
-        start_engine(c);
-        split_profiles(c);
 
         // Reset at column 700 with the front end still sending, then set run again at once so
         // that the tail of the line is dropped for column order and must still be credited

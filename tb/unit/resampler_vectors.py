@@ -8,7 +8,8 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
 
-from resampler import CLOSE_TIMEOUT, FIFO_DEPTH, simulate  # noqa: E402
+from profiles import burst, moves  # noqa: E402
+from resampler import CLOSE_TIMEOUT, simulate  # noqa: E402
 
 OUT_DIR = os.path.join("build", "unit", "resampler")
 
@@ -42,27 +43,6 @@ def walk(rng, count, dark_share):
         z = clamp(round(z + length * math.sin(heading)))
         points.append((y, z, rng.random() >= dark_share))
     return points
-
-
-def moves(start, steps):
-    """One point a column from start, moved by each step, or dark where the step is None."""
-    y, z = start
-    points = [(y, z, True)]
-    for step in steps:
-        if step is None:
-            points.append((y, z, False))
-        else:
-            y, z = y + step[0], z + step[1]
-            points.append((y, z, True))
-    return points
-
-
-def burst(jump, gap, spacing):
-    """A jump of jump spacings, FIFO_DEPTH columns of one target each, then one more target
-    column gap columns after the jump."""
-    steps = [(jump * spacing, 0)] + [(spacing, 0)] * FIFO_DEPTH
-    steps += [None] * (gap - FIFO_DEPTH - 1) + [(spacing, 0)] + [None] * 20
-    return moves((-9000, 2000), steps)
 
 
 def darken(points, first, count):
@@ -170,19 +150,19 @@ def build(rng):
 
     # Keep two jumps of 40 spacings, 500 columns apart, on an ordinary profile
     steps = [(1000, 0) if column in (600, 1100) else (2, 0) for column in range(1, 2048)]
-    stream.profile(moves((-12000, 500), steps), 25, name="two jumps of 40")
+    stream.profile(moves(steps), 25, name="two jumps of 40")
     stream.idle(13)
 
     # Fill the segment FIFO exactly at the limit, then overrun it one column past
-    stream.profile(burst(40, 81, 25), 25, name="burst at the limit")
+    stream.profile(burst(40, 81, 25, (-9000, 2000)), 25, name="burst at the limit")
     stream.idle(13)
-    stream.profile(burst(40, 80, 25), 25, name="burst past the limit")
+    stream.profile(burst(40, 80, 25, (-9000, 2000)), 25, name="burst past the limit")
     stream.idle(13)
 
     # End on a jump that the close just allows, then on one that it cuts
-    stream.profile(moves((-9000, 0), [(2, 0)] * 200 + [(59 * 25, 0)]), 25, name="final jump of 59")
+    stream.profile(moves([(2, 0)] * 200 + [(59 * 25, 0)], (-9000, 0)), 25, name="final jump of 59")
     stream.idle(13)
-    stream.profile(moves((-9000, 0), [(2, 0)] * 200 + [(60 * 25, 0)]), 25, name="final jump of 60")
+    stream.profile(moves([(2, 0)] * 200 + [(60 * 25, 0)], (-9000, 0)), 25, name="final jump of 60")
     stream.idle(13)
 
     # Refuse a profile its buffer
