@@ -185,6 +185,15 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 195 tracks on 193 edges
      - 0
      - 3.17 mm2 (45.8%)
+   * - ``closure.rst``, first whole sign-off of the closure layout, failed the register check
+     - 702b1e0, LANES=4, layout b02971c
+     - whole sign-off, stopped during DRC after ``rtl`` failed (1,107 registers)
+     - +0.683 ns
+     - 0
+     - +0.046 ns
+     - 0
+     - not run
+     - 3.20 mm2 (46.2%)
    * - fourth whole sign-off, ``excerpts/signoff-closure.txt``
      - 4ebc41f, LANES=4, layout b02971c
      - whole sign-off, SIGNOFF PASS
