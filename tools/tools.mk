@@ -13,6 +13,11 @@ define run_stage
 	laypnr -exit flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 
+# Run layout stage $(1) with settings $(3) and its log in $(2), expecting it to stop
+define stage_stops
+	! env $(3) laypnr -exit flow/$(1).tcl > $(2)/$(1).log 2>&1
+endef
+
 # Equivalence of the last layout netlist with the RTL
 EQUIVALENCE_FILES := tools/eqcheck.yaml tools/eqcheck_netlist.tcl tools/tools.mk
 
