@@ -45,7 +45,7 @@ export NETLIST := $(SYNTH_NETLIST)
 include tools/tools.mk
 include tools/backend.mk
 
-.PHONY: unit-cells scan-shift-eco
+.PHONY: unit-cells scan-shift-eco check-pins pins-fault
 .PHONY: all synth floorplan outline place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault picture ci-flow tool-versions \
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     route views check-routed check-routed-fault groups scan-shift scan-shift-fault routed-picture signoff-route signoff \
@@ -102,7 +102,7 @@ $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1)
 endef
 
 $(eval $(call stage_rules,1_floorplan,$(SYNTH_NETLIST)))
-$(eval $(call stage_rules,2_pins,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage_rules,2_pins,$(FLOW_DIR)/1_floorplan.odb flow/pins.csv))
 $(eval $(call stage_rules,3_taps,$(FLOW_DIR)/2_pins.odb))
 $(eval $(call stage_rules,4_grid,$(FLOW_DIR)/3_taps.odb))
 $(eval $(call stage_rules,5_scan_swap,$(FLOW_DIR)/4_grid.odb))
@@ -303,6 +303,36 @@ check-floorplan-chain-fault: $(PLACED_DEF)
 	! LAYOUT_DEF=$(FLOW_DIR)/fault_chain_end.def openroad -exit -no_init -threads 8 flow/check_floorplan.tcl \
 	    > $(BUILD)/check-floorplan-chain-fault.log 2>&1
 	grep "^FAIL chain/0: .*ends on synchronizer stage u_core_reset_sync" $(BUILD)/check-floorplan-chain-fault.log
+
+# Pins of the routed layout against the pin table, which holds release 1.0's
+PIN_TABLE_SOURCE := the routed base of release 1.0 (commit 94a8538)
+
+$(BUILD)/pins.pass: $(ROUTED) flow/pins.csv scripts/pin_table.py
+	@echo "Pins of $(ROUTED_DEF) against flow/pins.csv"
+	python3 scripts/pin_table.py $(ROUTED_DEF) "$(PIN_TABLE_SOURCE)" $(BUILD)/pins-routed.csv
+	diff flow/pins.csv $(BUILD)/pins-routed.csv
+	touch $@
+
+check-pins: $(BUILD)/pins.pass
+
+# Show that the pin stage stops on a port without a row and on a row without a
+# port, and that the comparison fails on a moved pin
+PINS_FAULT_DIR := $(FLOW_DIR)/pins-fault
+
+pins-fault: $(FLOW_DIR)/1_floorplan.odb $(ROUTED) flow/2_pins.tcl flow/pins.csv scripts/pin_table.py
+	rm -rf $(PINS_FAULT_DIR) && mkdir -p $(PINS_FAULT_DIR)/missing $(PINS_FAULT_DIR)/extra
+	ln -s $(abspath $(FLOW_DIR)/1_floorplan.odb) $(PINS_FAULT_DIR)/missing/
+	ln -s $(abspath $(FLOW_DIR)/1_floorplan.odb) $(PINS_FAULT_DIR)/extra/
+	grep -v '^stripe_valid,' flow/pins.csv > $(PINS_FAULT_DIR)/missing.csv
+	{ cat flow/pins.csv; echo 'stripe_enable,west,met3,1000.000'; } > $(PINS_FAULT_DIR)/extra.csv
+	$(call stage_stops,2_pins,$(PINS_FAULT_DIR)/missing,PIN_TABLE=$(PINS_FAULT_DIR)/missing.csv FLOW_OUT=$(PINS_FAULT_DIR)/missing)
+	grep "ports without a row: 1 (stripe_valid)" $(PINS_FAULT_DIR)/missing/2_pins.log
+	$(call stage_stops,2_pins,$(PINS_FAULT_DIR)/extra,PIN_TABLE=$(PINS_FAULT_DIR)/extra.csv FLOW_OUT=$(PINS_FAULT_DIR)/extra)
+	grep "rows without a port: 1 (stripe_enable)" $(PINS_FAULT_DIR)/extra/2_pins.log
+	sed '/^    - wear_valid /,/ N ;$$/s/( 3246600 987700 )/( 3246600 990420 )/' $(ROUTED_DEF) > $(PINS_FAULT_DIR)/moved.def
+	python3 scripts/pin_table.py $(PINS_FAULT_DIR)/moved.def "$(PIN_TABLE_SOURCE)" $(PINS_FAULT_DIR)/moved.csv
+	! diff flow/pins.csv $(PINS_FAULT_DIR)/moved.csv > $(PINS_FAULT_DIR)/moved.diff
+	grep "^> wear_valid,east,met3,990.420" $(PINS_FAULT_DIR)/moved.diff
 
 # Picture of the placed layout
 $(STAMPS)/picture: $(PLACED_DEF) flow/picture.tcl FORCE

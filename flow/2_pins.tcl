@@ -5,42 +5,70 @@ set previous_stage 1_floorplan
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/load.tcl
 
-# Find the band between the macro rows
+# Read the pin table
+# The chip's routing is built against these positions, so every port is placed
+# from the table and the pin placer is not run.
+set table [open $pin_table]
+set rows {}
+foreach line [split [read $table] \n] {
+    if {$line eq "" || [string index $line 0] eq "#" || $line eq "port,side,layer,position"} continue
+    set fields [split $line ,]
+    if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 3]]} {
+        error "pin table $pin_table: cannot read line '$line'"
+    }
+    lassign $fields port side layer position
+    if {[dict exists $rows $port]} {
+        error "pin table $pin_table: port $port has two rows"
+    }
+    dict set rows $port [list $side $layer $position]
+}
+close $table
+puts "Pin table $pin_table: [dict size $rows] rows"
+
+# Stop on a port without a row and on a row without a port
 set block [ord::get_db_block]
+set ports {}
+foreach term [$block getBTerms] {
+    if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+    lappend ports [$term getName]
+}
+set missing [lmap port $ports { expr {[dict exists $rows $port] ? [continue] : $port} }]
+set unknown [lmap port [dict keys $rows] { expr {$port in $ports ? [continue] : $port} }]
+if {[llength $missing]} {
+    error "pin table $pin_table: ports without a row: [llength $missing] ([lrange [lsort $missing] 0 9])"
+}
+if {[llength $unknown]} {
+    error "pin table $pin_table: rows without a port: [llength $unknown] ([lrange [lsort $unknown] 0 9])"
+}
+
+# Draw each pin at its position, fixed
+# The shapes are drawn directly rather than by place_pin, which rounds the
+# south pins' half length up to the manufacturing grid and makes them longer.
 set dbu [$block getDbUnitsPerMicron]
-set band_bottom 0
-set band_top [expr {[[$block getDieArea] yMax]}]
-set die_middle [expr {$band_top / 2}]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[$box yMax] < $die_middle} {
-        set band_bottom [expr {max($band_bottom, [$box yMax])}]
-    } else {
-        set band_top [expr {min($band_top, [$box yMin])}]
+set die_width [[$block getDieArea] xMax]
+set tech [ord::get_db_tech]
+dict for {port row} $rows {
+    lassign $row side layer position
+    if {![dict exists $pin_sizes $side]} {
+        error "pin table $pin_table: port $port on edge $side, which holds no pins"
     }
-}
-set band [format "%.2f-%.2f" [expr {$band_bottom / double($dbu)}] [expr {$band_top / double($dbu)}]]
-puts "Band between the macro rows: $band um"
-
-# Stripe link west, wear stream east, the rest south
-set west [lmap port [get_ports $west_ports] { get_full_name $port }]
-set east [lmap port [get_ports $east_ports] { get_full_name $port }]
-set south {}
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name ni $west && $name ni $east} {
-        lappend south $name
+    lassign [dict get $pin_sizes $side] width height
+    set width [expr {round($width * $dbu)}]
+    set height [expr {round($height * $dbu)}]
+    set centre [expr {round($position * $dbu)}]
+    switch $side {
+        west { set box [list 0 [expr {$centre - $height / 2}] $width [expr {$centre - $height / 2 + $height}]] }
+        east { set box [list [expr {$die_width - $width}] [expr {$centre - $height / 2}] $die_width [expr {$centre - $height / 2 + $height}]] }
+        south { set box [list [expr {$centre - $width / 2}] 0 [expr {$centre - $width / 2 + $width}] $height] }
     }
+    set term [$block findBTerm $port]
+    foreach pin [$term getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [$tech findLayer $layer] {*}$box
+    $pin setPlacementStatus FIRM
 }
-set_io_pin_constraint -pin_names $west -region left:$band
-set_io_pin_constraint -pin_names $east -region right:$band
-set_io_pin_constraint -pin_names $south -region bottom:*
-
-# Keep each chain's input and output together
-foreach chain [concat {*}[dict values $scan_chains]] {
-    set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] -group -order
-}
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_keepout
+puts "Placed [dict size $rows] pins from the table"
 
 source $flow_dir/save.tcl

@@ -30,9 +30,14 @@ set macro_top_grid 6.9
 set macro_top_offset 0.8
 
 # Pins
-set pin_hor_layer met3
-set pin_ver_layer met2
-set pin_corner_keepout 60.0
+# Each port's edge, layer and position come from the pin table, written from
+# the routed base of release 1.0. The shapes are those that the pin placer drew
+# there, {width height} in um.
+set pin_table [file join $flow_dir pins.csv]
+if {[info exists ::env(PIN_TABLE)]} {
+    set pin_table $::env(PIN_TABLE)
+}
+set pin_sizes {west {0.8 0.3} east {0.8 0.3} south {0.14 0.485}}
 set west_ports {stripe_valid stripe_column* stripe_row* stripe_intensity* stripe_credit}
 set east_ports {wear_valid wear_data* wear_ready}
 
