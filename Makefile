@@ -478,7 +478,7 @@ signoff-eco: $(ECO_VIEWS) $(BUILD)/check-eco.pass check-eco-fault $(BUILD)/scan-
 
 # Whole sign-off of the routed block, with the own checks that the command does not make
 signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault scan-shift scan-shift-fault bench-sim four-state \
-    check-gate-idle $(ECO_VIEWS) $(BUILD)/check-eco.pass check-eco-fault $(BUILD)/scan-shift-eco.pass runs/eco-cells.csv
+    check-gate-idle $(BUILD)/pins.pass pins-fault $(ECO_VIEWS) $(BUILD)/check-eco.pass check-eco-fault $(BUILD)/scan-shift-eco.pass runs/eco-cells.csv
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	signoff run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff_eco $(SIGNOFF_FLAGS)
 
@@ -523,5 +523,6 @@ read-views-fault: $(VIEWS) $(READ_FILES)
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence $(VIEWS_DIR) $(ECO_DIR)
 	rm -f $(addprefix $(BUILD)/,equivalence.pass early.pass early.log check-floorplan.pass check-floorplan.log \
-	    check-floorplan-fault.log check-floorplan-chain-fault.log fault-chain-end.log picture.log routed.png routed-picture.log scan-shift.pass) $(BUILD)/check-routed*
+	    check-floorplan-fault.log check-floorplan-chain-fault.log fault-chain-end.log picture.log routed.png routed-picture.log scan-shift.pass \
+	    pins.pass pins-routed.csv) $(BUILD)/check-routed*
 	rm -rf $(SCAN_DIR) $(READ_DIR)

@@ -50,13 +50,15 @@ against the routing direction of their layers.
 Pins
 ----
 
-The signal pins lie on the outline: met3 on the west and east edges and met2 on the south edge. The
-pin script fixes the edge and layer of each group, keeps the west and east pins inside the band
-between the SRAM rows (y = 532.10 to 1,640.46 um), keeps 60 um clear of each corner and puts each
-chain's ``scan_in`` next to its ``scan_out``. The position along the edge is left to the pin placer,
-which orders pins by their connections in the netlist. The bits of a bus are therefore not in index
-order, and a new netlist moves them. The timing ECO keeps its base's pins unchanged. Take the
-position of each pin from the abstract of the revision that you receive.
+The signal pins lie on the outline: met3 on the west and east edges and met2 on the south edge. Their
+positions are fixed. The pin stage draws every port from the pin table ``flow/pins.csv``, which
+gives each port's edge, layer and centre along the edge, and it stops on a port without a row and
+on a row without a port, so a new netlist cannot move a pin. The table was written from the routed
+base of release 1.0, and the pins of every later release are those of release 1.0 (run record
+"Fixed pins"). The timing ECO keeps its base's pins. The west and east pins lie inside the band
+between the SRAM rows (y = 532.10 to 1,640.46 um), every pin is at least 60 um from a corner, and
+each chain's ``scan_in`` is next to its ``scan_out``. The bits of a bus are not in index order,
+because the table keeps the order in which the pin placer left them for release 1.0.
 
 The tables give the pin centres of both revisions in um from the block's lower-left corner,
 south to north on the west and east edges and west to east on the south edge. The west and east pins
