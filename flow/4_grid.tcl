@@ -16,12 +16,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Met1 rails, met4 straps and the met5 supply pins
+# The met5 straps run out to the west and east die edges, where the chip's
+# straps join them.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core_grid -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width $strap_width -pitch $strap_pitch \
     -offset [expr {$strap_pitch / 2}]
 add_pdn_stripe -grid core_grid -layer met5 -width $chip_strap_width -pitch $chip_grid_pitch \
-    -offset [expr {$chip_grid_pitch / 2}]
+    -offset [expr {$chip_grid_pitch / 2}] -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
