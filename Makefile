@@ -140,7 +140,7 @@ route: $(ROUTED)
 
 # Hand-off views
 # The final stage writes the netlist, the abstract and the parasitics of each corner.
-$(addprefix $(VIEWS_DIR)/$(TOP),.v .lef _slow.spef _typical.spef _fast.spef): $(ROUTED) ;
+$(addprefix $(VIEWS_DIR)/$(TOP),.v _bloated.lef _slow.spef _typical.spef _fast.spef): $(ROUTED) ;
 
 # Constraints of each mode, as signed off
 $(addprefix $(VIEWS_DIR)/$(TOP)_,func.sdc shift.sdc): $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
@@ -154,6 +154,12 @@ $(VIEWS_DIR)/$(TOP)_view.sdc: constraints/$(TOP)_func.sdc
 $(VIEWS_DIR)/$(TOP)_%.lib: $(ROUTED) $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_view.sdc flow/views.tcl \
     flow/load_corner.tcl
 	$(call write_timing_view,$*,$(VIEWS_DIR)/$(TOP)_view.sdc,$(ROUTED),$(VIEWS_DIR)/$(TOP))
+
+# Abstract with the met5 obstruction cut back from the supply pins
+# The writer closes met5 over the whole outline, which would keep the chip's
+# straps from joining the pins at the west and east edges.
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_bloated.lef flow/abstract_met5.tcl $(TECH_LEF)
+	tclsh flow/abstract_met5.tcl $(TECH_LEF) $< $@
 
 $(VIEWS_DIR)/$(TOP).gds: $(ROUTED) flow/merge_gds.py
 	$(call merge_gds,$(ROUTED_DEF),$@)
@@ -379,7 +385,10 @@ $(ECO).odb: $(STAMPS)/eco
 	$(run_eco)
 	grep -E "^(Pins over|Hold WNS|Setup WNS|ECO cells in all)" $(ECO_DIR)/eco.log
 
-$(addprefix $(ECO),.def .v .lef _slow.spef _typical.spef _fast.spef) $(ECO_DIR)/touched.txt: $(ECO).odb ;
+$(addprefix $(ECO),.def .v _bloated.lef _slow.spef _typical.spef _fast.spef) $(ECO_DIR)/touched.txt: $(ECO).odb ;
+
+$(ECO).lef: $(ECO)_bloated.lef flow/abstract_met5.tcl $(TECH_LEF)
+	tclsh flow/abstract_met5.tcl $(TECH_LEF) $< $@
 
 # Hand-off constraints of each mode: the base's with the ECO's targets
 # The ECO's own files source the base's by a path inside the checkout, so the

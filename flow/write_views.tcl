@@ -11,7 +11,7 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 write_verilog -remove_cells $physical_masters $views_dir/$view_name.v
-write_abstract_lef -bloat_occupied_layers $views_dir/$view_name.lef
+write_abstract_lef -bloat_occupied_layers $views_dir/${view_name}_bloated.lef
 
 # Extract each corner with its own rules, and the typical one for its view
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
