@@ -49,7 +49,7 @@ include tools/backend.mk
 .PHONY: all synth floorplan outline place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault picture ci-flow tool-versions \
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     route views check-routed check-routed-fault groups scan-shift scan-shift-fault routed-picture signoff-route signoff \
-    eco eco-cells check-eco check-eco-fault signoff-eco read-views read-views-fault \
+    eco eco-cells check-eco check-eco-fault signoff-eco read-views read-views-fault supply-join supply-join-fault \
     clean FORCE
 
 all: place equivalence early check-floorplan picture route views check-routed routed-picture eco check-eco \
@@ -451,13 +451,47 @@ check-eco-fault: $(ECO).def eco/check_eco.py
 	! python3 eco/check_eco.py $(ROUTED_DEF) $(ECO_DIR)/fault_moved.def > $(BUILD)/check-eco-fault.log 2>&1
 	grep "^FAIL moves: " $(BUILD)/check-eco-fault.log
 
+# Chip-level trial of the met5 supply join on the abstract of each revision,
+# with the block placed as the integration notes' section Supply says
+JOIN_FILES := flow/supply_join.tcl flow/judge.tcl doc/integration.rst
+
+# Trial of abstract $(1) with the block moved up by $(2) um, into DEF $(3) and log $(4)
+define supply_join
+	JOIN_LEF=$(1) JOIN_SHIFT=$(2) JOIN_NOTES=doc/integration.rst JOIN_DEF=$(3) \
+	    openroad -exit -no_init -no_splash -threads 8 flow/supply_join.tcl > $(4) 2>&1
+endef
+
+$(BUILD)/supply-join.pass: $(VIEWS_DIR)/$(TOP).lef $(ECO).lef $(JOIN_FILES)
+	status=0; \
+	for lef in $(VIEWS_DIR)/$(TOP).lef $(ECO).lef; do \
+	    log=$(BUILD)/supply-join-$$(basename $$lef .lef).log; \
+	    echo "Supply join trial of $$lef"; \
+	    $(call supply_join,$$lef,0,$${log%.log}.def,$$log) || status=1; \
+	    grep -E "^(Chip|Block|PASS|FAIL)" $$log || status=1; \
+	    grep -q "^PASS supply join" $$log || status=1; \
+	done; \
+	test $$status -eq 0
+	touch $@
+
+supply-join: $(BUILD)/supply-join.pass
+
+# Show that the trial fails with the block half a strap pitch off, where each
+# chip strap lands on a block strap of the other net
+supply-join-fault: $(VIEWS_DIR)/$(TOP).lef $(JOIN_FILES)
+	! $(call supply_join,$<,27.2,$(BUILD)/supply-join-fault.def,$(BUILD)/supply-join-fault.log)
+	grep -E "^FAIL join/west: 0 of [1-9]" $(BUILD)/supply-join-fault.log
+	grep -E "^FAIL join/east: 0 of [1-9]" $(BUILD)/supply-join-fault.log
+	grep -E "^FAIL short: [1-9][0-9]* contacts .* [1-9][0-9]* of them with a pin of the other net" \
+	    $(BUILD)/supply-join-fault.log
+
 # Whole sign-off of the ECO revision
 signoff-eco: $(ECO_VIEWS) $(BUILD)/check-eco.pass check-eco-fault $(BUILD)/scan-shift-eco.pass runs/eco-cells.csv
 	signoff run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff_eco $(SIGNOFF_FLAGS)
 
 # Whole sign-off of the routed block, with the own checks that the command does not make
 signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault scan-shift scan-shift-fault bench-sim four-state \
-    check-gate-idle $(ECO_VIEWS) $(BUILD)/check-eco.pass check-eco-fault $(BUILD)/scan-shift-eco.pass runs/eco-cells.csv
+    check-gate-idle $(ECO_VIEWS) $(BUILD)/check-eco.pass check-eco-fault $(BUILD)/scan-shift-eco.pass runs/eco-cells.csv \
+    $(BUILD)/supply-join.pass supply-join-fault
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	signoff run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff_eco $(SIGNOFF_FLAGS)
 
@@ -504,3 +538,4 @@ clean:
 	rm -f $(addprefix $(BUILD)/,equivalence.pass early.pass early.log check-floorplan.pass check-floorplan.log \
 	    check-floorplan-fault.log check-floorplan-chain-fault.log fault-chain-end.log picture.log routed.png routed-picture.log scan-shift.pass) $(BUILD)/check-routed*
 	rm -rf $(SCAN_DIR) $(READ_DIR)
+	rm -f $(BUILD)/supply-join*
