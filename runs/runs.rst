@@ -221,6 +221,15 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 0
      - 0
      - 3.20 mm2 (46.2%)
+   * - ``supply-join.rst``, met5 straps to the die edges
+     - 4ebc41f, LANES=4, layout 10e810b
+     - detailed route, with the router's extraction, and the grid and IR checks
+     - +0.600 ns
+     - 0
+     - +0.051 ns
+     - 195 tracks on 193 edges
+     - 0
+     - 3.17 mm2 (45.8%)
 
 Cell counts after synthesis:
 
