@@ -49,7 +49,7 @@ include tools/backend.mk
 .PHONY: all synth floorplan outline place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault picture ci-flow tool-versions \
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     route views check-routed check-routed-fault groups scan-shift scan-shift-fault routed-picture signoff-route signoff \
-    eco eco-cells check-eco check-eco-fault signoff-eco read-views read-views-fault \
+    eco eco-cells check-eco check-eco-fault signoff-eco read-views read-views-fault supply-join supply-join-fault \
     clean FORCE
 
 all: place equivalence early check-floorplan picture route views check-routed routed-picture eco check-eco \
@@ -140,7 +140,7 @@ route: $(ROUTED)
 
 # Hand-off views
 # The final stage writes the netlist, the abstract and the parasitics of each corner.
-$(addprefix $(VIEWS_DIR)/$(TOP),.v .lef _slow.spef _typical.spef _fast.spef): $(ROUTED) ;
+$(addprefix $(VIEWS_DIR)/$(TOP),.v _bloated.lef _slow.spef _typical.spef _fast.spef): $(ROUTED) ;
 
 # Constraints of each mode, as signed off
 $(addprefix $(VIEWS_DIR)/$(TOP)_,func.sdc shift.sdc): $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
@@ -154,6 +154,12 @@ $(VIEWS_DIR)/$(TOP)_view.sdc: constraints/$(TOP)_func.sdc
 $(VIEWS_DIR)/$(TOP)_%.lib: $(ROUTED) $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_view.sdc flow/views.tcl \
     flow/load_corner.tcl
 	$(call write_timing_view,$*,$(VIEWS_DIR)/$(TOP)_view.sdc,$(ROUTED),$(VIEWS_DIR)/$(TOP))
+
+# Abstract with the met5 obstruction cut back from the supply pins
+# The writer closes met5 over the whole outline, which would keep the chip's
+# straps from joining the pins at the west and east edges.
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_bloated.lef flow/abstract_met5.tcl $(TECH_LEF)
+	tclsh flow/abstract_met5.tcl $(TECH_LEF) $< $@
 
 $(VIEWS_DIR)/$(TOP).gds: $(ROUTED) flow/merge_gds.py
 	$(call merge_gds,$(ROUTED_DEF),$@)
@@ -409,7 +415,10 @@ $(ECO).odb: $(STAMPS)/eco
 	$(run_eco)
 	grep -E "^(Pins over|Hold WNS|Setup WNS|ECO cells in all)" $(ECO_DIR)/eco.log
 
-$(addprefix $(ECO),.def .v .lef _slow.spef _typical.spef _fast.spef) $(ECO_DIR)/touched.txt: $(ECO).odb ;
+$(addprefix $(ECO),.def .v _bloated.lef _slow.spef _typical.spef _fast.spef) $(ECO_DIR)/touched.txt: $(ECO).odb ;
+
+$(ECO).lef: $(ECO)_bloated.lef flow/abstract_met5.tcl $(TECH_LEF)
+	tclsh flow/abstract_met5.tcl $(TECH_LEF) $< $@
 
 # Hand-off constraints of each mode: the base's with the ECO's targets
 # The ECO's own files source the base's by a path inside the checkout, so the
@@ -472,13 +481,47 @@ check-eco-fault: $(ECO).def eco/check_eco.py
 	! python3 eco/check_eco.py $(ROUTED_DEF) $(ECO_DIR)/fault_moved.def > $(BUILD)/check-eco-fault.log 2>&1
 	grep "^FAIL moves: " $(BUILD)/check-eco-fault.log
 
+# Chip-level trial of the met5 supply join on the abstract of each revision,
+# with the block placed as the integration notes' section Supply says
+JOIN_FILES := flow/supply_join.tcl flow/judge.tcl doc/integration.rst
+
+# Trial of abstract $(1) with the block moved up by $(2) um, into DEF $(3) and log $(4)
+define supply_join
+	JOIN_LEF=$(1) JOIN_SHIFT=$(2) JOIN_NOTES=doc/integration.rst JOIN_DEF=$(3) \
+	    openroad -exit -no_init -no_splash -threads 8 flow/supply_join.tcl > $(4) 2>&1
+endef
+
+$(BUILD)/supply-join.pass: $(VIEWS_DIR)/$(TOP).lef $(ECO).lef $(JOIN_FILES)
+	status=0; \
+	for lef in $(VIEWS_DIR)/$(TOP).lef $(ECO).lef; do \
+	    log=$(BUILD)/supply-join-$$(basename $$lef .lef).log; \
+	    echo "Supply join trial of $$lef"; \
+	    $(call supply_join,$$lef,0,$${log%.log}.def,$$log) || status=1; \
+	    grep -E "^(Chip|Block|PASS|FAIL)" $$log || status=1; \
+	    grep -q "^PASS supply join" $$log || status=1; \
+	done; \
+	test $$status -eq 0
+	touch $@
+
+supply-join: $(BUILD)/supply-join.pass
+
+# Show that the trial fails with the block half a strap pitch off, where each
+# chip strap lands on a block strap of the other net
+supply-join-fault: $(VIEWS_DIR)/$(TOP).lef $(JOIN_FILES)
+	! $(call supply_join,$<,27.2,$(BUILD)/supply-join-fault.def,$(BUILD)/supply-join-fault.log)
+	grep -E "^FAIL join/west: 0 of [1-9]" $(BUILD)/supply-join-fault.log
+	grep -E "^FAIL join/east: 0 of [1-9]" $(BUILD)/supply-join-fault.log
+	grep -E "^FAIL short: [1-9][0-9]* contacts .* [1-9][0-9]* of them with a pin of the other net" \
+	    $(BUILD)/supply-join-fault.log
+
 # Whole sign-off of the ECO revision
 signoff-eco: $(ECO_VIEWS) $(BUILD)/check-eco.pass check-eco-fault $(BUILD)/scan-shift-eco.pass runs/eco-cells.csv
 	signoff run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff_eco $(SIGNOFF_FLAGS)
 
 # Whole sign-off of the routed block, with the own checks that the command does not make
 signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault scan-shift scan-shift-fault bench-sim four-state \
-    check-gate-idle $(BUILD)/pins.pass pins-fault $(ECO_VIEWS) $(BUILD)/check-eco.pass check-eco-fault $(BUILD)/scan-shift-eco.pass runs/eco-cells.csv
+    check-gate-idle $(BUILD)/pins.pass pins-fault $(ECO_VIEWS) $(BUILD)/check-eco.pass check-eco-fault \
+    $(BUILD)/scan-shift-eco.pass runs/eco-cells.csv $(BUILD)/supply-join.pass supply-join-fault
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	signoff run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff_eco $(SIGNOFF_FLAGS)
 
@@ -526,3 +569,4 @@ clean:
 	    check-floorplan-fault.log check-floorplan-chain-fault.log fault-chain-end.log picture.log routed.png routed-picture.log scan-shift.pass \
 	    pins.pass pins-routed.csv) $(BUILD)/check-routed*
 	rm -rf $(SCAN_DIR) $(READ_DIR)
+	rm -f $(BUILD)/supply-join*
