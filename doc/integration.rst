@@ -159,14 +159,19 @@ across the core. Inside, met1 rails feed the cells, vertical met4 straps 1.6 um 
      - 65.28 to 2,132.48 um
      - 38.08 to 2,159.68 um
    * - Ends, x
-     - 10.12 and 3,236.56 um
-     - 10.12 and 3,236.56 um
+     - 0 and 3,247 um, the die edges
+     - 0 and 3,247 um, the die edges
 
 VDD and VSS straps alternate 27.2 um apart. The 54.4 um pitch and the 3.2 um width are those assumed
 for the chip's met5 grid. They are an assumption until the chip grid is known. Place the block with
 one of your VSS straps 38.08 um above its origin, modulo 54.4 um, so that each of its straps lies on
 a strap of yours of the same net, and join your straps to the block's at its west and east edges.
-The abstract obstructs met5 at those joins (see Known limits).
+Each of the block's straps is a supply pin from one die edge to the other. The abstract obstructs
+met5 only in the bands between the straps, 1.6 um (the met5 spacing) clear of each, so your strap
+can end on the block's edge on top of the block's strap. Stop any other strap of yours 1.6 um short
+of the block. ``make supply-join`` tries this join in a chip floorplan on the abstract of each
+revision and finds all 79 straps joined at both edges with no met5 short or spacing fault (run
+record "Supply join at the die edge").
 
 If your grid has another pitch, width or order of nets, the block's straps must be rebuilt to match
 it. The grid is built before placement, so this takes a new layout of the base from the floorplan
@@ -446,11 +451,6 @@ the mean clock arrival at the block's registers through a helper procedure that 
 installs, and it needs the variable ``clock_tree_built`` set to 1 before it is read. Without both,
 the port budgets move by about the clock insertion, 2.9 ns at ss. A self-contained SDC with the
 reference pins written out is not delivered yet (run record "Hand-off views").
-
-The abstract obstructs every layer up to met5 over the whole outline, including the 10.12 um between
-the end of each met5 strap and the edge, where your straps join the block's. Whether a router and
-the chip's checks accept a join across that obstruction has not been tried, so check it before you
-route the chip grid.
 
 The block holds about 1.9 times the estimated 36,000 cells, 68,589 after synthesis with 15,279
 flip-flops (whole sign-off of the base). The refiner needs about 24 multipliers to finish its five
