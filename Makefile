@@ -13,6 +13,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 KIT_REF := $(PDK_ROOT)/sky130A/libs.ref
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+KIT_TECH_LEF := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SLOW_LIB := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
@@ -38,7 +39,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 LAST_STAGE := 10_detail_place
 PLACED_DEF := $(FLOW_DIR)/$(LAST_STAGE).def
 
-export PDK_ROOT PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB SRAM_LIB SRAM_LEF FLOW_SDC
+export PDK_ROOT PLATFORM_DIR TECH_LEF KIT_TECH_LEF CELL_LEF SLOW_LIB SRAM_LIB SRAM_LEF FLOW_SDC
 export FLOW_OUT := $(FLOW_DIR)
 export NETLIST := $(SYNTH_NETLIST)
 
@@ -139,8 +140,22 @@ ROUTED_SPEF := $(VIEWS_DIR)/$(TOP)_CORNER.spef
 route: $(ROUTED)
 
 # Hand-off views
-# The final stage writes the netlist, the abstract and the parasitics of each corner.
-$(addprefix $(VIEWS_DIR)/$(TOP),.v .lef _slow.spef _typical.spef _fast.spef): $(ROUTED) ;
+# The final stage writes the netlist and the abstract.
+$(addprefix $(VIEWS_DIR)/$(TOP),.v .lef): $(ROUTED) ;
+
+# Parasitics $(3) of corner $(1) of layout $(2), extracted as the sign-off extracts them
+# The router's own extraction, with the same rules, gives about 8% more
+# capacitance (run record "Standalone hand-off SDC"). The date in the header is
+# blanked, so that the same layout gives the same file.
+define extract_views
+	EXTRACT_CORNER=$(1) EXTRACT_LAYOUT=$(2) EXTRACT_SPEF=$(3) openroad -exit -no_init -threads 8 flow/extract.tcl \
+	    > $(basename $(3))_spef.log 2>&1 || { tail -20 $(basename $(3))_spef.log; exit 1; }
+	sed -i '1,5s/^\*DATE .*/*DATE ""/' $(3)
+	tail -1 $(basename $(3))_spef.log
+endef
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(ROUTED) flow/extract.tcl
+	$(call extract_views,$*,$(ROUTED_DEF),$@)
 
 # Constraints of each mode, as signed off
 $(addprefix $(VIEWS_DIR)/$(TOP)_,func.sdc shift.sdc): $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
@@ -379,7 +394,10 @@ $(ECO).odb: $(STAMPS)/eco
 	$(run_eco)
 	grep -E "^(Pins over|Hold WNS|Setup WNS|ECO cells in all)" $(ECO_DIR)/eco.log
 
-$(addprefix $(ECO),.def .v .lef _slow.spef _typical.spef _fast.spef) $(ECO_DIR)/touched.txt: $(ECO).odb ;
+$(addprefix $(ECO),.def .v .lef) $(ECO_DIR)/touched.txt: $(ECO).odb ;
+
+$(ECO)_%.spef: $(ECO).odb flow/extract.tcl
+	$(call extract_views,$*,$(ECO).def,$@)
 
 # Hand-off constraints of each mode: the base's with the ECO's targets
 # The ECO's own files source the base's by a path inside the checkout, so the

@@ -13,12 +13,17 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_masters $views_dir/$view_name.v
 write_abstract_lef -bloat_occupied_layers $views_dir/$view_name.lef
 
-# Extract each corner with its own rules, and the typical one for its view
+# Extract both timing corners for this session's own figures
+# These parasitics stay beside the layout. The hand-off parasitics come from
+# flow/extract.tcl, because with the same rules the router's extraction gives
+# about 8% more capacitance than the sign-off's.
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-foreach {corner rc} {slow max fast min typical nom} {
+set router_dir $out_dir/router
+file mkdir $router_dir
+foreach {corner rc} {slow max fast min} {
     extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rc.calibre
-    write_spef $views_dir/${view_name}_$corner.spef
+    write_spef $router_dir/${view_name}_$corner.spef
 }
 foreach corner {slow fast} {
-    read_spef -corner $corner $views_dir/${view_name}_$corner.spef
+    read_spef -corner $corner $router_dir/${view_name}_$corner.spef
 }
