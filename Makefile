@@ -39,7 +39,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 LAST_STAGE := 10_detail_place
 PLACED_DEF := $(FLOW_DIR)/$(LAST_STAGE).def
 
-export PDK_ROOT PLATFORM_DIR TECH_LEF KIT_TECH_LEF CELL_LEF SLOW_LIB SRAM_LIB SRAM_LEF FLOW_SDC
+export PDK_ROOT PLATFORM_DIR TECH_LEF KIT_TECH_LEF CELL_LEF SLOW_LIB SRAM_LIB SRAM_LEF KIT_SRAM_LIB FLOW_SDC
 export FLOW_OUT := $(FLOW_DIR)
 export NETLIST := $(SYNTH_NETLIST)
 
@@ -157,14 +157,27 @@ endef
 $(VIEWS_DIR)/$(TOP)_%.spef: $(ROUTED) flow/extract.tcl
 	$(call extract_views,$*,$(ROUTED_DEF),$@)
 
-# Constraints of each mode, as signed off
-$(addprefix $(VIEWS_DIR)/$(TOP)_,func.sdc shift.sdc): $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# Standalone constraints $(4) from source $(1) for layout $(2) with parasitics $(3)
+# (CORNER in the name), each port delay with its clock and reference pin written out
+define write_handoff_sdc
+	HANDOFF_SOURCE=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_SPEF=$(3) HANDOFF_OUT=$(4) \
+	    openroad -exit -no_init -threads 8 flow/handoff_sdc.tcl > $(basename $(4)).log 2>&1 \
+	    || { tail -20 $(basename $(4)).log; exit 1; }
+	grep "^Reference of" $(basename $(4)).log
+endef
 
-$(VIEWS_DIR)/$(TOP)_view.sdc: constraints/$(TOP)_func.sdc
-	mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
+$(addprefix $(VIEWS_DIR)/$(TOP)_,func.sdc shift.sdc): $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(ROUTED) \
+    $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef flow/handoff_sdc.tcl
+	$(call write_handoff_sdc,$<,$(ROUTED_DEF),$(ROUTED_SPEF),$@)
+
+# Constraints of the timing views, without the driving cells
+define view_sdc
+	{ echo "# Constraints of the timing views: $(notdir $(1)) without set_driving_cell"; \
+	    sed '/set_driving_cell/d' $(1); } > $(2)
+endef
+
+$(VIEWS_DIR)/$(TOP)_view.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
+	$(call view_sdc,$<,$@)
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(ROUTED) $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_view.sdc flow/views.tcl \
     flow/load_corner.tcl
@@ -399,16 +412,13 @@ $(addprefix $(ECO),.def .v .lef) $(ECO_DIR)/touched.txt: $(ECO).odb ;
 $(ECO)_%.spef: $(ECO).odb flow/extract.tcl
 	$(call extract_views,$*,$(ECO).def,$@)
 
-# Hand-off constraints of each mode: the base's with the ECO's targets
-# The ECO's own files source the base's by a path inside the checkout, so the
-# hand-off copy holds both in one file.
-$(ECO)_func.sdc $(ECO)_shift.sdc: $(ECO)_%.sdc: constraints/$(TOP)_%.sdc eco/$(TOP)_eco_%.sdc
-	mkdir -p $(@D)
-	{ cat constraints/$(TOP)_$*.sdc; echo; sed -n '/^# ECO targets/,$$p' eco/$(TOP)_eco_$*.sdc; } > $@
-	grep -q '^# ECO targets' $@
+# Standalone constraints of each mode, the base's with the ECO's targets in place
+$(ECO)_func.sdc $(ECO)_shift.sdc: $(ECO)_%.sdc: eco/$(TOP)_eco_%.sdc constraints/$(TOP)_%.sdc $(ECO).odb \
+    $(ECO)_slow.spef $(ECO)_fast.spef flow/handoff_sdc.tcl
+	$(call write_handoff_sdc,$<,$(ECO).def,$(ECO)_CORNER.spef,$@)
 
 $(ECO)_view.sdc: $(ECO)_func.sdc
-	sed '/set_driving_cell/d' $< > $@
+	$(call view_sdc,$<,$@)
 
 $(ECO)_%.lib: $(ECO).odb $(ECO)_%.spef $(ECO)_view.sdc flow/views.tcl flow/load_corner.tcl
 	$(call write_timing_view,$*,$(ECO)_view.sdc,$(ECO).odb,$(ECO))
@@ -470,43 +480,56 @@ signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault scan-shift scan-
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	signoff run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff_eco $(SIGNOFF_FLAGS)
 
-# Hand-off views read back, a fresh timer session for each corner
-# The sign-off reports that the netlists are compared with must be of the same
-# layouts.
+# Hand-off views read back, a fresh timer session for each revision, mode,
+# corner and step
+# The reference session times the netlist with the sign-off's own parasitics
+# and resolved constraints, which must be of the same layouts.
 READ_DIR := $(BUILD)/read-views
 READ_FILES := flow/read_views.tcl flow/judge.tcl tests/views/$(TOP)_wrapper.v
-SIGNOFF_REPORT ?= $(BUILD)/signoff_full/report.json
-ECO_SIGNOFF_REPORT ?= $(BUILD)/signoff_eco/report.json
+SIGNOFF_DIR ?= $(BUILD)/signoff_full
+ECO_SIGNOFF_DIR ?= $(BUILD)/signoff_eco
 
-# Read views $(1) with constraints $(2), layout $(3) and sign-off report $(4),
-# with logs and port slacks in $(5)
+# Read views $(1) with layout $(2) and the sign-off in folder $(3), with logs
+# and port slacks in $(4)
 define read_views
-	rm -rf $(5) && mkdir -p $(5); \
-	for corner in slow fast; do \
-	    for kind in block wrapper; do \
-	        echo "Reading $(notdir $(1)) views, $$kind at the $$corner corner"; \
-	        READ_KIND=$$kind READ_CORNER=$$corner READ_VIEW=$(1) READ_SDC=$(2) READ_LAYOUT=$(3) READ_REPORT=$(4) \
-	            READ_WRAPPER=tests/views/$(TOP)_wrapper.v READ_OUT=$(5) \
-	            sta -no_init -no_splash -threads 8 -exit flow/read_views.tcl > $(5)/$$kind-$$corner.log 2>&1 || status=1; \
-	        grep -E "^(PASS|FAIL|FIGURE)" $(5)/$$kind-$$corner.log || { status=1; tail -5 $(5)/$$kind-$$corner.log; }; \
+	rm -rf $(4) && mkdir -p $(4); \
+	for mode in func shift; do \
+	    kinds="reference block"; \
+	    if [ $$mode = func ]; then kinds="$$kinds wrapper"; fi; \
+	    for corner in slow fast; do \
+	        for kind in $$kinds; do \
+	            log=$(4)/$$kind-$$mode-$$corner.log; \
+	            echo "Reading $(notdir $(1)) views, $$kind in the $$mode mode at the $$corner corner"; \
+	            READ_KIND=$$kind READ_MODE=$$mode READ_CORNER=$$corner READ_VIEW=$(1) READ_SDC=$(1)_$$mode.sdc \
+	                READ_LAYOUT=$(2) READ_SIGNOFF=$(3) READ_WRAPPER=tests/views/$(TOP)_wrapper.v READ_OUT=$(4) \
+	                sta -no_init -no_splash -threads 8 -exit flow/read_views.tcl > $$log 2>&1 || status=1; \
+	            grep -E "^(PASS|FAIL|FIGURE)" $$log || { status=1; tail -5 $$log; }; \
+	        done; \
 	    done; \
 	done
 endef
 
 read-views: $(VIEWS) $(ECO_VIEWS) $(READ_FILES)
 	status=0; \
-	$(call read_views,$(VIEWS_DIR)/$(TOP),$(VIEWS_DIR)/$(TOP)_func.sdc,$(ROUTED_DEF),$(SIGNOFF_REPORT),$(READ_DIR)/base); \
-	$(call read_views,$(ECO),$(ECO)_func.sdc,$(ECO).def,$(ECO_SIGNOFF_REPORT),$(READ_DIR)/eco); \
+	$(call read_views,$(VIEWS_DIR)/$(TOP),$(ROUTED_DEF),$(SIGNOFF_DIR),$(READ_DIR)/base); \
+	$(call read_views,$(ECO),$(ECO).def,$(ECO_SIGNOFF_DIR),$(READ_DIR)/eco); \
 	test $$status -eq 0
 
-# Show that the read-back fails on a netlist without its parasitics
+# Show that the read-back fails on a netlist without its parasitics, and on
+# constraints that read the environment and source the sign-off's helper, which
+# the views do not hold
 read-views-fault: $(VIEWS) $(READ_FILES)
 	rm -rf $(READ_DIR)/fault && mkdir -p $(READ_DIR)/fault
 	ln -s $(abspath $(VIEWS_DIR)/$(TOP).v) $(READ_DIR)/fault/$(TOP).v
-	! READ_KIND=block READ_CORNER=slow READ_VIEW=$(READ_DIR)/fault/$(TOP) READ_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc \
-	    READ_LAYOUT=$(ROUTED_DEF) READ_REPORT=$(SIGNOFF_REPORT) READ_OUT=$(READ_DIR)/fault \
+	! READ_KIND=block READ_MODE=func READ_CORNER=slow READ_VIEW=$(READ_DIR)/fault/$(TOP) \
+	    READ_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc READ_LAYOUT=$(ROUTED_DEF) READ_SIGNOFF=$(SIGNOFF_DIR) READ_OUT=$(READ_DIR)/fault \
 	    sta -no_init -no_splash -threads 8 -exit flow/read_views.tcl > $(READ_DIR)/fault/block-slow.log 2>&1
 	grep "^FAIL read: cannot read .*/fault/$(TOP)_slow.spef" $(READ_DIR)/fault/block-slow.log
+	! READ_KIND=block READ_MODE=func READ_CORNER=slow READ_VIEW=$(VIEWS_DIR)/$(TOP) \
+	    READ_SDC=constraints/$(TOP)_func.sdc READ_LAYOUT=$(ROUTED_DEF) READ_SIGNOFF=$(SIGNOFF_DIR) READ_OUT=$(READ_DIR)/fault \
+	    sta -no_init -no_splash -threads 8 -exit flow/read_views.tcl > $(READ_DIR)/fault/block-source.log 2>&1
+	grep "^FAIL sdc: constraints/$(TOP)_func.sdc reads the environment" $(READ_DIR)/fault/block-source.log
+	grep "^FAIL sdc: .* sources /opt/signoff/sdc.tcl, which the views do not hold" $(READ_DIR)/fault/block-source.log
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence $(VIEWS_DIR) $(ECO_DIR)

@@ -1,7 +1,6 @@
 # Timing view of one corner
 
 set corner $::env(VIEW_CORNER)
-set clock_tree_built 1
 source [file join [file dirname [info script]] settings.tcl]
 set views_dir $::env(VIEWS_OUT)
 set view_name $::env(VIEW_NAME)
