@@ -221,6 +221,15 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 0
      - 0
      - 3.20 mm2 (46.2%)
+   * - ``standalone-sdc.rst``, ECO again on the sign-off's parasitics of the base
+     - 4ebc41f, LANES=4, ECO 167565a
+     - ECO database, sign-off slack check only, hold with 60 ps uncertainty
+     - +0.683 ns
+     - 0
+     - +0.063 ns
+     - not recorded
+     - 0 (router)
+     - not recorded
 
 Cell counts after synthesis:
 
