@@ -302,6 +302,13 @@ delay outside is 0 at all ports.
      - the port's clock
      - 20 ns
 
+The SDC of each mode and revision reads on its own, with no file sourced and no variable set
+beforehand. It gives each port delay with its clock and the clock pin of one reference register,
+the register whose clock arrival lies nearest the mean at both ss_100C_1v60 and ff_n40C_1v95, so
+your timer finds the mean arrival by propagating the block's clock tree. A comment in the file
+gives the reference's arrival and the mean at both corners. Read the SDC with the block's netlist
+and the parasitics of the corner that you time.
+
 Each input is timed as driven by a ``sky130_fd_sc_hd__buf_4`` and each output into a load of 20 fF.
 Where your wire to a pin is long, put a buffer next to the pin so that the block sees that drive and
 load. Each port is registered at its pin except ``wear_ready``, which drives the load enable of the
@@ -446,12 +453,6 @@ netlist was shifted after that run, by ``make scan-shift-eco`` (commit 091ec51),
 same chain lengths and passed. It is part of ``make signoff`` from that commit on, but no whole run
 has included it yet. The shift mode of each sign-off times the chains of both revisions.
 
-The SDC of each mode is the sign-off's constraints file as it stands. It counts the port delays from
-the mean clock arrival at the block's registers through a helper procedure that the sign-off
-installs, and it needs the variable ``clock_tree_built`` set to 1 before it is read. Without both,
-the port budgets move by about the clock insertion, 2.9 ns at ss. A self-contained SDC with the
-reference pins written out is not delivered yet (run record "Hand-off views").
-
 The block holds about 1.9 times the estimated 36,000 cells, 68,589 after synthesis with 15,279
 flip-flops (whole sign-off of the base). The refiner needs about 24 multipliers to finish its five
 iterations within its 2,048-cycle stage, and the resampler keeps each point in its length pipeline
@@ -539,7 +540,9 @@ Hand-off files
      - ECO
      - ``shift``
 
-``make read-views`` read the netlist, SPEF and ``func`` SDC of each revision back at ss_100C_1v60
-and ff_n40C_1v95 in fresh timer sessions, compared the worst setup and hold slack with the whole
-sign-off of the same layout and each port's slack through the Liberty view with the netlist's, and
-passed (run record "Hand-off views").
+``make signoff`` ends with ``make read-views``, which reads the netlist, parasitics and SDC of each
+revision back in both modes at ss_100C_1v60 and ff_n40C_1v95, in fresh timer sessions that hold only
+the views and the kit's Liberty. Every port's setup and hold slack must agree with the sign-off's
+own timing of the same layout within 10 ps (run record "Standalone hand-off SDC"). The hand-off
+parasitics are extracted as the sign-off extracts them, so they are the parasitics that the
+sign-off timed.
