@@ -8,9 +8,9 @@ frame packer. What the block does at its ports is given in the interface documen
 interface).
 
 Each figure here names the run it comes from. Both revisions were signed off on the layout that the
-current checkout builds, in one ``make signoff`` started on commit 4ebc41f (run record "Closure of
-the layout review"). Below, "whole sign-off of the base" and "whole ECO sign-off" name the two
-sign-offs of that run. The ECO revision was built with the ECO script of commit 6f8bcf8.
+current checkout builds, in the ``make signoff`` of release 1.1, run in a fresh clone of commit
+c9fcd4c (run record "Release 1.1"). Below, "whole sign-off of the base" and "whole ECO sign-off"
+name the two sign-offs of that run.
 
 The slot
 --------
@@ -345,8 +345,9 @@ Connect each ``scan_in[n]`` and ``scan_out[n]`` pair to your test network.
      - ``ring_clk``
      - 699 and 700
 
-The lengths come from ``make scan-shift`` in the ``make signoff`` started on commit 4ebc41f, which
-traced and shifted every chain of the base netlist (run record "Scan shift through every chain").
+The lengths come from ``make scan-shift`` in the ``make signoff`` of release 1.1, which traced and
+shifted every chain of the base netlist, and ``make scan-shift-eco`` shifted the ECO netlist's in the
+same run (run record "Scan shift through every chain").
 The chains are stitched by placement, so a new layout changes their members and lengths.
 
 .. list-table::
@@ -398,18 +399,18 @@ figures.
      - +0.683 ns
    * - Hold at ff, worst of both modes
      - +0.046 ns
-     - +0.046 ns
+     - +0.063 ns
    * - Cells against the base
      -
-     - 83 added (33 transition buffers, 13 hold buffers, 37 antenna diodes), none resized, moved or
+     - 87 added (29 transition buffers, 16 hold buffers, 42 antenna diodes), none resized, moved or
        removed
    * - Sign-off
      - ``SIGNOFF PASS``, 29 checks passed
      - ``SIGNOFF PASS``, 30 checks passed
 
-The slacks and verdicts are those of the whole sign-off of the base and the whole ECO sign-off, both
-in the ``make signoff`` started on commit 4ebc41f. The cell counts come from ``make check-eco``. The
-sign-off's frozen check counts 46 added cells, because it leaves the antenna diodes out.
+The slacks and verdicts are those of the whole sign-off of the base and the whole ECO sign-off of
+release 1.1. The cell counts come from ``make check-eco`` in the same run. The sign-off's frozen
+check counts 45 added cells, because it leaves the antenna diodes out.
 
 The ECO is a script on the routed base. It leaves the SRAMs, pins, pin order, outline, power grid
 and clock tree as they are, and its netlist is proved equivalent to the unchanged RTL (run record
@@ -448,10 +449,8 @@ of the layout review").
 
 The scan shift simulation has no timing, and it exercises neither capture, nor the reset bypass,
 nor the SRAM deselect under ``scan_mode`` (run record "Scan shift through every chain"). In the
-``make signoff`` started on commit 4ebc41f it ran on the base's routed netlist only. The ECO
-netlist was shifted after that run, by ``make scan-shift-eco`` (commit 091ec51), which found the
-same chain lengths and passed. It is part of ``make signoff`` from that commit on, but no whole run
-has included it yet. The shift mode of each sign-off times the chains of both revisions.
+``make signoff`` of release 1.1 it ran on the routed netlists of both revisions. The shift mode of
+each sign-off times the chains of both revisions.
 
 The block holds about 1.9 times the estimated 36,000 cells, 68,589 after synthesis with 15,279
 flip-flops (whole sign-off of the base). The refiner needs about 24 multipliers to finish its five
@@ -459,7 +458,7 @@ iterations within its 2,048-cycle stage, and the resampler keeps each point in i
 and a 32-segment FIFO. The outline was sized from the measured netlist, so the slot holds it, but
 the power is about twice the estimate, as given under Supply.
 
-Nothing stands in the pending list of the sign-off or of the testbench, on commit 4ebc41f or since.
+Nothing stands in the pending list of the sign-off or of the testbench.
 
 Hand-off files
 --------------

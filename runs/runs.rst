@@ -239,6 +239,24 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - not recorded
      - 0 (router)
      - not recorded
+   * - ``fixed-pins.rst``, pins from the committed table
+     - 4ebc41f, LANES=4, layout 7bad4cf
+     - detailed route; components, nets and special nets identical to release 1.0's
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - not recorded
+     - 3.20 mm2 (46.2%)
+   * - ``release-1.1.rst``, release 1.1, fresh clone beside the checkout, ``excerpts/release-1.1.txt``
+     - 4ebc41f, LANES=4, release c9fcd4c
+     - whole sign-off of both revisions, SIGNOFF PASS, read-back of the views
+     - +0.683 ns
+     - 0
+     - +0.046 ns (ECO +0.063 ns)
+     - 0
+     - 0
+     - 3.20 mm2 (46.2%)
 
 Cell counts after synthesis:
 

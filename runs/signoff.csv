@@ -16,16 +16,16 @@ sylph_rpe,timed_endpoints,79023
 sylph_rpe,wire_length_um,4.39954e+06
 sylph_rpe_eco,bench_latency_cycles,4439
 sylph_rpe_eco,bench_profile_cycles,2250
-sylph_rpe_eco,cell_area_um2,847756
+sylph_rpe_eco,cell_area_um2,847741
 sylph_rpe_eco,core_area_um2,6.93297e+06
 sylph_rpe_eco,die_area_um2,7.05248e+06
 sylph_rpe_eco,excepted_endpoints,33826
 sylph_rpe_eco,exceptions,17
-sylph_rpe_eco,hold_slack_ns,0.045765
+sylph_rpe_eco,hold_slack_ns,0.063197
 sylph_rpe_eco,max_delays_ns,51.111
 sylph_rpe_eco,period_ns,11.111
 sylph_rpe_eco,power_mw,159.289
 sylph_rpe_eco,setup_slack_ns,0.683356
 sylph_rpe_eco,synth_cells,68589
 sylph_rpe_eco,timed_endpoints,79023
-sylph_rpe_eco,wire_length_um,4.39838e+06
+sylph_rpe_eco,wire_length_um,4.3983e+06
