@@ -170,3 +170,39 @@ The requirements allow 1,500 cells added or resized. The own check counts every 
 adds, diodes included, so 83 cells count against that limit. The sign-off's frozen check counts 46,
 because it leaves the antenna diodes out. A diode is a cell that the ECO adds to the layout, so the
 larger count is the one held to the limit.
+
+On the sign-off's parasitics
+----------------------------
+
+From release 1.1 the ECO script reads the base's hand-off parasitics, which are now extracted as
+the sign-off extracts them and hold about 7.6% less wire capacitance at ss than the router's own
+extraction (run record "Standalone hand-off SDC"). The script and its limits are unchanged, but it
+starts from other slacks and transitions, so it chooses other cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Pins over 1.0 ns before the ECO
+     - 38
+     - 39
+   * - Hold at ff before the ECO, 60 ps uncertainty
+     - +0.031 ns
+     - +0.020 ns
+   * - Cells added (transition buffers, hold buffers, diodes)
+     - 83 (33, 13, 37)
+     - 87 (29, 16, 42)
+   * - Counted by the sign-off's frozen check, nets routed again
+     - 46, 113
+     - 45, 104
+   * - Hold at ff after the ECO, whole ECO sign-off
+     - +0.046 ns
+     - +0.063 ns
+   * - Worst transition at ss, whole ECO sign-off
+     - 0.932 ns
+     - 0.928 ns
+
+The release 1.1 figures come from its ``make signoff`` (run record "Release 1.1"), and
+``eco-cells.csv`` now lists its 87 cells. Nothing was moved, resized or removed.
