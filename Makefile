@@ -339,12 +339,12 @@ check-floorplan-chain-fault: $(PLACED_DEF)
 	grep "^FAIL chain/0: .*ends on synchronizer stage u_core_reset_sync" $(BUILD)/check-floorplan-chain-fault.log
 
 # Pins of the routed layout against the pin table, which holds release 1.0's
-PIN_TABLE_SOURCE := the routed base of release 1.0 (commit 94a8538)
+# Only the rows are compared, since each table's header names its own layout.
+compare_pins = python3 scripts/pin_table.py $(1) "$(1)" $(2) && diff <(grep -v '^\#' flow/pins.csv) <(grep -v '^\#' $(2)) > $(2:.csv=.diff)
 
 $(BUILD)/pins.pass: $(ROUTED) flow/pins.csv scripts/pin_table.py
 	@echo "Pins of $(ROUTED_DEF) against flow/pins.csv"
-	python3 scripts/pin_table.py $(ROUTED_DEF) "$(PIN_TABLE_SOURCE)" $(BUILD)/pins-routed.csv
-	diff flow/pins.csv $(BUILD)/pins-routed.csv
+	$(call compare_pins,$(ROUTED_DEF),$(BUILD)/pins-routed.csv) || { cat $(BUILD)/pins-routed.diff; exit 1; }
 	touch $@
 
 check-pins: $(BUILD)/pins.pass
@@ -364,8 +364,7 @@ pins-fault: $(FLOW_DIR)/1_floorplan.odb $(ROUTED) flow/2_pins.tcl flow/pins.csv 
 	$(call stage_stops,2_pins,$(PINS_FAULT_DIR)/extra,PIN_TABLE=$(PINS_FAULT_DIR)/extra.csv FLOW_OUT=$(PINS_FAULT_DIR)/extra)
 	grep "rows without a port: 1 (stripe_enable)" $(PINS_FAULT_DIR)/extra/2_pins.log
 	sed '/^    - wear_valid /,/ N ;$$/s/( 3246600 987700 )/( 3246600 990420 )/' $(ROUTED_DEF) > $(PINS_FAULT_DIR)/moved.def
-	python3 scripts/pin_table.py $(PINS_FAULT_DIR)/moved.def "$(PIN_TABLE_SOURCE)" $(PINS_FAULT_DIR)/moved.csv
-	! diff flow/pins.csv $(PINS_FAULT_DIR)/moved.csv > $(PINS_FAULT_DIR)/moved.diff
+	! ( $(call compare_pins,$(PINS_FAULT_DIR)/moved.def,$(PINS_FAULT_DIR)/moved.csv) )
 	grep "^> wear_valid,east,met3,990.420" $(PINS_FAULT_DIR)/moved.diff
 
 # Picture of the placed layout
@@ -610,6 +609,6 @@ clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence $(VIEWS_DIR) $(ECO_DIR)
 	rm -f $(addprefix $(BUILD)/,equivalence.pass early.pass early.log check-floorplan.pass check-floorplan.log \
 	    check-floorplan-fault.log check-floorplan-chain-fault.log fault-chain-end.log picture.log routed.png routed-picture.log scan-shift.pass \
-	    pins.pass pins-routed.csv) $(BUILD)/check-routed*
+	    pins.pass pins-routed.csv pins-routed.diff) $(BUILD)/check-routed*
 	rm -rf $(SCAN_DIR) $(READ_DIR)
 	rm -f $(BUILD)/supply-join*

@@ -56,10 +56,12 @@ dict for {port row} $rows {
     set width [expr {round($width * $dbu)}]
     set height [expr {round($height * $dbu)}]
     set centre [expr {round($position * $dbu)}]
+    set bottom [expr {$centre - $height / 2}]
+    set left [expr {$centre - $width / 2}]
     switch $side {
-        west { set box [list 0 [expr {$centre - $height / 2}] $width [expr {$centre - $height / 2 + $height}]] }
-        east { set box [list [expr {$die_width - $width}] [expr {$centre - $height / 2}] $die_width [expr {$centre - $height / 2 + $height}]] }
-        south { set box [list [expr {$centre - $width / 2}] 0 [expr {$centre - $width / 2 + $width}] $height] }
+        west { set box [list 0 $bottom $width [expr {$bottom + $height}]] }
+        east { set box [list [expr {$die_width - $width}] $bottom $die_width [expr {$bottom + $height}]] }
+        south { set box [list $left 0 [expr {$left + $width}] $height] }
     }
     set term [$block findBTerm $port]
     foreach pin [$term getBPins] {
