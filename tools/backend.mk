@@ -44,9 +44,12 @@ define eco_figures
 endef
 
 # Worst path of each interface group of layout $(2) at corner $(1), with parasitics
-# $(3) (CORNER in the name, or empty for the global routes' estimate), into report $(4)
+# $(3) (CORNER in the name, "placement", or empty for the global routes' estimate),
+# into report $(4) and the worst paths of failing groups into $(4:.rpt=.paths),
+# with the level's functional constraints or $(5)
 define report_groups
-	GROUP_CORNER=$(1) GROUP_SDC=constraints/$(TOP)_func.sdc LAYOUT=$(2) LAYOUT_SPEF=$(3) GROUP_REPORT=$(4) \
+	GROUP_CORNER=$(1) GROUP_SDC=$(if $(5),$(5),$(SDC)_func.sdc) LAYOUT=$(2) LAYOUT_SPEF=$(3) GROUP_REPORT=$(4) \
+	    GROUP_PATHS=$(basename $(4)).paths \
 	    laypnr -exit flow/report_groups.tcl > $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; exit 1; }
 	cat $(4)
 endef
