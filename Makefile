@@ -7,6 +7,25 @@ SHELL := /bin/bash
 
 TOP := sylph_rpe
 
+# Level: the base, or a speed grade with its own design file, constraints and
+# build folder (make LEVEL=sylph_rpe_100)
+LEVEL ?= $(TOP)
+ifeq ($(LEVEL),$(TOP))
+DESIGN := design.json
+BUILD := build
+else
+DESIGN := designs/$(LEVEL).json
+BUILD := build/$(LEVEL)
+export LEVEL_SETTINGS := flow/$(LEVEL).tcl
+# A grade meets the qualification's hold and transition targets in its own
+# closure, so its routed check holds it to them as the ECO's does.
+export ROUTED_TARGETS := eco
+endif
+export BENCH_DESIGN := $(DESIGN)
+export BENCH_OUT := $(BUILD)/bench
+SDC := constraints/$(LEVEL)
+GRADE := sylph_rpe_100
+
 # Kit views
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -20,13 +39,12 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_SRAM_LIB := $(KIT_REF)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 KIT_SRAM_LEF := $(KIT_REF)/sky130_sram_macros/lef/$(SRAM).lef
 
-# Sources, as design.json lists them
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_flow.sdc
-MODE_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
+# Sources, as the design file lists them
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+FLOW_SDC := $(SDC)_func.sdc constraints/$(TOP)_flow.sdc
+MODE_SDC := $(SDC)_func.sdc $(SDC)_shift.sdc
 
 # Build folders
-BUILD := build
 KIT_DIR := $(BUILD)/kit
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
@@ -51,10 +69,16 @@ include tools/backend.mk
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     route views check-routed check-routed-fault groups scan-shift scan-shift-fault routed-picture signoff-route signoff \
     eco eco-cells check-eco check-eco-fault signoff-eco read-views read-views-fault supply-join supply-join-fault \
+    groups-placed groups-base grade compare-abstract compare-abstract-fault read-views-level signoff-grade ci-grade \
     clean FORCE
 
 all: place equivalence early check-floorplan picture route views check-routed routed-picture eco check-eco \
-    eco-cells
+    eco-cells grade
+
+# The speed grade's layout, views and routed check, in its own build folder
+grade:
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) place equivalence early check-floorplan picture route views check-routed \
+	    routed-picture
 
 # Renew a stamp only when the content of its inputs changes, so that a stage
 # reruns on changed content and never on a newer date alone.
@@ -90,7 +114,8 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 synth: $(SYNTH_NETLIST)
 
 # Layout stages, each from the database of the one before
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/read_constraints.tcl flow/save.tcl $(FLOW_SDC) $(SRAM_LIB) $(SRAM_LEF) tools/tools.mk
+FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) flow/load.tcl flow/read_constraints.tcl flow/save.tcl $(FLOW_SDC) $(SRAM_LIB) $(SRAM_LEF) \
+    tools/tools.mk
 
 define stage_rules
 $(STAMPS)/$(1): flow/$(1).tcl $(FLOW_COMMON) $(2) FORCE
@@ -166,7 +191,7 @@ define write_handoff_sdc
 	grep "^Reference of" $(basename $(4)).log
 endef
 
-$(addprefix $(VIEWS_DIR)/$(TOP)_,func.sdc shift.sdc): $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(ROUTED) \
+$(addprefix $(VIEWS_DIR)/$(TOP)_,func.sdc shift.sdc): $(VIEWS_DIR)/$(TOP)_%.sdc: $(SDC)_%.sdc $(ROUTED) \
     $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef flow/handoff_sdc.tcl
 	$(call write_handoff_sdc,$<,$(ROUTED_DEF),$(ROUTED_SPEF),$@)
 
@@ -215,7 +240,7 @@ endef
 $(BUILD)/check-routed.pass: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef flow/check_routed.tcl flow/judge.tcl \
     flow/load_corner.tcl
 	@echo "Routed check of $(ROUTED_DEF)"
-	$(call routed_checks,constraints/$(TOP)_,$(ROUTED_DEF),$(ROUTED_SPEF),$(BUILD)/check-routed-)
+	$(call routed_checks,$(SDC)_,$(ROUTED_DEF),$(ROUTED_SPEF),$(BUILD)/check-routed-)
 	touch $@
 
 check-routed: $(BUILD)/check-routed.pass
@@ -227,7 +252,7 @@ check-routed-fault: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef
 	    -e 's/ _0([0-9]+)_ / hold_0\1_ /g' \
 	    -e '/^    - (rebuffer|load_slew|output|input|antbuf)/s/sky130_fd_sc_hd__buf_[0-9]+ /sky130_fd_sc_hd__buf_1 /' \
 	    $(ROUTED_DEF) > $(FLOW_DIR)/fault_routed.def
-	! $(call check_routed,constraints/$(TOP)_func.sdc,slow,$(FLOW_DIR)/fault_routed.def,$(BUILD)/check-routed-fault.log,$(ROUTED_SPEF))
+	! $(call check_routed,$(SDC)_func.sdc,slow,$(FLOW_DIR)/fault_routed.def,$(BUILD)/check-routed-fault.log,$(ROUTED_SPEF))
 	grep -E "^FAIL (hold_share|clock/core_clk/slow/registers|eco_load)" $(BUILD)/check-routed-fault.log
 
 # Worst setup path at ss and hold path at ff of each interface group
@@ -235,6 +260,17 @@ groups: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef fl
     flow/load_corner.tcl
 	$(call report_groups,slow,$(ROUTED_DEF),$(ROUTED_SPEF),$(BUILD)/groups-setup.rpt)
 	$(call report_groups,fast,$(ROUTED_DEF),$(ROUTED_SPEF),$(BUILD)/groups-hold.rpt)
+
+# Worst setup path of each group at ss on the placed layout, with the placement's
+# parasitic estimate and ideal clocks
+groups-placed: $(FLOW_DIR)/$(LAST_STAGE).odb flow/report_groups.tcl flow/judge.tcl flow/load_corner.tcl
+	$(call report_groups,slow,$(FLOW_DIR)/$(LAST_STAGE).odb,placement,$(BUILD)/groups-placed.rpt)
+
+# The base's routed layout and parasitics read with this level's constraints
+BASE_BUILD := build
+
+groups-base: flow/report_groups.tcl flow/judge.tcl flow/load_corner.tcl
+	$(call report_groups,slow,$(BASE_BUILD)/flow/15_finish.def,$(BASE_BUILD)/views/$(TOP)_CORNER.spef,$(BUILD)/groups-base-setup.rpt)
 
 # Scan shift through every chain of a netlist
 SCAN_DIR := $(BUILD)/scan
@@ -285,7 +321,7 @@ routed-picture: $(BUILD)/routed.png
 
 # Sign-off of the routed layout: timing, electrical, clocks, routing and antennas
 signoff-route: $(VIEWS) $(BUILD)/check-routed.pass
-	signoff run signoff/$(TOP).toml --only slack,electrical,clocks,routing,antenna --out $(BUILD)/signoff_route
+	signoff run signoff/$(LEVEL).toml --only slack,electrical,clocks,routing,antenna --out $(BUILD)/signoff_route
 
 # Equivalence of the placed netlist with the RTL
 $(STAMPS)/equivalence: $(FLOW_DIR)/$(LAST_STAGE).odb $(SYNTH_NETLIST) $(RTL) $(EQUIVALENCE_FILES) FORCE
@@ -299,12 +335,12 @@ $(BUILD)/equivalence.pass: $(STAMPS)/equivalence
 equivalence: $(BUILD)/equivalence.pass
 
 # Early sign-off of the constraints and taps on the placed layout
-$(STAMPS)/early: $(PLACED_DEF) $(MODE_SDC) $(wildcard signoff/*.toml) design.json FORCE
+$(STAMPS)/early: $(PLACED_DEF) $(MODE_SDC) $(wildcard signoff/*.toml) $(DESIGN) FORCE
 	$(refresh)
 
 $(BUILD)/early.pass: $(STAMPS)/early
 	@echo "Early sign-off on $(PLACED_DEF)"
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) > $(BUILD)/early.log 2>&1 || { tail -30 $(BUILD)/early.log; exit 1; }
+	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) > $(BUILD)/early.log 2>&1 || { tail -30 $(BUILD)/early.log; exit 1; }
 	tail -1 $(BUILD)/early.log
 	touch $@
 
@@ -371,11 +407,13 @@ pins-fault: $(FLOW_DIR)/1_floorplan.odb $(ROUTED) flow/2_pins.tcl flow/pins.csv 
 $(STAMPS)/picture: $(PLACED_DEF) flow/picture.tcl FORCE
 	$(refresh)
 
-runs/placed.png: $(STAMPS)/picture
+PLACED_PICTURE := runs/$(if $(filter $(LEVEL),$(TOP)),,$(LEVEL)-)placed.png
+
+$(PLACED_PICTURE): $(STAMPS)/picture
 	LAYOUT_DEF=$(PLACED_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/picture.tcl \
 	    > $(BUILD)/picture.log 2>&1
 
-picture: runs/placed.png
+picture: $(PLACED_PICTURE)
 
 # Flow part of CI: synthesis to placement, equivalence, early sign-off and the floorplan check
 ci-flow: place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault
@@ -390,10 +428,10 @@ model-tests:
 
 # Testbench and its coverage through the sign-off command, and its mutation check
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage --out $(BUILD)/signoff_bench
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage --out $(BUILD)/signoff_bench
 
 mutants:
-	signoff run signoff/$(TOP).toml --only mutants --out $(BUILD)/signoff_mutants
+	signoff run signoff/$(LEVEL).toml --only mutants --out $(BUILD)/signoff_mutants
 
 # Own simulations: every run, the four-state check and the clock-gate check in blanking
 bench-prepare:
@@ -409,7 +447,12 @@ check-gate-idle: bench-prepare
 	$(call run_gate_idle,16)
 
 # Everything that CI runs, each step counted
-CI_STEPS := model-tests bench four-state check-gate-idle mutants ci-flow
+CI_STEPS := model-tests bench four-state check-gate-idle mutants ci-flow ci-grade
+
+# The grade's RTL is the base's, so CI takes its flow to placement, with its
+# equivalence, early sign-off and floorplan checks.
+ci-grade:
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) place equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -518,9 +561,12 @@ define supply_join
 	    openroad -exit -no_init -no_splash -threads 8 flow/supply_join.tcl > $(4) 2>&1
 endef
 
-$(BUILD)/supply-join.pass: $(VIEWS_DIR)/$(TOP).lef $(ECO).lef $(JOIN_FILES)
+# The base is tried with both revisions' abstracts, a grade with its own
+JOIN_LEFS = $(VIEWS_DIR)/$(TOP).lef $(if $(filter $(LEVEL),$(TOP)),$(ECO).lef)
+
+$(BUILD)/supply-join.pass: $(JOIN_LEFS) $(JOIN_FILES)
 	status=0; \
-	for lef in $(VIEWS_DIR)/$(TOP).lef $(ECO).lef; do \
+	for lef in $(JOIN_LEFS); do \
 	    log=$(BUILD)/supply-join-$$(basename $$lef .lef).log; \
 	    echo "Supply join trial of $$lef"; \
 	    $(call supply_join,$$lef,0,$${log%.log}.def,$$log) || status=1; \
@@ -553,6 +599,7 @@ signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault scan-shift scan-
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	signoff run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff_eco $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory read-views read-views-fault
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) signoff-grade
 
 # Hand-off views read back, a fresh timer session for each revision, mode,
 # corner and step
@@ -604,6 +651,38 @@ read-views-fault: $(VIEWS) $(READ_FILES)
 	    sta -no_init -no_splash -threads 8 -exit flow/read_views.tcl > $(READ_DIR)/fault/block-source.log 2>&1
 	grep "^FAIL sdc: constraints/$(TOP)_func.sdc reads the environment" $(READ_DIR)/fault/block-source.log
 	grep "^FAIL sdc: .* sources /opt/signoff/sdc.tcl, which the views do not hold" $(READ_DIR)/fault/block-source.log
+
+# Speed grade
+# Its abstract must equal the base's in outline, pins and supply pins, so that
+# the chip takes either grade in the same slot.
+BASE_LEF := $(BASE_BUILD)/views/$(TOP).lef
+
+$(BUILD)/abstract.pass: $(VIEWS_DIR)/$(TOP).lef $(BASE_LEF) scripts/compare_abstract.py
+	python3 scripts/compare_abstract.py $(BASE_LEF) $(VIEWS_DIR)/$(TOP).lef > $(BUILD)/abstract.log 2>&1 \
+	    || { cat $(BUILD)/abstract.log; exit 1; }
+	cat $(BUILD)/abstract.log
+	touch $@
+
+compare-abstract: $(BUILD)/abstract.pass
+
+# Show that the comparison fails on an abstract with one pin moved by 3 um
+compare-abstract-fault: $(VIEWS_DIR)/$(TOP).lef $(BASE_LEF) scripts/compare_abstract.py
+	sed '/^  PIN wear_valid$$/,/^  END wear_valid$$/s/RECT  3246.2 987.55 3247 987.85 ;/RECT  3246.2 990.55 3247 990.85 ;/' \
+	    $(VIEWS_DIR)/$(TOP).lef > $(BUILD)/abstract-fault.lef
+	! python3 scripts/compare_abstract.py $(BASE_LEF) $(BUILD)/abstract-fault.lef > $(BUILD)/abstract-fault.log 2>&1
+	grep -A1 "^FAIL signal pins: .* 1 changed" $(BUILD)/abstract-fault.log | grep -x "    wear_valid"
+
+# Hand-off views of this level read back against its sign-off
+read-views-level: $(VIEWS) $(READ_FILES)
+	status=0; \
+	$(call read_views,$(VIEWS_DIR)/$(TOP),$(ROUTED_DEF),$(SIGNOFF_DIR),$(READ_DIR)/$(LEVEL)); \
+	test $$status -eq 0
+
+# Whole sign-off of the grade (make LEVEL=sylph_rpe_100), with its own checks and the read-back
+signoff-grade: $(VIEWS) $(BUILD)/equivalence.pass $(BUILD)/check-routed.pass scan-shift bench-sim four-state \
+    check-gate-idle $(BUILD)/pins.pass $(BUILD)/supply-join.pass $(BUILD)/abstract.pass compare-abstract-fault
+	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory read-views-level
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence $(VIEWS_DIR) $(ECO_DIR)

@@ -37,7 +37,7 @@ report_design_area > $report_dir/area.rpt
 # Count the nets that the ECO's 1.0 ns limit would catch
 set_max_transition 1.0 [current_design]
 set slow_nets [sta::max_slew_violation_count]
-set_max_transition 1.5 [current_design]
+set_max_transition $slew_limit [current_design]
 
 set summary [open $report_dir/summary.rpt w]
 foreach {name value} [list \

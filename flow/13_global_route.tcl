@@ -58,7 +58,7 @@ global_route -end_incremental
 # Drive the SRAM inputs whose routes wrap round their macro
 # Repair cannot place a repeater on a wire that runs round a macro, so such a
 # wire gets the strongest buffer right behind its driver.
-set slew_aim [expr {1.5 * (100 - $slew_margin) / 100.0}]
+set slew_aim [expr {$slew_limit * (100 - $slew_margin) / 100.0}]
 set sram_nets {}
 foreach inst [get_cells -filter "ref_name == $sram_master" *] {
     foreach pin [get_pins -of_objects $inst -filter "direction == input"] {

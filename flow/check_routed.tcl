@@ -75,6 +75,22 @@ foreach clock {core_clk ring_clk} {
     }
 }
 
+# Read the slew at every pin of the clock trees: buffers, gates and clock pins
+set tree_pins 0
+set worst_tree_slew {0.0 none}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        set slew [get_property $pin slew_max]
+        incr tree_pins
+        if {$slew > [lindex $worst_tree_slew 0]} {
+            set worst_tree_slew [list $slew [get_full_name $pin]]
+        }
+    }
+}
+judge [expr {$tree_pins > 0 && [lindex $worst_tree_slew 0] <= $eco_slew_limit}] clock_tree_slew \
+    [format "%d pins, worst %.3f ns at %s, limit %.1f ns" $tree_pins {*}$worst_tree_slew $eco_slew_limit]
+
 # Count the nets and endpoints that the ECO must mend, under its own hold
 # uncertainty and with the derates back
 set ::env(HOLD_UNCERTAINTY) $eco_hold_uncertainty

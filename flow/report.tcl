@@ -20,7 +20,7 @@ foreach corner {slow fast} {
 # Nets and endpoints that the tighter limits of the ECO would catch
 set_max_transition 1.0 [current_design]
 summary_line slew_over_1ns [sta::max_slew_violation_count]
-set_max_transition 1.5 [current_design]
+set_max_transition $slew_limit [current_design]
 summary_line slew_over_limit [sta::max_slew_violation_count]
 summary_line cap_over_limit [sta::max_capacitance_violation_count]
 # Hold uncertainty is 40 ps here, so a slack under 20 ps misses 60 ps.

@@ -8,14 +8,24 @@ set corner $::env(GROUP_CORNER)
 set layout $::env(LAYOUT)
 puts "Reading $layout at the $corner corner"
 source $flow_dir/load_corner.tcl
-set clock_tree_built 1
+# A placed layout has no clock tree yet, so its clocks stay ideal.
+set placed [expr {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) eq "placement"}]
+if {!$placed} {
+    set clock_tree_built 1
+}
 read_sdc $::env(GROUP_SDC)
-set_propagated_clock [all_clocks]
+if {!$placed} {
+    set_propagated_clock [all_clocks]
+}
 
 # Read the extracted parasitics, or estimate them from the global routes
 # The estimate takes the platform's nominal wire values, not the max or min RC
 # of the corner, and needs a database that still holds its global routes.
-if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
+if {$placed} {
+    set parasitics "placement estimate, ideal clocks"
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+} elseif {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
     set parasitics [string map [list CORNER $corner] $::env(LAYOUT_SPEF)]
     read_spef $parasitics
 } else {
@@ -37,9 +47,17 @@ proc report_line {text} {
 report_line "Worst $check path of each group, $library, $parasitics"
 report_line [format "%-20s %6s %8s  %s" group pins slack "startpoint -> endpoint"]
 
+# Worst 100 paths of each failing group, one per endpoint, where GROUP_PATHS names a file
+set paths_file ""
+if {[info exists ::env(GROUP_PATHS)]} {
+    set paths_file [open $::env(GROUP_PATHS) w]
+    puts $paths_file "Worst 100 $check paths of each failing group, $library, $parasitics"
+}
+set failing_groups 0
+
 # Report the worst path of one group, or fail where its query matches nothing
 proc report_worst_path {name direction objects} {
-    global path_delay
+    global path_delay paths_file failing_groups
     if {![llength $objects]} {
         judge 0 group/$name "matches nothing"
         return
@@ -53,6 +71,16 @@ proc report_worst_path {name direction objects} {
     set path [lindex $paths 0]
     report_line [format "%-20s %6d %8.3f  %s -> %s" $name [llength $objects] [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    if {$paths_file eq "" || [get_property $path slack] >= 0.0} {
+        return
+    }
+    incr failing_groups
+    puts $paths_file "\n$name"
+    foreach path [find_timing_paths -path_delay $path_delay -$direction $objects -group_path_count 100 \
+        -endpoint_path_count 1 -sort_by_slack] {
+        puts $paths_file [format "%8.3f  %s -> %s" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
 }
 
 # SRAM read data and inputs, one line per macro
@@ -91,7 +119,25 @@ foreach cell [all_registers -cells] {
     }
 }
 report_worst_path "refiner multipliers" to $multiplier_pins
+
+# Data pins of the registers of the refiner's three distance and gradient interpolators
+set interpolation_pins {}
+foreach cell [all_registers -cells] {
+    if {[string match u_gn_refiner.u_interp_* [get_full_name $cell]]} {
+        lappend interpolation_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+}
+report_worst_path "refiner interpolation" to $interpolation_pins
+
+# Every register, for the block's worst path
+report_worst_path "all registers" to [all_registers -data_pins]
 close $report
+if {$paths_file ne ""} {
+    if {!$failing_groups} {
+        puts $paths_file "No group fails."
+    }
+    close $paths_file
+}
 
 if {$failures} {
     puts "FAIL group report: $failures items"

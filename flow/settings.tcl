@@ -82,6 +82,13 @@ set scan_first_stage_patterns {*.stage1* {*.stage\[0\]*}}
 # Repair
 # The base is signed off at 1.5 ns, but repair aims below 1.0 ns so that the
 # ECO's tighter limit leaves few nets to mend.
+set slew_limit 1.5
 set slew_margin 34
 set cap_margin 20
 set setup_margin 0.0
+
+# Speed grade
+# A grade's own settings file, which the build names, changes the values above.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}

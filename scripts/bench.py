@@ -10,7 +10,8 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-OUT = os.path.join(ROOT, "build", "bench")
+DESIGN = os.environ.get("BENCH_DESIGN", "design.json")
+OUT = os.path.join(ROOT, os.environ.get("BENCH_OUT", os.path.join("build", "bench")))
 PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
 SRAM_MODEL = os.path.join(PDK_ROOT, "sky130A", "libs.ref", "sky130_sram_macros", "verilog",
                           "sky130_sram_2kbyte_1rw1r_32x512_8.v")
@@ -19,7 +20,7 @@ VERDICT = re.compile(r"^BENCH (PASS|FAIL)\s*$")
 
 
 def design():
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, DESIGN)) as handle:
         return json.load(handle)
 
 
@@ -58,14 +59,14 @@ def prepare():
     with open(cells, "w") as handle:
         handle.write("`timescale 1ns/1ps\n" + latch + "\n" + gate)
 
-    # Hold design.json to the RTL folder, since every file there belongs to the design
+    # Hold the design file to the RTL folder, since every file there belongs to the design
     spec = design()
     listed = set(spec["files"])
     found = {os.path.join("rtl", name) for name in os.listdir(os.path.join(ROOT, "rtl")) if name.endswith(".sv")}
     if listed != found:
         missing = ", ".join(sorted(found - listed)) or "none"
         stale = ", ".join(sorted(listed - found)) or "none"
-        sys.exit(f"bench: design.json does not list the RTL folder (unlisted: {missing}; gone: {stale})")
+        sys.exit(f"bench: {DESIGN} does not list the RTL folder (unlisted: {missing}; gone: {stale})")
 
     files = [sram, cells]
     files += [os.path.join(ROOT, name) for name in spec["files"]]
@@ -75,7 +76,7 @@ def prepare():
             sys.exit(f"bench: missing {name}")
     with open(os.path.join(OUT, "files.f"), "w") as handle:
         handle.write("\n".join(files) + "\n")
-    print(f"bench: {len(files)} files listed in build/bench/files.f")
+    print(f"bench: {len(files)} files of {DESIGN} listed in {os.path.relpath(OUT, ROOT)}/files.f")
 
 
 # Run one simulation and read its verdict
@@ -112,7 +113,7 @@ def log_name(plusargs):
     return "run_" + re.sub(r"[^A-Za-z0-9]+", "_", plusargs).strip("_") + ".log"
 
 
-# Run every plusargs entry of design.json with a built simulation
+# Run every plusargs entry of the design file with a built simulation
 def run_all(command, only, timeout):
     spec = design()
     period = spec["clocks"][0]["period_ns"]
@@ -137,7 +138,8 @@ def run_all(command, only, timeout):
 # Four-state run in which no control output may be unknown after reset
 def four_state(command, timeout):
     print("bench: four-state check of the control outputs ...", flush=True)
-    passed, seconds, _, errors = run_one(command, "+test=xcheck", None, timeout, "four_state.log")
+    period = design()["clocks"][0]["period_ns"]
+    passed, seconds, _, errors = run_one(command, "+test=xcheck", period, timeout, "four_state.log")
     for line in errors[:5]:
         print(f"    {line}")
     print(f"bench: four-state check {'PASS' if passed else 'FAIL'} in {seconds:.1f} s")
