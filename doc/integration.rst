@@ -258,7 +258,7 @@ must run while a reset is held, because the core logic clears on a clock edge.
      - Minimum length
      - Alone
    * - ``core_rst_n``
-     - 16 ``core_clk`` cycles (178 ns)
+     - 178 ns (16 ``core_clk`` cycles at 90 MHz, 18 at 100 MHz)
      - Every profile in the engine is lost, the registers and counters return to their reset values
        and CONTROL.run is cleared. ``stripe_credit`` and ``wear_valid`` go low at once. The ring
        node keeps forwarding and answers its own requests with status reset. The tables are kept.

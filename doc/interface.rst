@@ -440,7 +440,7 @@ running. Each reset must meet its minimum length. Both clocks must run during a 
      - Minimum length
      - Reason
    * - ``core_rst_n``
-     - 16 ``core_clk`` cycles (178 ns)
+     - 178 ns, that is 16 ``core_clk`` cycles at 90 MHz
      - the ring side must see the core reset through a two-flop synchronizer (up to three
        ``ring_clk`` edges) and clear its side of both crossing FIFOs on the next edge, 160 ns, before
        the core side leaves reset

@@ -201,12 +201,12 @@ in progress may be left with a leading part of its burst written.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles (178 ns). The core logic itself
-clears on the first edge of ``rst_n``. The time goes to the ring side, which must see the core reset
-and clear its side of both FIFOs before the core side leaves reset and looks at the FIFO pointers
-again. ``rpe_sync`` takes two ``ring_clk`` edges, a third when its first stage resolves late, and
-the clear acts on the next edge, which makes four ring cycles or 160 ns. The core side then waits
-three more edges before a crossed pointer can show it an entry.
+``core_rst_n`` must stay low for at least 178 ns (16 ``core_clk`` cycles at 90 MHz). The core logic
+itself clears on the first edge of ``rst_n``. The time goes to the ring side, which must see the
+core reset and clear its side of both FIFOs before the core side leaves reset and looks at the FIFO
+pointers again. ``rpe_sync`` takes two ``ring_clk`` edges, a third when its first stage resolves
+late, and the clear acts on the next edge, which makes four ring cycles or 160 ns. The core side
+then waits three more edges before a crossed pointer can show it an entry.
 
 ``ring_rst_n`` must stay low for at least one ``ring_clk`` cycle (40 ns). The ring logic clears at
 once. The synchronized ring reset stays low for two more ring cycles after the pin rises, and the
