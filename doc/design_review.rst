@@ -193,3 +193,69 @@ argument (Sylph-RPE verification, Bench runs).
        connections. Global-route overflow fell from 1,734 to 90 tracks.
      - run record "Refiner between the distance banks", worst paths by group in the run record
        "Closure of the layout review"
+
+Speed grade at 100 MHz
+----------------------
+
+The plan's section for the 100 MHz grade ``sylph_rpe_100`` was reviewed once in the same way,
+against the requirements, on ordinary operation, limits, mode changes and the budgets (G1 to G6).
+The release record named below is the run record "Release 1.2".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - Outside delays scaled with the period (stripe 6.5 ns, wear 4.5 ns) would take time from the
+       neighbours. The stripe link's delay is mostly a route across the die and the east
+       neighbour's is its own logic, and neither shortens with the block's clock. With the
+       neighbours kept at their delays, ``wear_ready`` had 10 - 5.0 - 0.33 = 4.67 ns inside.
+     - serious
+     - The grade's budgets are the base's in ns, 7.222 ns for the stripe link and 5.0 ns for the
+       wear stream, so the whole 1.111 ns comes out of the block. Synthesis at 10 ns met them with
+       no change of placement or RTL.
+     - whole sign-off of the grade, slack and constraint checks on ``stripe_*`` and ``wear_*``; the
+       groups at 10 ns before and after (run records "Speed grade: first placement at 10 ns" and
+       "Speed grade: closure at 10 ns")
+   * - G2
+     - A core reset minimum counted as 16 cycles is 160 ns at 10 ns, with no margin over the ring
+       side's 160 ns.
+     - serious
+     - The minimum is a time, 178 ns, which is 18 cycles at 10 ns (Sylph-RPE specification, section
+       Speed grade at 100 MHz). The locked testbench computes its core reset as 16 periods, so at
+       10 ns it applies 160 ns, not the minimum. Its reset and crossing runs pass at that length,
+       and the gap stands in the sign-off's pending list.
+     - ``+test=reset_core``, ``+test=reset_cdc`` (ring periods of 39.83 and 40.29 ns),
+       ``+test=reset_both`` on the grade at 10 ns, in its whole sign-off
+   * - G3
+     - A longer line would push the latency towards its 4,750-cycle limit, and each refiner stage
+       adds about 6 cycles.
+     - minor
+     - The grade is specified at the 2,250-cycle line only. Its RTL is the base's, with no added
+       stage, and the bench measures 4,439 cycles at 10 ns.
+     - ``+test=workload`` (profile cycles and latency) and the gate-enable check on the grade
+   * - G4
+     - The SRAM read-data slack at 10 ns was estimated from the rising edge.
+     - minor
+     - The SRAM model launches ``dout`` from the falling edge, which moves by 0.556 ns. The groups
+       table at 10 ns is computed from that edge and its SRAM rows are marked as estimates, because
+       the macro has a typical view only.
+     - groups at 10 ns (run record "Speed grade: first placement at 10 ns")
+   * - G5
+     - An ``ifdef`` or parameter added to release 1.1's RTL files would move line numbers that
+       synthesis writes into names, so the base's netlist could change.
+     - minor
+     - The grade needed no RTL change and reads release 1.1's RTL files as they are. A grade-only
+       change would be a patch applied to a copy, or files that only the grade's design file names.
+     - release record: RTL hashes, synthesized netlists, DEF sections and GDS of the base and the
+       ECO against release 1.1
+   * - G6
+     - The plan's power figure for the grade was the base's scaled by the clock, without saying so.
+     - minor
+     - The grade's power and IR drop come from its own workload run at 100 MHz.
+     - whole sign-off of the grade, power and IR-drop checks
