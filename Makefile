@@ -69,7 +69,7 @@ include tools/backend.mk
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     route views check-routed check-routed-fault groups scan-shift scan-shift-fault routed-picture signoff-route signoff \
     eco eco-cells check-eco check-eco-fault signoff-eco read-views read-views-fault supply-join supply-join-fault \
-    groups-placed groups-base grade compare-abstract compare-abstract-fault read-views-level signoff-grade ci-grade \
+    groups-placed groups-base grade compare-release compare-abstract compare-abstract-fault read-views-level signoff-grade ci-grade \
     clean FORCE
 
 all: place equivalence early check-floorplan picture route views check-routed routed-picture eco check-eco \
@@ -685,6 +685,14 @@ signoff-grade: $(VIEWS) $(BUILD)/equivalence.pass $(BUILD)/check-routed.pass sca
     check-gate-idle $(BUILD)/pins.pass $(BUILD)/supply-join.pass $(BUILD)/abstract.pass compare-abstract-fault
 	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory read-views-level
+
+# The base and the ECO against the build of an earlier release, for a release
+# record: make compare-release RELEASE_BUILD=DIR
+RELEASE := c9fcd4c
+
+compare-release:
+	test -d "$(RELEASE_BUILD)" || { echo "give RELEASE_BUILD, the build folder of release $(RELEASE)"; exit 1; }
+	python3 scripts/compare_release.py $(RELEASE_BUILD) $(BUILD) --release $(RELEASE)
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence $(VIEWS_DIR) $(ECO_DIR)
