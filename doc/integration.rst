@@ -422,6 +422,49 @@ limit of the ECO stands in its constraints, which its sign-off reads, because th
 the base's 1.5 ns. The ECO's list of the cells it touched, with figures before and after, is
 described in the same run record.
 
+Speed grade at 100 MHz
+----------------------
+
+The grade ``sylph_rpe_100`` is the same block with ``core_clk`` at 10.0 ns (100 MHz), for cameras
+with a faster line rate. It takes the same slot: its abstract has the base's outline, signal pins
+and supply pins, compared shape by shape (``make LEVEL=sylph_rpe_100 compare-abstract``), so you can
+place either grade without changing the chip's floorplan, grid or clock tree. Only the antenna
+figures of 88 signal pins differ, because other drivers stand behind them.
+
+The port budgets are the base's in ns (section Port budgets): 7.222 ns outside for the stripe link
+and 5.0 ns for the wear stream, each way, and 20 ns for the ring and for every port in the
+``shift`` mode. The grade takes the shorter period entirely inside the block, so you need no faster
+logic or shorter routes outside it. ``ring_clk`` and the scan shift stay at 40 ns. The core reset
+minimum stays 178 ns, which is 18 cycles at 10 ns (section Clocks and resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 100 MHz grade
+   * - Hold uncertainty, maximum transition
+     - 60 ps, 1.0 ns
+   * - Setup at ss, ``func`` and ``shift``
+     - +0.605 ns (``func``), +12.13 ns (``shift``)
+   * - Hold at ff, worst of both modes
+     - +0.049 ns
+   * - Mean arrival of ``core_clk`` at the registers, ss / tt / ff
+     - 3.087 / 1.748 / 1.190 ns
+   * - Power on the workload at 100 MHz
+     - 172.2 mW, of it 92.5 mW in the SRAMs
+   * - Static IR drop, worst rail
+     - 0.071% (1.3 mV)
+   * - Sign-off
+     - ``SIGNOFF PASS``, 29 checks passed
+
+The figures are those of the grade's whole sign-off in release 1.2. The grade meets the timing ECO's
+hold and transition targets in its own layout, so it has no ECO revision. Every view other than the
+abstract differs from the base's: the netlist, the parasitics, the Liberty views and the GDS come
+from the grade's own synthesis and layout, and its SDC files carry the 10 ns period, 60 ps of hold
+uncertainty and the 1.0 ns limit. Time the chip with the views of the grade that you place. ``make``
+writes them to ``build/sylph_rpe_100/views`` under the base's file names, and ``make signoff`` reads
+them back against the grade's sign-off as it does for the base.
+
 Known limits
 ------------
 

@@ -12,6 +12,7 @@ about 36,000 cells. The refiner's multipliers and the resampler's segment FIFO t
 difference, as the section Units explains. What is seen at its ports and
 registers is specified in the interface document (Sylph-RPE interface), which you need to drive the
 block. This document describes how the engine works inside, with its floorplan, clocks and budgets.
+A faster grade of the same block, ``sylph_rpe_100`` at 100 MHz, is described at the end.
 
 Data flow
 ---------
@@ -362,3 +363,58 @@ places only the new cells, and routes again only the nets whose pins changed. ``
 the result to 1,500 cells and 10 um of movement, and ``runs/eco-cells.csv`` lists every cell that the
 ECO touched with its figures before and after. The ECO revision has its own sign-off configuration
 with the same locked limits, 60 ps of hold uncertainty and a ``[frozen]`` table against the base.
+
+Speed grade at 100 MHz
+----------------------
+
+The 100 MHz grade ``sylph_rpe_100`` is the same block with a faster core clock, for cameras with a
+faster line rate. It has the base's RTL, die, pin table, met5 straps and supply pins, so its abstract
+equals the base's and the chip can take either grade in the same slot without a floorplan change.
+Only its constraints, its layout and its views differ. The line stays at 2,250 cycles, and the grade
+is specified at that line only, because the testbench and the latency figure are for that line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 100 MHz grade
+     - 90 MHz base
+   * - ``core_clk`` in the ``func`` mode
+     - 10.0 ns
+     - 11.111 ns
+   * - Profiles a second at 2,250 cycles a line
+     - 44,444
+     - 40,000
+   * - Hold uncertainty at ss and ff
+     - 0.06 ns
+     - 0.04 ns (0.06 ns after the timing ECO)
+   * - Maximum transition
+     - 1.0 ns
+     - 1.5 ns (1.0 ns after the timing ECO)
+   * - Core reset minimum
+     - 178 ns, 18 cycles
+     - 178 ns, 16 cycles
+   * - Power on the workload
+     - 172.2 mW
+     - 159.3 mW
+
+``ring_clk``, the ``shift`` mode, the setup uncertainty, the latency limit, the IR-drop limit and
+the cell ceiling are the base's. The grade meets the timing ECO's hold and transition targets in its
+own closure, since it will be qualified as the ECO revision was.
+
+The outside delays are the base's in ns: 7.222 ns for the stripe link and 5.0 ns for the wear
+stream, each way. The stripe link's delay is mostly a route across the die and the east
+neighbour's is its own logic, and neither shortens with the block's clock, so the whole 1.111 ns
+comes out of the block. Inside, the stripe link keeps 10.0 - 7.222 - 0.33 = 2.45 ns before setup
+and ``wear_ready`` keeps 4.67 ns. The port registers stay within 300 ps of the mean clock arrival.
+
+The core reset minimum is a time because the ring side sets it (section Clocks, resets and modes):
+three ``ring_clk`` edges to see the reset and one more to clear, 160 ns, which 178 ns covers with
+margin at either core period.
+
+Synthesis at 10 ns meets the grade with the base's RTL, floorplan and placement settings, so the
+grade adds no register stage and keeps the base's latency. The run records "Speed grade: first
+placement at 10 ns" and "Speed grade: closure at 10 ns" give the margins by group. The power is that
+of the grade's own workload run at 100 MHz in its sign-off. It rises with the clock, and the SRAMs'
+share is counted at 6 mW each as in the base.
+
