@@ -501,7 +501,10 @@ iterations within its 2,048-cycle stage, and the resampler keeps each point in i
 and a 32-segment FIFO. The outline was sized from the measured netlist, so the slot holds it, but
 the power is about twice the estimate, as given under Supply.
 
-Nothing stands in the pending list of the sign-off or of the testbench.
+The sign-off's pending list holds one row, under a key of the project's own: the testbench sets
+its core reset to 16 periods, so on the 100 MHz grade it applies 160 ns, not the 178 ns minimum.
+Every reset run passes at that length, so no check fails, but the minimum itself is not applied to
+the grade. Nothing stands in the pending list of the testbench.
 
 Hand-off files
 --------------

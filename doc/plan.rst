@@ -409,8 +409,8 @@ comes out of the block. Inside, the stripe link keeps 10.0 - 7.222 - 0.33 = 2.45
 and ``wear_ready`` keeps 4.67 ns. The port registers stay within 300 ps of the mean clock arrival.
 
 The core reset minimum is a time because the ring side sets it (section Clocks, resets and modes):
-three ``ring_clk`` edges to see the reset and one more to clear, 160 ns, which 178 ns covers with
-margin at either core period.
+three ``ring_clk`` edges to see the reset and one more to clear, 160 ns, which the minimum covers
+with margin at either core period.
 
 Synthesis at 10 ns meets the grade with the base's RTL, floorplan and placement settings, so the
 grade adds no register stage and keeps the base's latency. The run records "Speed grade: first

@@ -121,7 +121,10 @@ alone with ``+test=NAME``.
 Running the testbench
 ---------------------
 
-The sign-off command runs every run of ``design.json`` in the simulator. To run them yourself,
+The sign-off command runs every run of ``design.json`` in the simulator, at the first clock's
+period, and for the 100 MHz grade every run of ``designs/sylph_rpe_100.json`` at 10 ns with the same
+testbench. Note that the testbench sets its core reset to 16 periods, so at 10 ns its reset runs
+apply 160 ns, not the 178 ns minimum of the interface document. To run them yourself,
 prepare the file list and the run-time copies of the kit's SRAM and clock-gate models, then give
 ``scripts/bench.py`` the built simulation:
 
@@ -188,13 +191,20 @@ The sign-off command checks the routed block. The project's own checks cover wha
      - utilization, macro rows, channels and orientation, pin sides, scan chains and routing layers
        of the placed design
    * - ``make check-routed``
-     - skew and insertion of both trees, hold-buffer share of the cell area, and the load of the
-       timing ECO (pins over 1.0 ns of transition, endpoints holding by less than 60 ps)
+     - skew and insertion of both trees, the slew at every pin of both trees, hold-buffer share of
+       the cell area, and the load of the timing ECO (pins over 1.0 ns of transition, endpoints
+       holding by less than 60 ps), which must be none for the 100 MHz grade
+   * - ``make LEVEL=sylph_rpe_100 compare-abstract``
+     - the grade's abstract against the base's: outline, signal pins and supply pins, shape by
+       shape
    * - ``make check-eco``
      - cells that the ECO added or resized (at most 1,500) and how far start cells moved (at most
        10 um) against the routed base, and the routed check above with the ECO's constraints
 
-Each has a target with the suffix ``-fault`` that runs it on a damaged copy and expects it to fail,
+The scan shift, four-state, clock-gate, floorplan and routed checks also run for the 100 MHz grade
+with ``LEVEL=sylph_rpe_100``, on its own netlist and layout, and their failing demonstrations run on
+the base. Each has a target with the suffix ``-fault`` that runs it on a damaged copy and expects it
+to fail,
 except the four-state and clock-gate checks, whose failing runs are described above and in the run
 records. The floorplan check has a second one, ``make check-floorplan-chain-fault``, with a scan
 chain moved to end on a reset synchronizer's first stage.

@@ -257,6 +257,43 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 0
      - 0
      - 3.20 mm2 (46.2%)
+   * - ``grade-first-placement.rst``, 100 MHz grade at 10 ns, no fix
+     - 4ebc41f, LANES=4, grade 242349c
+     - detailed placement
+     - +0.542 ns
+     - 0
+     - -0.095 ns
+     - 0.0965
+     - not routed
+     - 3.21 mm2 (46%)
+   * - ``grade-closure.rst``, 100 MHz grade routed, 60 ps hold and 1.0 ns transition
+     - 4ebc41f, LANES=4, grade 242349c
+     - detailed route, with the router's extraction
+     - +0.512 ns
+     - 0
+     - +0.055 ns
+     - 60 tracks on 58 edges
+     - 0
+     - 3.24 mm2 (46.8%)
+   * - ``grade-closure.rst``, first whole sign-off of the 100 MHz grade
+     - 4ebc41f, LANES=4, grade 242349c
+     - whole sign-off of the grade, SIGNOFF PASS, read-back of the views
+     - +0.605 ns
+     - 0
+     - +0.049 ns (60 ps)
+     - 0
+     - 0
+     - 3.24 mm2 (46.8%)
+   * - ``release-1.2.rst``, release 1.2, fresh clone beside the checkout, ``excerpts/release-1.2.txt``
+     - 4ebc41f, LANES=4, release 7bb3d15
+     - whole sign-off of both revisions and of the 100 MHz grade, SIGNOFF PASS, read-back of the
+       views
+     - +0.683 ns (grade +0.605 ns)
+     - 0
+     - +0.046 ns (ECO +0.063 ns, grade +0.049 ns)
+     - 0
+     - 0
+     - 3.20 mm2 (46.2%), grade 3.24 mm2 (46.8%)
 
 Cell counts after synthesis:
 
@@ -299,11 +336,19 @@ Cell counts after synthesis:
      - 15,279
      - 490
      - 0.692 mm2
+   * - 4ebc41f, synthesized at 10 ns for the 100 MHz grade
+     - 4
+     - 69,549
+     - 15,279
+     - 626
+     - 0.698 mm2
 
 Every cell count includes the two clock gates, two tie cells and the eight SRAMs. ``make picture``
 writes the layout picture of the latest run, ``placed.png``. ``flow-checks.rst`` shows the flow's own
 checks failing on bad inputs.
 
-``mutants.rst`` records the mutation check and its survivors. ``rtl-freeze.rst`` records the RTL
+``sylph_rpe_100-routed.png``, which ``make LEVEL=sylph_rpe_100 routed-picture`` writes, shows the
+routed layout of the 100 MHz grade, and ``grade-first-placement.rst`` and ``grade-closure.rst``
+record its runs at 10 ns. ``mutants.rst`` records the mutation check and its survivors. ``rtl-freeze.rst`` records the RTL
 freeze, its outline and the runs that led to the frozen layout. ``eco.rst`` records the timing ECO,
 and ``eco-cells.csv``, which ``make eco-cells`` writes, lists every cell that it touched.
