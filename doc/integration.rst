@@ -7,10 +7,10 @@ Sylph-RPE, the rail-profile engine of the camera ASIC, comes to the chip as one 
 frame packer. What the block does at its ports is given in the interface document (Sylph-RPE
 interface).
 
-Each figure here names the run it comes from. Both revisions were signed off on the layout that the
-current checkout builds, in the ``make signoff`` of release 1.1, run in a fresh clone of commit
-c9fcd4c (run record "Release 1.1"). Below, "whole sign-off of the base" and "whole ECO sign-off"
-name the two sign-offs of that run.
+Each figure here names the run it comes from. Both revisions and the 100 MHz grade were signed off
+on the layouts that the current checkout builds, in the ``make signoff`` of release 1.2, run in a
+fresh clone of commit 7bb3d15 (run record "Release 1.2"). Below, "whole sign-off of the base",
+"whole ECO sign-off" and "whole sign-off of the grade" name the three sign-offs of that run.
 
 The slot
 --------
@@ -345,7 +345,7 @@ Connect each ``scan_in[n]`` and ``scan_out[n]`` pair to your test network.
      - ``ring_clk``
      - 699 and 700
 
-The lengths come from ``make scan-shift`` in the ``make signoff`` of release 1.1, which traced and
+The lengths come from ``make scan-shift`` in the ``make signoff`` of release 1.2, which traced and
 shifted every chain of the base netlist, and ``make scan-shift-eco`` shifted the ECO netlist's in the
 same run (run record "Scan shift through every chain").
 The chains are stitched by placement, so a new layout changes their members and lengths.
@@ -409,7 +409,7 @@ figures.
      - ``SIGNOFF PASS``, 30 checks passed
 
 The slacks and verdicts are those of the whole sign-off of the base and the whole ECO sign-off of
-release 1.1. The cell counts come from ``make check-eco`` in the same run. The sign-off's frozen
+release 1.2. The cell counts come from ``make check-eco`` in the same run. The sign-off's frozen
 check counts 45 added cells, because it leaves the antenna diodes out.
 
 The ECO is a script on the routed base. It leaves the SRAMs, pins, pin order, outline, power grid
@@ -457,7 +457,7 @@ minimum stays 178 ns, which is 18 cycles at 10 ns (section Clocks and resets).
    * - Sign-off
      - ``SIGNOFF PASS``, 29 checks passed
 
-The figures are those of the grade's whole sign-off in release 1.2. The grade meets the timing ECO's
+The figures are those of the whole sign-off of the grade. The grade meets the timing ECO's
 hold and transition targets in its own layout, so it has no ECO revision. Every view other than the
 abstract differs from the base's: the netlist, the parasitics, the Liberty views and the GDS come
 from the grade's own synthesis and layout, and its SDC files carry the 10 ns period, 60 ps of hold
@@ -492,8 +492,8 @@ of the layout review").
 
 The scan shift simulation has no timing, and it exercises neither capture, nor the reset bypass,
 nor the SRAM deselect under ``scan_mode`` (run record "Scan shift through every chain"). In the
-``make signoff`` of release 1.1 it ran on the routed netlists of both revisions. The shift mode of
-each sign-off times the chains of both revisions.
+``make signoff`` of release 1.2 it ran on the routed netlists of both revisions and of the grade.
+The shift mode of each sign-off times the chains.
 
 The block holds about 1.9 times the estimated 36,000 cells, 68,589 after synthesis with 15,279
 flip-flops (whole sign-off of the base). The refiner needs about 24 multipliers to finish its five
