@@ -347,8 +347,8 @@ Every cell count includes the two clock gates, two tie cells and the eight SRAMs
 writes the layout picture of the latest run, ``placed.png``. ``flow-checks.rst`` shows the flow's own
 checks failing on bad inputs.
 
-``sylph_rpe_100-routed.png``, which ``make LEVEL=sylph_rpe_100 routed-picture`` writes, shows the
-routed layout of the 100 MHz grade, and ``grade-first-placement.rst`` and ``grade-closure.rst``
+``sylph_rpe_100-placed.png`` and ``sylph_rpe_100-routed.png``, which ``make LEVEL=sylph_rpe_100
+picture`` and ``routed-picture`` write, show the placed and routed layouts of the 100 MHz grade, and ``grade-first-placement.rst`` and ``grade-closure.rst``
 record its runs at 10 ns. ``mutants.rst`` records the mutation check and its survivors. ``rtl-freeze.rst`` records the RTL
 freeze, its outline and the runs that led to the frozen layout. ``eco.rst`` records the timing ECO,
 and ``eco-cells.csv``, which ``make eco-cells`` writes, lists every cell that it touched.
