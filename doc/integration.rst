@@ -457,13 +457,14 @@ minimum stays 178 ns, which is 18 cycles at 10 ns (section Clocks and resets).
    * - Sign-off
      - ``SIGNOFF PASS``, 29 checks passed
 
-The figures are those of the whole sign-off of the grade. The grade meets the timing ECO's
-hold and transition targets in its own layout, so it has no ECO revision. Every view other than the
-abstract differs from the base's: the netlist, the parasitics, the Liberty views and the GDS come
-from the grade's own synthesis and layout, and its SDC files carry the 10 ns period, 60 ps of hold
-uncertainty and the 1.0 ns limit. Time the chip with the views of the grade that you place. ``make``
-writes them to ``build/sylph_rpe_100/views`` under the base's file names, and ``make signoff`` reads
-them back against the grade's sign-off as it does for the base.
+The figures are those of the whole sign-off of the grade. The grade meets the timing ECO's hold and
+transition targets in its own layout, so it has no ECO revision. Apart from the abstract, whose only
+difference is those antenna figures, every view differs from the base's: the netlist, the
+parasitics, the Liberty views and the GDS come from the grade's own synthesis and layout, and its
+SDC files carry the 10 ns period, 60 ps of hold uncertainty and the 1.0 ns limit. Time the chip with
+the views of the grade that you place. ``make`` writes them to ``build/sylph_rpe_100/views`` under
+the base's file names, and ``make signoff`` reads them back against the grade's sign-off as it does
+for the base.
 
 Known limits
 ------------
