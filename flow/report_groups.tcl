@@ -110,24 +110,21 @@ report_worst_path "wear outputs" to [get_ports -quiet -filter "direction == outp
 report_worst_path "ring inputs" from [get_ports -quiet ring_in_*]
 report_worst_path "ring outputs" to [get_ports -quiet ring_out_*]
 
-# Data pins of the registers of the refiner's three pose multipliers
+# Data pins of the registers of the refiner's pose multipliers and of its
+# distance and gradient interpolators
 # Their scan inputs are left out, since those carry only the chain.
-set multiplier_pins {}
+set refiner_groups {u_pose_* "refiner multipliers" u_interp_* "refiner interpolation"}
+set refiner_pins [dict create]
 foreach cell [all_registers -cells] {
-    if {[string match u_gn_refiner.u_pose_* [get_full_name $cell]]} {
-        lappend multiplier_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    foreach {pattern name} $refiner_groups {
+        if {[string match u_gn_refiner.$pattern [get_full_name $cell]]} {
+            dict lappend refiner_pins $name {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+        }
     }
 }
-report_worst_path "refiner multipliers" to $multiplier_pins
-
-# Data pins of the registers of the refiner's three distance and gradient interpolators
-set interpolation_pins {}
-foreach cell [all_registers -cells] {
-    if {[string match u_gn_refiner.u_interp_* [get_full_name $cell]]} {
-        lappend interpolation_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
-    }
+foreach {pattern name} $refiner_groups {
+    report_worst_path $name to [expr {[dict exists $refiner_pins $name] ? [dict get $refiner_pins $name] : {}}]
 }
-report_worst_path "refiner interpolation" to $interpolation_pins
 
 # Every register, for the block's worst path
 report_worst_path "all registers" to [all_registers -data_pins]
