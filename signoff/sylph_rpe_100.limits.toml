@@ -86,6 +86,11 @@ figure = "profile_rate_hz"
 value = "1e9 / (period_ns * bench_profile_cycles)"
 min = 44000
 
+# Workload power at 100 MHz: release 1.2's 172.2 mW less 15%.
+[[goal]]
+figure = "power_mw"
+max = 146
+
 # The die of the 90 MHz grade, so that both fit the same slot.
 [[goal]]
 figure = "die_area_um2"
