@@ -35,7 +35,19 @@ foreach sdc $sdc_files {
     read_sdc -read_dir /opt/signoff $sdc
 }
 
+# Level's own settings, such as the speed grade's clock gating
+set level_script ""
+if {[info exists ::env(SYNTH_LEVEL_SCRIPT)]} {
+    set level_script $::env(SYNTH_LEVEL_SCRIPT)
+}
+if {$level_script ne ""} {
+    source $level_script
+}
+
 synthesize -stages $out_dir/stages
+if {$level_script ne ""} {
+    write_hints $out_dir/hints
+}
 
 report_results
 report_cell_usage > $out_dir/cell_usage.rpt

@@ -2,9 +2,11 @@
 
 TOOL_THREADS := 8
 
-# Synthesis
+# Synthesis, with a level's own settings where it has them
+SYNTH_LEVEL_SCRIPT := $(wildcard tools/synth_$(LEVEL).tcl)
+
 define synthesize
-	gatesyn tools/synth.tcl $(SYNTH_DIR) "$(FLOW_SDC)" $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_LEVEL_SCRIPT=$(SYNTH_LEVEL_SCRIPT) gatesyn tools/synth.tcl $(SYNTH_DIR) "$(FLOW_SDC)" $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 endef
 
@@ -28,7 +30,7 @@ define check_equivalence
 	mkdir -p $(EQ_DIR)/in $(EQ_DIR)/out
 	cp $(SLOW_LIB) $(EQ_DIR)/in/cells.lib
 	cp $(SRAM_LIB) $(EQ_DIR)/in/sram.lib
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp -r $(SYNTH_DIR)/$(if $(SYNTH_LEVEL_SCRIPT),hints,stages) $(EQ_DIR)/in/stages
 	gatesyn ref --threads $(TOOL_THREADS) --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
 	    --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL) \
 	    > $(EQ_DIR)/out/reference.log 2>&1
