@@ -100,8 +100,13 @@ $(SRAM_LIB) $(SRAM_LEF) &: $(STAMPS)/kit
 	sed '/max_transition *: *0.04 *;/d' $(KIT_SRAM_LIB) > $(SRAM_LIB)
 	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $(KIT_SRAM_LEF) > $(SRAM_LEF)
 
+# A grade's copy of a shared RTL file, with the grade's patch applied
+$(BUILD)/rtl/%.sv: rtl/%.sv rtl/grade/%.patch
+	mkdir -p $(@D)
+	patch --quiet --output=- $< rtl/grade/$*.patch > $@
+
 # Synthesis
-$(STAMPS)/synth: $(RTL) $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(SRAM_LIB) $(SRAM_LEF) FORCE
+$(STAMPS)/synth: $(RTL) $(FLOW_SDC) tools/synth.tcl $(SYNTH_LEVEL_SCRIPT) tools/tools.mk $(SRAM_LIB) $(SRAM_LEF) FORCE
 	$(refresh)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
@@ -429,14 +434,14 @@ model-tests:
 	@for test in model/test_*.py; do echo "Model test $$test"; python3 $$test || exit 1; done
 
 # Testbench and its coverage through the sign-off command, and its mutation check
-bench:
+bench: $(RTL)
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage --out $(BUILD)/signoff_bench
 
-mutants:
+mutants: $(RTL)
 	signoff run signoff/$(LEVEL).toml --only mutants --out $(BUILD)/signoff_mutants
 
 # Own simulations: every run, the four-state check and the clock-gate check in blanking
-bench-prepare:
+bench-prepare: $(RTL)
 	python3 scripts/bench.py prepare
 
 bench-sim: bench-prepare

@@ -5,7 +5,7 @@
     "rtl/rpe_sync.sv",
     "rtl/rpe_reset_sync.sv",
     "rtl/rpe_clock_gate.sv",
-    "rtl/rpe_sram_512x32.sv",
+    "rtl/grade/rpe_sram_512x32.sv",
     "rtl/rpe_async_fifo.sv",
     "rtl/rpe_ring_cdc.sv",
     "rtl/rpe_ring_node.sv",
@@ -17,8 +17,8 @@
     "rtl/rpe_resampler_angle_cordic.sv",
     "rtl/rpe_resampler_divider.sv",
     "rtl/rpe_resampler_arc_divider.sv",
-    "rtl/rpe_resampler_fifo.sv",
-    "rtl/rpe_resampler.sv",
+    "rtl/grade/rpe_resampler_fifo.sv",
+    "build/sylph_rpe_100/rtl/rpe_resampler.sv",
     "rtl/rpe_buffer_ctrl.sv",
     "rtl/rpe_corr_lane.sv",
     "rtl/rpe_corr_search.sv",
@@ -30,7 +30,7 @@
     "rtl/rpe_gn_solver.sv",
     "rtl/rpe_gn_refiner.sv",
     "rtl/rpe_wear_tx.sv",
-    "rtl/sylph_rpe.sv"
+    "build/sylph_rpe_100/rtl/sylph_rpe.sv"
   ],
   "inc": [],
   "clocks": [

@@ -35,6 +35,19 @@ foreach inst [$block getInsts] {
 }
 puts "Swapped $swapped flip-flops for scan flip-flops"
 
+# Join the test enable of each clock gate that synthesis inferred to scan_en
+# Synthesis ties SCE low on the gates that it adds, which would stop their
+# registers in shift.
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match {clockgate$*} [$inst getName]]} continue
+    set test_enable [$inst findITerm SCE]
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr joined
+}
+puts "Joined the test enable of $joined inferred clock gates to scan_en"
+
 # Check that no plain flip-flop is left
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]

@@ -60,8 +60,18 @@ def prepare():
         handle.write("`timescale 1ns/1ps\n" + latch + "\n" + gate)
 
     # Hold the design file to the RTL folder, since every file there belongs to the design
+    # A grade may take its own version of a file, from rtl/grade or patched into
+    # its build folder, in place of the shared one of the same name.
     spec = design()
-    listed = set(spec["files"])
+    listed = set()
+    for name in spec["files"]:
+        folder, base = os.path.split(name)
+        if folder not in ("rtl", os.path.join("rtl", "grade"),
+                          os.path.relpath(os.path.join(os.path.dirname(OUT), "rtl"), ROOT)):
+            sys.exit(f"bench: {DESIGN} lists {name} outside the RTL folders")
+        listed.add(os.path.join("rtl", base))
+    if len(listed) != len(spec["files"]):
+        sys.exit(f"bench: {DESIGN} lists a file name twice")
     found = {os.path.join("rtl", name) for name in os.listdir(os.path.join(ROOT, "rtl")) if name.endswith(".sv")}
     if listed != found:
         missing = ", ".join(sorted(found - listed)) or "none"
