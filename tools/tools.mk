@@ -74,3 +74,14 @@ define simulate_scan_shift
 	    $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(SCAN_SRAM_MODEL) $(1) tests/scan/scan_shift_tb.sv \
 	    > $(2)/shift.log 2>&1
 endef
+
+# SRAM wrapper testbench on files $(1)
+define simulate_sram_gate
+poppy sim --threads 4 --build-threads 4 --seed 1 --timescale 1ns/1ps --top sram_gate_tb $(1)
+endef
+
+# Testbench from file list $(1) with the known-clock checks bound in
+define simulate_gate_known
+poppy sim -f $(1) --top sylph_rpe_tb --seed 1 --threads 4 --build-threads 4 $(GATE_KNOWN_FILES) \
+    -DGATE_KNOWN_GATES=$(GATE_KNOWN_GATES) -DGATE_KNOWN_MACROS=$(GATE_KNOWN_MACROS)
+endef
