@@ -70,6 +70,8 @@ include tools/backend.mk
     route views check-routed check-routed-fault groups scan-shift scan-shift-fault routed-picture signoff-route signoff \
     eco eco-cells check-eco check-eco-fault signoff-eco read-views read-views-fault supply-join supply-join-fault \
     groups-placed groups-base grade compare-release compare-abstract compare-abstract-fault read-views-level signoff-grade ci-grade \
+    ci-grade-bench ci-grade-mutants \
+    sram-gate sram-gate-fault check-gate-known check-gate-known-fault power-breakdown power-breakdown-fault \
     clean FORCE
 
 all: place equivalence early check-floorplan picture route views check-routed routed-picture eco check-eco \
@@ -453,11 +455,100 @@ four-state: bench-prepare
 check-gate-idle: bench-prepare
 	$(call run_gate_idle,16)
 
-# Everything that CI runs, each step counted
-CI_STEPS := model-tests bench four-state check-gate-idle mutants ci-flow ci-grade
+# Checks of the grade's own clock gates, which run in the grade's build folder
+ifneq ($(LEVEL),$(GRADE))
+sram-gate sram-gate-fault check-gate-known check-gate-known-fault:
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) $@
+else
 
-# The grade's RTL is the base's, so CI takes its flow to placement, with its
-# equivalence, early sign-off and floorplan checks.
+# SRAM wrapper of the grade alone, with the kit's models that bench-prepare copies
+SRAM_GATE_DIR := $(BUILD)/sram_gate
+SRAM_GATE_FAULT_DIR := $(SRAM_GATE_DIR)/fault
+SRAM_GATE_MODELS = $(BUILD)/bench/kit/$(SRAM).v $(BUILD)/bench/kit/sky130_fd_sc_hd_clock_gate.v rtl/rpe_clock_gate.sv
+SRAM_GATE_SEED ?= 1
+
+sram-gate: bench-prepare
+	mkdir -p $(SRAM_GATE_DIR)
+	$(call simulate_sram_gate,$(SRAM_GATE_MODELS) rtl/grade/rpe_sram_512x32.sv tests/sram_gate/sram_gate_tb.sv) \
+	    +seed=$(SRAM_GATE_SEED) 2>&1 | tee $(SRAM_GATE_DIR)/sram_gate.log \
+	    | grep --line-buffered -E "^(sram_gate|SRAM GATE|ERROR)"
+	grep -q "^SRAM GATE PASS" $(SRAM_GATE_DIR)/sram_gate.log
+
+# Show that the testbench fails on a copy of the wrapper whose gates pass every edge
+sram-gate-fault: bench-prepare
+	rm -rf $(SRAM_GATE_FAULT_DIR) && mkdir -p $(SRAM_GATE_FAULT_DIR)
+	sed "s/\.enable\( *\)(p[01]_select)/.enable\1(1'b1)/" rtl/grade/rpe_sram_512x32.sv \
+	    > $(SRAM_GATE_FAULT_DIR)/rpe_sram_512x32.sv
+	test $$(grep -c "\.enable *(1'b1)" $(SRAM_GATE_FAULT_DIR)/rpe_sram_512x32.sv) -eq 2
+	! $(call simulate_sram_gate,$(SRAM_GATE_MODELS) $(SRAM_GATE_FAULT_DIR)/rpe_sram_512x32.sv \
+	    tests/sram_gate/sram_gate_tb.sv) +seed=$(SRAM_GATE_SEED) > $(SRAM_GATE_FAULT_DIR)/sram_gate.log 2>&1
+	grep -E "^sram_gate: errors in clk0 edges [1-9][0-9]*, clk1 edges [1-9]" $(SRAM_GATE_FAULT_DIR)/sram_gate.log
+	grep "^SRAM GATE FAIL" $(SRAM_GATE_FAULT_DIR)/sram_gate.log
+
+# Known gate enables and SRAM clocks from the first edge after a core reset, and
+# no SRAM write during one, checked inside the grade in four states
+GATE_KNOWN_FILES := $(addprefix tests/gate_known/,rpe_gate_known_pkg.sv rpe_gate_known_check.sv \
+    rpe_macro_known_check.sv rpe_gate_known_summary.sv gate_known_bind.sv)
+GATE_KNOWN_DIR := $(BUILD)/gate_known
+GATE_KNOWN_LOGS := four_state.log run_test_reset_core.log run_test_reset_both_seed_5.log
+
+# The lanes, the refiner, both ports of the eight SRAMs and the 32 segment FIFO entries
+GATE_KNOWN_GATES := 50
+GATE_KNOWN_MACROS := 8
+
+check-gate-known: bench-prepare
+	rm -rf $(GATE_KNOWN_DIR)/runs && mkdir -p $(GATE_KNOWN_DIR)/runs
+	BENCH_OUT=$(GATE_KNOWN_DIR)/runs python3 scripts/bench.py four-state -- \
+	    $(call simulate_gate_known,$(BUILD)/bench/files.f)
+	BENCH_OUT=$(GATE_KNOWN_DIR)/runs python3 scripts/bench.py run --only test=reset_core "test=reset_both +seed=5" -- \
+	    $(call simulate_gate_known,$(BUILD)/bench/files.f)
+	for log in $(addprefix $(GATE_KNOWN_DIR)/runs/,$(GATE_KNOWN_LOGS)); do \
+	    grep -H "^gate_known: " $$log; \
+	    grep -q "^GATE KNOWN PASS" $$log || { echo "no GATE KNOWN PASS in $$log"; exit 1; }; \
+	done
+
+# Show that the check fails on a refiner enable without its reset, and on profile
+# buffers selected while the core is in reset, each in the four-state run
+UNRESET_DIR := $(GATE_KNOWN_DIR)/fault/unreset
+RESET_WRITE_DIR := $(GATE_KNOWN_DIR)/fault/reset_write
+
+check-gate-known-fault: bench-prepare
+	rm -rf $(GATE_KNOWN_DIR)/fault && mkdir -p $(UNRESET_DIR) $(RESET_WRITE_DIR)
+	sed '0,/^ *refiner_enable <= 1.b0;$$/{//d}' rtl/rpe_gn_refiner.sv > $(UNRESET_DIR)/rpe_gn_refiner.sv
+	test $$(diff rtl/rpe_gn_refiner.sv $(UNRESET_DIR)/rpe_gn_refiner.sv | grep -c "^<") -eq 1
+	sed 's|.*/rtl/rpe_gn_refiner.sv$$|$(abspath $(UNRESET_DIR))/rpe_gn_refiner.sv|' $(BUILD)/bench/files.f \
+	    > $(UNRESET_DIR)/files.f
+	grep -x "$(abspath $(UNRESET_DIR))/rpe_gn_refiner.sv" $(UNRESET_DIR)/files.f
+	! BENCH_OUT=$(UNRESET_DIR) python3 scripts/bench.py four-state -- \
+	    $(call simulate_gate_known,$(UNRESET_DIR)/files.f)
+	grep -m1 "u_cg_refiner.u_gate_known_check: enable x at a rising edge" $(UNRESET_DIR)/four_state.log
+	grep "^GATE KNOWN FAIL" $(UNRESET_DIR)/four_state.log
+	sed 's/^\( *mem_p0_en\[PROF0 + b\] *= .*\);$$/\1 || !rst_n;/' $(BUILD)/rtl/sylph_rpe.sv \
+	    > $(RESET_WRITE_DIR)/sylph_rpe.sv
+	test $$(grep -c "|| !rst_n;$$" $(RESET_WRITE_DIR)/sylph_rpe.sv) -eq 1
+	sed 's|.*/rtl/sylph_rpe.sv$$|$(abspath $(RESET_WRITE_DIR))/sylph_rpe.sv|' $(BUILD)/bench/files.f \
+	    > $(RESET_WRITE_DIR)/files.f
+	grep -x "$(abspath $(RESET_WRITE_DIR))/sylph_rpe.sv" $(RESET_WRITE_DIR)/files.f
+	! BENCH_OUT=$(RESET_WRITE_DIR) python3 scripts/bench.py four-state -- \
+	    $(call simulate_gate_known,$(RESET_WRITE_DIR)/files.f)
+	grep -m1 "u_prof0.u_macro.u_macro_known_check: port 0 written in core reset" $(RESET_WRITE_DIR)/four_state.log
+	grep "^GATE KNOWN FAIL" $(RESET_WRITE_DIR)/four_state.log
+
+endif
+
+# Everything that CI runs, each step counted
+CI_STEPS := model-tests bench four-state check-gate-idle mutants ci-flow ci-grade-bench ci-grade-mutants ci-grade
+
+# The grade has RTL of its own, so CI runs the locked testbench, coverage and
+# mutants on it too, with the checks of its clock gates, and takes its flow to
+# placement, with its equivalence, early sign-off and floorplan checks.
+ci-grade-bench:
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) bench four-state check-gate-idle sram-gate sram-gate-fault \
+	    check-gate-known check-gate-known-fault
+
+ci-grade-mutants:
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) mutants
+
 ci-grade:
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) place equivalence early check-floorplan
 
@@ -659,6 +750,32 @@ read-views-fault: $(VIEWS) $(READ_FILES)
 	grep "^FAIL sdc: constraints/$(TOP)_func.sdc reads the environment" $(READ_DIR)/fault/block-source.log
 	grep "^FAIL sdc: .* sources /opt/signoff/sdc.tcl, which the views do not hold" $(READ_DIR)/fault/block-source.log
 
+# Power breakdown of a sign-off's workload: groups, units, SRAM ports and register banks
+POWER_DIR ?= $(BUILD)/power
+POWER_LIBS := --liberty $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib --liberty $(KIT_SRAM_LIB)
+
+# Breakdown of sign-off folder $(1) into report $(2), with log $(3)
+define power_breakdown
+	python3 scripts/power_breakdown.py $(1) $(ROUTED_DEF) $(2) $(POWER_LIBS) > $(3) 2>&1
+endef
+
+power-breakdown: scripts/power_breakdown.py
+	mkdir -p $(POWER_DIR)
+	@echo "Power breakdown of $(SIGNOFF_DIR)"
+	$(call power_breakdown,$(SIGNOFF_DIR),$(POWER_DIR)/breakdown.txt,$(POWER_DIR)/breakdown.log) \
+	    || { tail -5 $(POWER_DIR)/breakdown.log; exit 1; }
+	tail -2 $(POWER_DIR)/breakdown.log
+
+# Show that the breakdown stops on a garbled activity line
+POWER_FAULT_DIR := $(POWER_DIR)/fault
+
+power-breakdown-fault: scripts/power_breakdown.py
+	rm -rf $(POWER_FAULT_DIR) && mkdir -p $(POWER_FAULT_DIR)/activity
+	ln -s $(abspath $(SIGNOFF_DIR))/report.json $(abspath $(SIGNOFF_DIR))/power $(POWER_FAULT_DIR)/
+	sed '1000s/} *$$//' $(SIGNOFF_DIR)/activity/activity.tcl > $(POWER_FAULT_DIR)/activity/activity.tcl
+	! $(call power_breakdown,$(POWER_FAULT_DIR),$(POWER_FAULT_DIR)/breakdown.txt,$(POWER_DIR)/fault.log)
+	grep "activity.tcl:1000: unparsable line" $(POWER_DIR)/fault.log
+
 # Speed grade
 # Its abstract must equal the base's in outline, pins and supply pins, so that
 # the chip takes either grade in the same slot.
@@ -687,9 +804,10 @@ read-views-level: $(VIEWS) $(READ_FILES)
 
 # Whole sign-off of the grade (make LEVEL=sylph_rpe_100), with its own checks and the read-back
 signoff-grade: $(VIEWS) $(BUILD)/equivalence.pass $(BUILD)/check-routed.pass scan-shift bench-sim four-state \
-    check-gate-idle $(BUILD)/pins.pass $(BUILD)/supply-join.pass $(BUILD)/abstract.pass compare-abstract-fault
+    check-gate-idle sram-gate sram-gate-fault check-gate-known check-gate-known-fault $(BUILD)/pins.pass \
+    $(BUILD)/supply-join.pass $(BUILD)/abstract.pass compare-abstract-fault
 	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory read-views-level
+	$(MAKE) --no-print-directory read-views-level power-breakdown power-breakdown-fault
 
 # The base and the ECO against the build of an earlier release, for a release
 # record: make compare-release RELEASE_BUILD=DIR

@@ -126,6 +126,10 @@ foreach {pattern name} $refiner_groups {
     report_worst_path $name to [expr {[dict exists $refiner_pins $name] ? [dict get $refiner_pins $name] : {}}]
 }
 
+# Enables of the clock gates, checked at each gate's own clock pin
+set gates [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *]
+report_worst_path "clock gates" to [get_pins -quiet -of_objects $gates -filter "lib_pin_name == GATE"]
+
 # Every register, for the block's worst path
 report_worst_path "all registers" to [all_registers -data_pins]
 close $report
