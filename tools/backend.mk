@@ -53,3 +53,17 @@ define report_groups
 	    laypnr -exit flow/report_groups.tcl > $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; exit 1; }
 	cat $(4)
 endef
+
+# One spare group in a small block, into folder $(1), with the tie cell
+# between two abutting cells if $(2) is 1
+define place_spare_group
+	mkdir -p $(1)
+	FLOW_OUT=$(1) SPARE_FAULT=$(2) laypnr -exit tests/spares/one_group.tcl > $(1).log 2>&1 \
+	    || { tail -20 $(1).log; exit 1; }
+endef
+
+# Power estimate of placed layout $(1) on the workload activity file $(2), into log $(3)
+define power_placed
+	LAYOUT=$(1) POWER_SDC=$(SDC)_func.sdc POWER_ACTIVITY=$(2) laypnr -exit flow/power_placed.tcl > $(3) 2>&1 \
+	    || { tail -20 $(3); exit 1; }
+endef
