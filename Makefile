@@ -41,7 +41,9 @@ KIT_SRAM_LEF := $(KIT_REF)/sky130_sram_macros/lef/$(SRAM).lef
 
 # Sources, as the design file lists them
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
-FLOW_SDC := $(SDC)_func.sdc constraints/$(TOP)_flow.sdc
+# A grade may add layout constraints of its own
+FLOW_SDC := $(strip $(SDC)_func.sdc constraints/$(TOP)_flow.sdc \
+    $(filter-out constraints/$(TOP)_flow.sdc,$(wildcard $(SDC)_flow.sdc)))
 MODE_SDC := $(SDC)_func.sdc $(SDC)_shift.sdc
 
 # Build folders
@@ -72,6 +74,7 @@ include tools/backend.mk
     groups-placed groups-base grade compare-release compare-abstract compare-abstract-fault read-views-level signoff-grade ci-grade \
     ci-grade-bench ci-grade-mutants \
     sram-gate sram-gate-fault check-gate-known check-gate-known-fault power-breakdown power-breakdown-fault \
+    spare-cells spare-cells-routed spares-drc spares-picture power-placed \
     clean FORCE
 
 all: place equivalence early check-floorplan picture route views check-routed routed-picture eco check-eco \
@@ -79,8 +82,8 @@ all: place equivalence early check-floorplan picture route views check-routed ro
 
 # The speed grade's layout, views and routed check, in its own build folder
 grade:
-	$(MAKE) --no-print-directory LEVEL=$(GRADE) place equivalence early check-floorplan picture route views check-routed \
-	    routed-picture
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) place equivalence early check-floorplan picture spare-cells spares-picture \
+	    route views check-routed routed-picture spare-cells-routed
 
 # Renew a stamp only when the content of its inputs changes, so that a stage
 # reruns on changed content and never on a newer date alone.
@@ -141,7 +144,7 @@ $(eval $(call stage_rules,4_grid,$(FLOW_DIR)/3_taps.odb))
 $(eval $(call stage_rules,5_scan_swap,$(FLOW_DIR)/4_grid.odb))
 $(eval $(call stage_rules,6_place_initial,$(FLOW_DIR)/5_scan_swap.odb))
 $(eval $(call stage_rules,7_scan_stitch,$(FLOW_DIR)/6_place_initial.odb))
-$(eval $(call stage_rules,8_place,$(FLOW_DIR)/7_scan_stitch.odb))
+$(eval $(call stage_rules,8_place,$(FLOW_DIR)/7_scan_stitch.odb flow/spares.tcl))
 $(eval $(call stage_rules,9_repair,$(FLOW_DIR)/8_place.odb))
 $(eval $(call stage_rules,10_detail_place,$(FLOW_DIR)/9_repair.odb))
 
@@ -457,9 +460,72 @@ check-gate-idle: bench-prepare
 
 # Checks of the grade's own clock gates, which run in the grade's build folder
 ifneq ($(LEVEL),$(GRADE))
-sram-gate sram-gate-fault check-gate-known check-gate-known-fault:
+sram-gate sram-gate-fault check-gate-known check-gate-known-fault spare-cells spare-cells-routed spares-drc spares-picture:
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) $@
 else
+
+# Spare-cell groups of the placed layout: list, mix, free sites beside the
+# tie cells, and how far legalization moved them
+SPARE_LEF := $(TECH_LEF),$(CELL_LEF)
+
+$(BUILD)/spare-cells.pass: $(PLACED_DEF) scripts/spare_cells.py
+	rm -f $@
+	python3 scripts/spare_cells.py $(PLACED_DEF) --lef $(SPARE_LEF) --moved-from $(FLOW_DIR)/9_repair.def \
+	    --table $(BUILD)/spare-cells.csv | tee $(BUILD)/spare-cells.log
+	touch $@
+
+spare-cells: $(BUILD)/spare-cells.pass
+
+# The same on the routed layout, where only fill cells may stand beside a
+# tie cell and no later repair may have removed or resized a spare cell, into
+# the committed table of the groups
+spare-cells-routed: $(ROUTED) scripts/spare_cells.py
+	python3 scripts/spare_cells.py $(ROUTED_DEF) --lef $(SPARE_LEF) --moved-from $(PLACED_DEF) \
+	    --table runs/$(LEVEL)-spare-cells.csv | tee $(BUILD)/spare-cells-routed.log
+
+# One group legalized alone, filled and checked by the kit's DRC deck, then
+# the fault: its tie cell abutting an o21ai_0 and an and3_1 without the
+# padding, which must break npc.2 twice and fail the free-site check
+# The deck writes its report relative to the GDS's folder and exits 0 when it
+# cannot, so every path is absolute and drc_report.py fails on a missing file.
+SPARES_DRC := $(abspath $(BUILD))/spares-drc
+KIT_DRC_DECK := $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/sky130A_mr.drc
+
+# Kit DRC of GDS $(1) with top cell $(2), into report $(3)
+define kit_drc
+	rm -f $(3)
+	klayout -b -r $(KIT_DRC_DECK) -rd input=$(1) -rd report=$(3) -rd top_cell=$(2) -rd topcell=$(2) \
+	    -rd thr=2 -rd threads=2 -rd feol=1 -rd beol=1 -rd offgrid=1 > $(basename $(3)).log 2>&1
+endef
+
+$(BUILD)/spares-drc.pass: tests/spares/one_group.tcl tests/spares/drc_report.py flow/spares.tcl flow/settings.tcl \
+    $(LEVEL_SETTINGS) flow/merge_gds.py scripts/spare_cells.py $(SRAM_LEF)
+	rm -f $@
+	@echo "One spare group"
+	$(call place_spare_group,$(SPARES_DRC)/good,0)
+	$(call merge_gds,$(SPARES_DRC)/good/spare_block.def,$(SPARES_DRC)/good/spare_block.gds)
+	$(call kit_drc,$(SPARES_DRC)/good/spare_block.gds,spare_block,$(SPARES_DRC)/good/drc.lyrdb)
+	python3 tests/spares/drc_report.py $(SPARES_DRC)/good/drc.lyrdb
+	python3 scripts/spare_cells.py $(SPARES_DRC)/good/spare_block.def --lef $(SPARE_LEF)
+	@echo "One spare group with its tie cell abutting two cells"
+	$(call place_spare_group,$(SPARES_DRC)/fault,1)
+	$(call merge_gds,$(SPARES_DRC)/fault/spare_block.def,$(SPARES_DRC)/fault/spare_block.gds)
+	$(call kit_drc,$(SPARES_DRC)/fault/spare_block.gds,spare_block,$(SPARES_DRC)/fault/drc.lyrdb)
+	! python3 tests/spares/drc_report.py $(SPARES_DRC)/fault/drc.lyrdb > $(SPARES_DRC)/fault/drc_report.log
+	grep "npc.2: 2" $(SPARES_DRC)/fault/drc_report.log
+	! python3 scripts/spare_cells.py $(SPARES_DRC)/fault/spare_block.def --lef $(SPARE_LEF) \
+	    > $(SPARES_DRC)/fault/spare_cells.log
+	grep "FAIL 1 tie cells without a free site on both sides" $(SPARES_DRC)/fault/spare_cells.log
+	touch $@
+
+spares-drc: $(BUILD)/spares-drc.pass
+
+# Picture of the placed layout with the spare cells highlighted
+runs/$(LEVEL)-spares.png: $(PLACED_DEF) flow/picture_spares.tcl
+	LAYOUT_DEF=$(PLACED_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/picture_spares.tcl \
+	    > $(BUILD)/spares-picture.log 2>&1 || { tail -20 $(BUILD)/spares-picture.log; exit 1; }
+
+spares-picture: runs/$(LEVEL)-spares.png
 
 # SRAM wrapper of the grade alone, with the kit's models that bench-prepare copies
 SRAM_GATE_DIR := $(BUILD)/sram_gate
@@ -550,7 +616,7 @@ ci-grade-mutants:
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) mutants
 
 ci-grade:
-	$(MAKE) --no-print-directory LEVEL=$(GRADE) place equivalence early check-floorplan
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) place equivalence early check-floorplan spare-cells
 
 ci:
 	@passed=0; failed=0; \
@@ -776,6 +842,16 @@ power-breakdown-fault: scripts/power_breakdown.py
 	! $(call power_breakdown,$(POWER_FAULT_DIR),$(POWER_FAULT_DIR)/breakdown.txt,$(POWER_DIR)/fault.log)
 	grep "activity.tcl:1000: unparsable line" $(POWER_DIR)/fault.log
 
+# Power of the placed layout, with ideal clocks and the placement's wire
+# estimate, on the workload activity of a sign-off
+POWER_ACTIVITY ?= $(SIGNOFF_DIR)/activity/activity.tcl
+
+power-placed: $(FLOW_DIR)/$(LAST_STAGE).odb flow/power_placed.tcl
+	mkdir -p $(POWER_DIR)
+	$(call power_placed,$(FLOW_DIR)/$(LAST_STAGE).odb,$(POWER_ACTIVITY),$(POWER_DIR)/placed.log)
+	grep -E "^(Activity|PASS|FAIL)" $(POWER_DIR)/placed.log
+	grep -A 9 "^Group" $(POWER_DIR)/placed.log
+
 # Speed grade
 # Its abstract must equal the base's in outline, pins and supply pins, so that
 # the chip takes either grade in the same slot.
@@ -804,8 +880,8 @@ read-views-level: $(VIEWS) $(READ_FILES)
 
 # Whole sign-off of the grade (make LEVEL=sylph_rpe_100), with its own checks and the read-back
 signoff-grade: $(VIEWS) $(BUILD)/equivalence.pass $(BUILD)/check-routed.pass scan-shift bench-sim four-state \
-    check-gate-idle sram-gate sram-gate-fault check-gate-known check-gate-known-fault $(BUILD)/pins.pass \
-    $(BUILD)/supply-join.pass $(BUILD)/abstract.pass compare-abstract-fault
+    check-gate-idle sram-gate sram-gate-fault check-gate-known check-gate-known-fault spare-cells-routed spares-drc \
+    $(BUILD)/pins.pass $(BUILD)/supply-join.pass $(BUILD)/abstract.pass compare-abstract-fault
 	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory read-views-level power-breakdown power-breakdown-fault
 

@@ -72,7 +72,7 @@
   "model": "model/rpe_model.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/sylph_rpe_func.sdc", "constraints/sylph_rpe_shift.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/sylph_rpe_100_func.sdc", "constraints/sylph_rpe_100_shift.sdc"]},
   "goal": {"figure": "bench_profile_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -33,4 +33,9 @@ puts "Refiner cells inside their region: $inside of [llength $members]"
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
+# Add spare-cell groups where the level defines them
+if {[info exists spare_mix]} {
+    source $flow_dir/spares.tcl
+}
+
 source $flow_dir/save.tcl

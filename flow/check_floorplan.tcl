@@ -292,12 +292,20 @@ foreach port [$block getBTerms] {
 set planned [llength [concat {*}[dict values $scan_chains]]]
 judge [expr {$chains == $planned}] chain_count "$chains chains, $planned planned"
 
-# Every register is a scan flip-flop in a chain
+# Every register is a scan flip-flop in a chain, but for the spare flip-flops,
+# which stay plain and off the chains
 set unchained 0
 set plain 0
+set spares 0
+set spares_chained 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {__s?e?df} $master] && ![string match *__sdf* $master]} {
+    if {[string match spare_* [$inst getName]] && [regexp {__s?e?df} $master]} {
+        incr spares
+        if {[string match *__sdf* $master] || [dict exists $chained $inst]} {
+            incr spares_chained
+        }
+    } elseif {[regexp {__s?e?df} $master] && ![string match *__sdf* $master]} {
         incr plain
     } elseif {[string match *__sdf* $master] && ![dict exists $chained $inst]} {
         incr unchained
@@ -305,6 +313,8 @@ foreach inst [$block getInsts] {
 }
 judge [expr {$plain == 0 && $unchained == 0}] full_scan \
     "[dict size $chained] flip-flops in chains, $unchained scan flip-flops outside them, $plain plain flip-flops"
+judge [expr {$spares_chained == 0}] spare_flip_flops \
+    "$spares spare flip-flops, $spares_chained of them scan flip-flops or in a chain"
 
 if {$failures} {
     puts "FAIL floorplan check: $failures items"

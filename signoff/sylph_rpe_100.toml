@@ -1,9 +1,14 @@
 include = "signoff/sylph_rpe_100.limits.toml"
 design = "designs/sylph_rpe_100.json"
 
+# Layout stage that the checks read: the routed one, or another for an
+# estimate (-D layout=10_detail_place)
+[vars]
+layout = "15_finish"
+
 [files]
 synth = "build/sylph_rpe_100/synth/sylph_rpe.v"
-def = "build/sylph_rpe_100/flow/15_finish.def"
+def = "build/sylph_rpe_100/flow/$layout.def"
 gds = "build/sylph_rpe_100/views/sylph_rpe.gds"
 
 # Modes, each with its own constraints
