@@ -887,7 +887,7 @@ signoff-grade: $(VIEWS) $(BUILD)/equivalence.pass $(BUILD)/check-routed.pass sca
 
 # The base and the ECO against the build of an earlier release, for a release
 # record: make compare-release RELEASE_BUILD=DIR
-RELEASE := c9fcd4c
+RELEASE := 7bb3d15
 
 compare-release:
 	test -d "$(RELEASE_BUILD)" || { echo "give RELEASE_BUILD, the build folder of release $(RELEASE)"; exit 1; }
