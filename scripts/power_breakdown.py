@@ -21,6 +21,7 @@ TOP_UNIT = "top level"
 PHYSICAL = "physical (fill, tap, decap, antenna)"
 SHARED = "shared by several units"
 UNATTRIBUTED = "unattributed"
+SPARE = "spare cells"
 
 FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "workload_ns",
@@ -39,7 +40,7 @@ PLAN_PORT_CYCLES = 20480
 
 # Register banks that the power plan names
 PLAN_BANKS = [
-    ("resampler segment FIFO", r"u_resampler\.u_fifo\.\w+_memory\[\d+\]"),
+    ("resampler segment FIFO", r"u_resampler\.u_fifo\.(\w+_memory\[\d+\]|g_entry\[\d+\]\.\w+_word)"),
     ("register file", r"u_regs\..*"),
     ("search best offset", r"u_corr_search\.(best_\w+|o_star)"),
     ("refiner pose", r"u_gn_refiner\.(theta|ty|tz)"),
@@ -343,6 +344,9 @@ def main():
     def unit_of(name):
         return name.split(".")[0] if "." in name else TOP_UNIT
 
+    # Spare-cell groups drive nothing and form a row of their own
+    spares = {name for name in components if name.startswith("spare_")}
+
     # Drivers and loads of every net
     progress("Building connectivity")
     driver, loads, pins_of = {}, defaultdict(list), defaultdict(list)
@@ -488,7 +492,9 @@ def main():
     row_of = {}
     left_over = []
     for instance, instance_kind in kind.items():
-        if instance_kind == "physical":
+        if instance in spares:
+            row, rule = SPARE, "spare cell"
+        elif instance_kind == "physical":
             row, rule = PHYSICAL, "physical cell"
         elif instance_kind != "generated":
             row, rule = unit_of(instance), "named"
@@ -577,7 +583,7 @@ def main():
     progress("Flip-flops")
     flops = []
     for instance, instance_kind in kind.items():
-        if instance_kind != "flop":
+        if instance_kind != "flop" or instance in spares:
             continue
         cell = components[instance]
         clock_pins = [pin for pin, net, info in pins_of[instance] if info["clock"]]
@@ -585,11 +591,15 @@ def main():
         if len(clock_pins) != 1 or not outputs:
             raise BreakdownError(f"flip-flop {instance} ({cell}) has clock pins {clock_pins} and outputs {outputs}")
         frequency = pin_activity(f"{instance}.{clock_pins[0]}")[0] / 2
-        if frequency <= 0:
-            raise BreakdownError(f"flip-flop {instance} has no clock on the workload")
-        output = "Q" if "Q" in outputs else outputs[0]
-        hold = 1.0 - pin_activity(f"{instance}.{output}")[0] / frequency
         net = next(net for pin, net, info in pins_of[instance] if pin == clock_pins[0])
+        output = "Q" if "Q" in outputs else outputs[0]
+        if frequency > 0:
+            hold = 1.0 - pin_activity(f"{instance}.{output}")[0] / frequency
+        elif " via " in clock_label[net]:
+            # A gate that never opens on the workload holds its registers in every cycle
+            hold = 1.0
+        else:
+            raise BreakdownError(f"flip-flop {instance} has no clock on the workload and no gate before it")
         flops.append({"name": instance, "cell": cell, "unit": unit_of(instance), "bank": bank_of(instance),
                       "frequency": frequency, "hold": hold, "internal_mw": instances[instance][1] * 1e3,
                       "total_mw": instances[instance][4] * 1e3, "tree_mw": tree_share(instance, clock_pins[0]) * 1e3,
@@ -598,7 +608,9 @@ def main():
     # Clock-pin energy of each flip-flop cell, from its flip-flops that hold
     energy = {}
     for cell in sorted({flop["cell"] for flop in flops}):
-        members = [flop for flop in flops if flop["cell"] == cell]
+        members = [flop for flop in flops if flop["cell"] == cell and flop["frequency"] > 0]
+        if not members:
+            raise BreakdownError(f"no flip-flop of {cell} is clocked on the workload")
         holding = [flop for flop in members if flop["hold"] >= 0.99] or members
         energy[cell] = (statistics.median(flop["internal_mw"] / flop["frequency"] for flop in holding),
                         len(holding), len(members))
