@@ -236,8 +236,8 @@ The release record named below is the run record "Release 1.2".
      - A longer line would push the latency towards its 4,750-cycle limit, and each refiner stage
        adds about 6 cycles.
      - minor
-     - The grade is specified at the 2,250-cycle line only. Its RTL is the base's, with no added
-       stage, and the bench measures 4,439 cycles at 10 ns.
+     - The grade is specified at the 2,250-cycle line only. Its RTL adds no stage to the base's,
+       and the bench measures 4,439 cycles at 10 ns.
      - ``+test=workload`` (profile cycles and latency) and the gate-enable check on the grade
    * - G4
      - The SRAM read-data slack at 10 ns was estimated from the rising edge.
@@ -250,8 +250,9 @@ The release record named below is the run record "Release 1.2".
      - An ``ifdef`` or parameter added to release 1.1's RTL files would move line numbers that
        synthesis writes into names, so the base's netlist could change.
      - minor
-     - The grade needed no RTL change and reads release 1.1's RTL files as they are. A grade-only
-       change would be a patch applied to a copy, or files that only the grade's design file names.
+     - Release 1.1's RTL files stay as they are. The grade's own RTL, since release 1.3, is in
+       files that only its design file names and in patches that make applies to copies in its
+       build folder.
      - release record: RTL hashes, synthesized netlists, DEF sections and GDS of the base and the
        ECO against release 1.1
    * - G6
@@ -259,3 +260,73 @@ The release record named below is the run record "Release 1.2".
      - minor
      - The grade's power and IR drop come from its own workload run at 100 MHz.
      - whole sign-off of the grade, power and IR-drop checks
+
+Power recovery and spare cells in the 100 MHz grade
+---------------------------------------------------
+
+The plan's section on power recovery and spare cells in the grade was reviewed once in the same
+way (P1 to P6). The release record named below is the run record "Release 1.3".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - Spare flip-flops with their clock tied off are unclocked registers to the sign-off's timing
+       setup check, which has no allow list, so every level would fail by about 200 items. Spare
+       flip-flops present at the scan swap would also become scan cells that the stitch cannot
+       trace.
+     - serious
+     - The spare flip-flops take ``core_clk``, and the tree builder hangs them on the nearest leaf.
+       D and reset are tied. They are added after global placement, after the scan swap and the
+       stitch, so they stay plain and off the chains.
+     - early sign-off of the grade in CI (constrained), the floorplan check's spare flip-flop
+       item, the grade's whole sign-off in the release record
+   * - P2
+     - Gating put into the shared RTL and a rebuilt base and ECO would change the revisions in
+       production.
+     - serious
+     - Every change is the grade's: its own RTL files and patches, clock-gate inference in its own
+       synthesis settings, spare cells in its own layout settings. Only its limits carry the power
+       goal.
+     - release record: RTL hashes, netlists, DEF sections and GDS of the base and the ECO against
+       release 1.2
+   * - P3
+     - The low ends of the first plan's savings sum to about 22 mW, short of the 26.2 mW needed.
+     - minor
+     - Both means are required, with about 19 mW from the SRAM ports and about 12.7 mW from the
+       FIFO. On the workload, which spends 60% of its cycles loading tables, the breakdown estimates
+       35.6 and 12.9 mW.
+     - power breakdowns before and after (run records "Grade power: breakdown of release 1.2" and
+       "Release 1.3"), the sign-off's power figure against the goal
+   * - P4
+     - The normal equation's accumulators load in every cycle of a pass and the search window shifts
+       in every active cycle, so gating them saves only blanking, which the lane and refiner gates
+       already stop.
+     - minor
+     - Both were dropped from the list. Release 1.2's accumulators hold in 84% of their gated
+       cycles and have no enable, and the shifting window holds in 91% only because searches run in
+       30% of the workload.
+     - the breakdown's hold shares (run record "Grade power: breakdown of release 1.2")
+   * - P5
+     - Downsizing by slack would pick the drivers that repair raised to keep nets under 1.0 ns, and
+       break that limit or the clock pins' slew aim.
+     - minor
+     - Gating met the goal, so nothing was downsized. A later downsize must keep the net under
+       1.0 ns and the clock pins within their aim.
+     - the sign-off's electrical check and the routed check's tree slew on the grade
+   * - P6
+     - The flow pads ``conb_1`` tie cells only when it legalizes, so spare groups fixed before global
+       placement would repeat a poly-spacing error at every group.
+     - minor
+     - The groups are placed after global placement and legalized with the padding, so every tie
+       cell keeps a free site on both sides. One group was checked by the kit's DRC deck before the
+       grid was placed.
+     - ``make spares-drc`` (one group clean, the fault breaks ``npc.2``), ``make spare-cells-routed``,
+       the grade's sign-off DRC
+

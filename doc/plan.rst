@@ -305,6 +305,43 @@ The stripe link's pins stand on the west edge at the band, the wear stream's on 
 band, and every other pin on the south edge. Signals route on met1 to met4. Met5 carries the chip's
 power grid.
 
+Spare cells of the 100 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 100 MHz grade's layout holds spare-cell groups for a metal-only change after its base layers are
+released. Each group holds the same 17 cells, tied through its own tie cell with every output open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - ``conb_1`` tie cell, LO to every input and HI to the flip-flops' reset
+     - 1
+   * - ``nand2_1``, ``nor2_1``, ``inv_2``
+     - 2 each
+   * - ``and2_1``, ``or2_1``, ``xor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``
+     - 1 each
+   * - ``buf_2``, ``buf_8``
+     - 1 each
+   * - ``dfrtp_1`` flip-flops, D low, reset high, clock on ``core_clk``
+     - 2
+
+The groups stand on a lattice of 200 um over the standard-cell rows, and of 100 um where the
+refiner, the resampler or the register ring holds 90 or more registers in a lattice cell, about
+three times the block's mean. No group stands on an SRAM or its halo, or within 40 um of an SRAM's
+read data pins, whose free sites hold and transition repair use. A group that meets one of these
+moves up to 20 um or is dropped. The groups are named ``spare_ROW_COLUMN`` after their lattice
+point, and ``make LEVEL=sylph_rpe_100 spare-cells-routed`` lists each group with its position in
+``runs/sylph_rpe_100-spare-cells.csv``. The run record "Spare cells" gives the count, the area and
+the picture.
+
+The groups are added after the timing-driven global placement, so the flip-flops are never scan
+cells and stay off the chains, and detailed placement legalizes them with the padding that keeps a
+free site on both sides of each tie cell. The logic cells are ``dont_touch``, so repair neither
+uses nor removes them. The flip-flops are not, because the tree builder must hang them on the nearest
+``core_clk`` leaf, and a clocked flip-flop is what the sign-off's timing checks expect.
+
 Power
 -----
 
@@ -368,9 +405,10 @@ Speed grade at 100 MHz
 ----------------------
 
 The 100 MHz grade ``sylph_rpe_100`` is the same block with a faster core clock, for cameras with a
-faster line rate. It has the base's RTL, die, pin table, met5 straps and supply pins, so its abstract
-equals the base's and the chip can take either grade in the same slot without a floorplan change.
-Only its constraints, its layout and its views differ. The line stays at 2,250 cycles, and the grade
+faster line rate. It has the base's function, die, pin table, met5 straps and supply pins, so its
+abstract equals the base's and the chip can take either grade in the same slot without a floorplan
+change. Its constraints, its layout and its views differ, and since release 1.3 it has clock gates
+and spare cells of its own (section Power recovery and spare cells in the 100 MHz grade). The line stays at 2,250 cycles, and the grade
 is specified at that line only, because the testbench and the latency figure are for that line.
 
 .. list-table::
@@ -395,7 +433,7 @@ is specified at that line only, because the testbench and the latency figure are
      - 178 ns, 18 cycles
      - 178 ns, 16 cycles
    * - Power on the workload
-     - 172.2 mW
+     - 122.7 mW (172.2 mW in release 1.2)
      - 159.3 mW
 
 ``ring_clk``, the ``shift`` mode, the setup uncertainty, the latency limit, the IR-drop limit and
@@ -412,9 +450,93 @@ The core reset minimum is a time because the ring side sets it (section Clocks, 
 three ``ring_clk`` edges to see the reset and one more to clear, 160 ns, which the minimum covers
 with margin at either core period.
 
-Synthesis at 10 ns meets the grade with the base's RTL, floorplan and placement settings, so the
-grade adds no register stage and keeps the base's latency. The run records "Speed grade: first
+Synthesis at 10 ns meets the grade with the base's floorplan and placement settings, so the grade
+adds no register stage and keeps the base's latency. The run records "Speed grade: first
 placement at 10 ns" and "Speed grade: closure at 10 ns" give the margins by group. The power is that
 of the grade's own workload run at 100 MHz in its sign-off. It rises with the clock, and the SRAMs'
 share is counted at 6 mW each as in the base.
 
+Power recovery and spare cells in the 100 MHz grade
+---------------------------------------------------
+
+Release 1.3 lowers the grade's power on the workload to at most 146 mW, 15% below release 1.2's
+172.2 mW, and adds spare cells before its base layers are released. Function, throughput, latency,
+die, pins, straps and every timing target stay as in release 1.2. The 90 MHz base and its timing
+ECO are in production and keep release 1.1's RTL, constraints and layout, so every change below
+belongs to the grade alone.
+
+The run record "Grade power: breakdown of release 1.2" shows where the power went. Each SRAM clock
+pin takes 13.81 pJ on every edge, selected or not, which is 2.76 mW a port at 100 MHz and 44.2 mW for
+the 16 ports. The resampler's segment FIFO holds 3,232 flip-flops that are written once in 32
+segments but clocked in every cycle, 12.9 mW. The specification's 6 mW for each SRAM (48 mW) is
+counted on top and does not change.
+
+Clock gates of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's design file names its own versions of two files, and make applies two patches to copies
+of shared files in the grade's build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/grade/rpe_sram_512x32.sv``
+     - an ``rpe_clock_gate`` for each macro port, enabled by the port's select (``pN_en`` and not
+       ``scan_mode``), with ``scan_en`` on the gate's test enable
+   * - ``rtl/grade/rpe_resampler_fifo.sv``
+     - an ``rpe_clock_gate`` for each of the 32 entries, enabled by a push to that entry
+   * - ``rtl/grade/rpe_resampler.patch``, ``rtl/grade/sylph_rpe.patch``
+     - ``scan_en`` passed to the FIFO and to the eight SRAM wrappers
+
+A port's clock now passes only in a cycle that reads or writes it, so its select and its clock agree.
+The gate passes whole cycles. The macro still drives read data after the falling edge of the read
+cycle, and that data now holds until the port's next access, where the ungated macro drove it unknown
+one edge later. The capture registers beside the macro load only in the cycle after a read, as
+before, so nothing changes at the block's pins or in any cycle count.
+
+Synthesis of the grade also infers gates, with the same cell, on banks of 8 bits or more that load
+under one enable. The port registers of the stripe receiver, the wear output and the ring node and
+the ring crossing are left out, so that the port registers keep the free clock. Synthesis ties the
+test enable of an inferred gate low, and the scan swap joins it to ``scan_en``.
+
+Every enable must be known from the first clock edge after a reset, and no SRAM may be written while
+the core is in reset. ``make check-gate-known`` holds the grade to both in four states. In the
+``shift`` mode ``scan_en`` opens every gate and ``scan_mode`` keeps every SRAM port deselected.
+
+Banks that load in every active cycle, such as the normal equation's accumulators and the search
+window, gain nothing behind a gate and are not gated by hand. Synthesis gated the SRAM capture
+registers and the lanes' sums. It did not gate the register file, the search's best-offset registers
+or the wear record's header, about 2 mW of clock-pin power, which the goal does not need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power on the workload at 100 MHz
+     - Release 1.2
+     - Release 1.3
+   * - SRAM clock pins, from the macro's Liberty
+     - 44.5 mW
+     - 8.8 mW
+   * - Flip-flops
+     - 47.4 mW
+     - 34.2 mW
+   * - Clock tree and gates
+     - 24.7 mW
+     - 24.5 mW
+   * - Combinational logic
+     - 7.5 mW
+     - 7.2 mW
+   * - SRAMs as the specification counts them
+     - 48.0 mW
+     - 48.0 mW
+   * - Total
+     - 172.2 mW
+     - 122.7 mW
+
+The figures are the whole sign-offs of the grade in releases 1.2 and 1.3. The run records "Grade
+power: breakdown of release 1.2" and "Release 1.3" split them by unit and SRAM port.
+
+The grade also holds spare-cell groups for a metal-only change after its base layers are released.
+Their mix and positions are in section Floorplan.

@@ -168,6 +168,14 @@ They catch all 30 mutants drawn over all modules and 18 of the 20 drawn in contr
 check needs 26 and 14. The two survivors, and why each survives, are in the run record of the check
 (``runs/mutants.rst``).
 
+CI runs the same check on the 100 MHz grade's RTL, which has gated SRAM ports and FIFO entries of
+its own. It catches 30 of 30 and 18 of 20, with the same two survivors. One mutant drawn in the
+grade's SRAM wrapper, port 1's select stuck at 1 on the macro's chip select, is set aside by the
+check, because it changes only the macro's pins while the port's clock is stopped. A mutant that
+only keeps a clock running cannot be seen at the block's ports, so the wrapper has a testbench of its
+own (``make sram-gate``), and it fails on a copy with that chip select held low, with 3,747 selects
+reaching the macro in scan mode.
+
 Checks of the netlist and layout
 --------------------------------
 
@@ -200,10 +208,35 @@ The sign-off command checks the routed block. The project's own checks cover wha
    * - ``make check-eco``
      - cells that the ECO added or resized (at most 1,500) and how far start cells moved (at most
        10 um) against the routed base, and the routed check above with the ECO's constraints
+   * - ``make sram-gate``
+     - the grade's SRAM wrapper alone, with the kit's SRAM and clock-gate models: random accesses on
+       both ports against a reference memory, in the functional mode, with ``scan_en`` alone and in
+       scan mode. A port's macro clock must rise exactly once in a cycle whose select (``pN_en`` and
+       not ``scan_mode``) or ``scan_en`` is high and never otherwise, read data must match and hold
+       between reads, and no access may reach the macro in scan mode. ``+seed=N`` and ``+cycles=N``
+       (default 20,000) set the run.
+   * - ``make check-gate-known``
+     - the grade's four-state run and its runs ``reset_core`` and ``reset_both +seed=5``, with
+       checks bound into every ``rpe_clock_gate`` and every SRAM macro. From the first ``core_clk``
+       edge after ``core_rst_n`` is released, no gate enable, gated clock or macro clock pin may be
+       unknown at a rising edge, and no port 0 may be written from the third edge after the pin falls
+       until the core leaves reset.
+   * - ``make spare-cells``, ``make spare-cells-routed``
+     - every spare group of the grade's placed or routed layout has the whole mix, every tie cell
+       has a free site on both sides, and on the routed layout no repair removed or resized a spare
+       cell
+   * - ``make spares-drc``
+     - one spare group placed alone in a small block, legalized and filled as the flow does, is
+       clean in the kit's KLayout DRC deck
 
 The scan shift, four-state, clock-gate, floorplan and routed checks also run for the 100 MHz grade
 with ``LEVEL=sylph_rpe_100``, on its own netlist and layout, and their failing demonstrations run on
-the base. Each has a target with the suffix ``-fault`` that runs it on a damaged copy and expects it
+the base. The SRAM wrapper, gate-known and spare-cell checks belong to the grade alone, and their
+failing demonstrations run on it: ``make sram-gate-fault`` ties both gate enables of a copy of the
+wrapper high, ``make check-gate-known-fault`` removes the reset of the refiner's gate enable in one
+copy and selects the profile buffers' port 0 during the reset in another (the testbench passes on
+both), and ``make spares-drc`` also places a group whose tie cell abuts an ``o21ai_0`` and an
+``and3_1``, which must break ``npc.2`` and fail the free-site count. Each has a target with the suffix ``-fault`` that runs it on a damaged copy and expects it
 to fail,
 except the four-state and clock-gate checks, whose failing runs are described above and in the run
 records. The floorplan check has a second one, ``make check-floorplan-chain-fault``, with a scan

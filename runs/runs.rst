@@ -294,6 +294,24 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 0
      - 0
      - 3.20 mm2 (46.2%), grade 3.24 mm2 (46.8%)
+   * - ``grade-power-first-placement.rst``, 100 MHz grade with clock gates and spare cells
+     - 4ebc41f with the grade's gates, LANES=4, grade f005682
+     - detailed placement
+     - +0.259 ns
+     - 0
+     - -0.352 ns
+     - 0.0968
+     - not routed
+     - 3.18 mm2 (45.9%)
+   * - ``grade-power-closure.rst``, 100 MHz grade with clock gates and spare cells, routed
+     - 4ebc41f with the grade's gates, LANES=4, grade f005682
+     - detailed route, with the router's extraction
+     - +0.455 ns
+     - 0
+     - +0.053 ns
+     - 41 tracks on 36 edges
+     - 0
+     - 3.23 mm2 (46.6%)
 
 Cell counts after synthesis:
 
@@ -349,6 +367,9 @@ checks failing on bad inputs.
 
 ``sylph_rpe_100-placed.png`` and ``sylph_rpe_100-routed.png``, which ``make LEVEL=sylph_rpe_100
 picture`` and ``routed-picture`` write, show the placed and routed layouts of the 100 MHz grade, and ``grade-first-placement.rst`` and ``grade-closure.rst``
-record its runs at 10 ns. ``mutants.rst`` records the mutation check and its survivors. ``rtl-freeze.rst`` records the RTL
+record its runs at 10 ns. ``grade-power-breakdown.rst``, ``grade-power-first-placement.rst``,
+``grade-power-closure.rst`` and ``spare-cells.rst`` record the grade's power recovery and spare cells
+of release 1.3, and ``sylph_rpe_100-spares.png``, which ``make LEVEL=sylph_rpe_100 spares-picture``
+writes, shows the spare groups. ``mutants.rst`` records the mutation check and its survivors. ``rtl-freeze.rst`` records the RTL
 freeze, its outline and the runs that led to the frozen layout. ``eco.rst`` records the timing ECO,
 and ``eco-cells.csv``, which ``make eco-cells`` writes, lists every cell that it touched.
