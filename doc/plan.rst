@@ -333,8 +333,9 @@ three times the block's mean. No group stands on an SRAM or its halo, or within 
 read data pins, whose free sites hold and transition repair use. A group that meets one of these
 moves up to 20 um or is dropped. The groups are named ``spare_ROW_COLUMN`` after their lattice
 point, and ``make LEVEL=sylph_rpe_100 spare-cells-routed`` lists each group with its position in
-``runs/sylph_rpe_100-spare-cells.csv``. The run record "Spare cells" gives the count, the area and
-the picture.
+``runs/sylph_rpe_100-spare-cells.csv``. In release 1.3 the lattice gives 139 groups, 104 on the
+200 um lattice and 35 in the denser regions, with 2,363 cells in 2.1% of the standard-cell area. The
+run record "Spare cells" gives the picture.
 
 The groups are added after the timing-driven global placement, so the flip-flops are never scan
 cells and stay off the chains, and detailed placement legalizes them with the padding that keeps a
