@@ -8,8 +8,8 @@ frame packer. What the block does at its ports is given in the interface documen
 interface).
 
 Each figure here names the run it comes from. Both revisions and the 100 MHz grade were signed off
-on the layouts that the current checkout builds, in the ``make signoff`` of release 1.2, run in a
-fresh clone of commit 7bb3d15 (run record "Release 1.2"). Below, "whole sign-off of the base",
+on the layouts that the current checkout builds, in the ``make signoff`` of release 1.3, run in a
+fresh clone of commit 87c8310 (run record "Release 1.3"). Below, "whole sign-off of the base",
 "whole ECO sign-off" and "whole sign-off of the grade" name the three sign-offs of that run.
 
 The slot
@@ -345,7 +345,7 @@ Connect each ``scan_in[n]`` and ``scan_out[n]`` pair to your test network.
      - ``ring_clk``
      - 699 and 700
 
-The lengths come from ``make scan-shift`` in the ``make signoff`` of release 1.2, which traced and
+The lengths come from ``make scan-shift`` in the ``make signoff`` of release 1.3, which traced and
 shifted every chain of the base netlist, and ``make scan-shift-eco`` shifted the ECO netlist's in the
 same run (run record "Scan shift through every chain").
 The chains are stitched by placement, so a new layout changes their members and lengths.
@@ -409,7 +409,7 @@ figures.
      - ``SIGNOFF PASS``, 30 checks passed
 
 The slacks and verdicts are those of the whole sign-off of the base and the whole ECO sign-off of
-release 1.2. The cell counts come from ``make check-eco`` in the same run. The sign-off's frozen
+release 1.3. The cell counts come from ``make check-eco`` in the same run. The sign-off's frozen
 check counts 45 added cells, because it leaves the antenna diodes out.
 
 The ECO is a script on the routed base. It leaves the SRAMs, pins, pin order, outline, power grid
@@ -445,26 +445,50 @@ minimum stays 178 ns, which is 18 cycles at 10 ns (section Clocks and resets).
    * - Hold uncertainty, maximum transition
      - 60 ps, 1.0 ns
    * - Setup at ss, ``func`` and ``shift``
-     - +0.605 ns (``func``), +12.13 ns (``shift``)
+     - +0.393 ns (``func``), +11.59 ns (``shift``)
    * - Hold at ff, worst of both modes
-     - +0.049 ns
+     - +0.041 ns
    * - Mean arrival of ``core_clk`` at the registers, ss / tt / ff
-     - 3.087 / 1.748 / 1.190 ns
+     - 3.826 / 2.146 / 1.445 ns
    * - Power on the workload at 100 MHz
-     - 172.2 mW, of it 92.5 mW in the SRAMs
+     - 122.7 mW, of it 56.8 mW in the SRAMs (release 1.2: 172.2 mW and 92.5 mW)
    * - Static IR drop, worst rail
-     - 0.071% (1.3 mV)
+     - 0.048% (0.9 mV)
+   * - Spare-cell groups for a metal-only change
+     - 139 groups of 17 cells
    * - Sign-off
      - ``SIGNOFF PASS``, 29 checks passed
 
-The figures are those of the whole sign-off of the grade. The grade meets the timing ECO's hold and
-transition targets in its own layout, so it has no ECO revision. Apart from the abstract, whose only
+The figures are those of the whole sign-off of the grade in release 1.3. The grade meets the timing
+ECO's hold and transition targets in its own layout, so it has no ECO revision. The mean clock
+arrival is 0.74 ns later at ss than in release 1.2, because the clock gates of release 1.3 stand in
+the tree, so balance your tree to the figures of the views that you place. Apart from the abstract, whose only
 difference is those antenna figures, every view differs from the base's: the netlist, the
 parasitics, the Liberty views and the GDS come from the grade's own synthesis and layout, and its
 SDC files carry the 10 ns period, 60 ps of hold uncertainty and the 1.0 ns limit. Time the chip with
 the views of the grade that you place. ``make`` writes them to ``build/sylph_rpe_100/views`` under
 the base's file names, and ``make signoff`` reads them back against the grade's sign-off as it does
 for the base.
+
+Since release 1.3 the grade clocks each SRAM port only in a cycle that reads or writes it, clocks
+each entry of the resampler's segment FIFO only when it is written, and lets synthesis gate further
+banks (Sylph-RPE specification, section Power recovery and spare cells in the 100 MHz grade). Its
+power on the workload fell from 172.2 to 122.7 mW, by 28.7%. The SRAMs' clock pins fell from 44.5 to
+8.8 mW and the flip-flops from 47.4 to 34.2 mW, and the 48 mW that the specification counts for the
+SRAMs stays (run records "Grade power: breakdown of release 1.2" and "Release 1.3"). The gates change
+nothing at the block's pins: every port keeps its function, timing budget and cycle counts, the
+testbench passes unchanged, and the SRAM ports stay deselected in the ``shift`` mode, where
+``scan_en`` opens every gate. Plan the chip's supply on 122.7 mW for the grade.
+
+The grade also holds 139 spare-cell groups for a metal-only change after its base layers are
+released. Each group holds a ``conb_1`` tie cell, two ``nand2_1``, two ``nor2_1``, ``and2_1``,
+``or2_1``, ``xor2_1``, two ``inv_2``, ``buf_2``, ``buf_8``, ``mux2_1``, ``a21oi_1``, ``o21ai_1``
+and two ``dfrtp_1`` flip-flops, 2,363 cells in all. Every input is tied to the group's tie cell and
+every output is open. The flip-flops are clocked by ``core_clk`` from the nearest leaf of the tree,
+with D low and reset high, and are on no scan chain. The groups stand on a 200 um lattice, closer
+in the refiner, the resampler and the register ring, and ``runs/sylph_rpe_100-spare-cells.csv``
+gives each group's name, position and cells (run record "Spare cells"). A change that uses them is a
+new revision of the grade and needs its own sign-off.
 
 Known limits
 ------------
@@ -493,7 +517,7 @@ of the layout review").
 
 The scan shift simulation has no timing, and it exercises neither capture, nor the reset bypass,
 nor the SRAM deselect under ``scan_mode`` (run record "Scan shift through every chain"). In the
-``make signoff`` of release 1.2 it ran on the routed netlists of both revisions and of the grade.
+``make signoff`` of release 1.3 it ran on the routed netlists of both revisions and of the grade.
 The shift mode of each sign-off times the chains.
 
 The block holds about 1.9 times the estimated 36,000 cells, 68,589 after synthesis with 15,279

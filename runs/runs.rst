@@ -312,6 +312,16 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 41 tracks on 36 edges
      - 0
      - 3.23 mm2 (46.6%)
+   * - ``release-1.3.rst``, release 1.3, fresh clone beside the checkout, ``excerpts/release-1.3.txt``
+     - 4ebc41f, LANES=4, grade with its gates, release 87c8310
+     - whole sign-off of both revisions and of the 100 MHz grade, SIGNOFF PASS, read-back of the
+       views
+     - +0.683 ns (grade +0.393 ns)
+     - 0
+     - +0.046 ns (ECO +0.063 ns, grade +0.041 ns)
+     - 0
+     - 0
+     - 3.20 mm2 (46.2%), grade 3.23 mm2 (46.6%)
 
 Cell counts after synthesis:
 

@@ -16,20 +16,20 @@ sylph_rpe,timed_endpoints,79023
 sylph_rpe,wire_length_um,4.39954e+06
 sylph_rpe_100,bench_latency_cycles,4439
 sylph_rpe_100,bench_profile_cycles,2250
-sylph_rpe_100,cell_area_um2,889342
+sylph_rpe_100,cell_area_um2,879510
 sylph_rpe_100,core_area_um2,6.93297e+06
 sylph_rpe_100,die_area_um2,7.05248e+06
-sylph_rpe_100,excepted_endpoints,33704
+sylph_rpe_100,excepted_endpoints,33838
 sylph_rpe_100,exceptions,17
-sylph_rpe_100,hold_slack_ns,0.049222
+sylph_rpe_100,hold_slack_ns,0.040578
 sylph_rpe_100,max_delays_ns,50
 sylph_rpe_100,period_ns,10
-sylph_rpe_100,power_mw,172.162
+sylph_rpe_100,power_mw,122.737
 sylph_rpe_100,profile_rate_hz,44444.4
-sylph_rpe_100,setup_slack_ns,0.605462
-sylph_rpe_100,synth_cells,69541
-sylph_rpe_100,timed_endpoints,78962
-sylph_rpe_100,wire_length_um,4.39738e+06
+sylph_rpe_100,setup_slack_ns,0.392647
+sylph_rpe_100,synth_cells,65560
+sylph_rpe_100,timed_endpoints,78372
+sylph_rpe_100,wire_length_um,4.24041e+06
 sylph_rpe_eco,bench_latency_cycles,4439
 sylph_rpe_eco,bench_profile_cycles,2250
 sylph_rpe_eco,cell_area_um2,847741

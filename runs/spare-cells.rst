@@ -47,6 +47,16 @@ spare-cells`` on the placed layout:
     Moved since build/sylph_rpe_100/flow/9_repair.def: 961 of 2363 spare cells, mean 2.88 um of those, largest 11.00 um (spare_12_14_buf1)
     PASS spare cells
 
+Repair and legalization behind the clock tree move some spare cells again, but none is removed or
+resized. On the routed layout of the release (``make LEVEL=sylph_rpe_100 spare-cells-routed``):
+
+.. code-block:: text
+
+    Groups: 139, spare cells: 2363, largest group outline 35.42 x 24.48 um
+    Tie cells: 139, with a cell in a neighbouring site: 0
+    Moved since build/sylph_rpe_100/flow/10_detail_place.def: 300 of 2363 spare cells, mean 3.18 um of those, largest 18.78 um (spare_10_30_oai0)
+    PASS spare cells
+
 Before the grid was placed, one group was checked alone (``make spares-drc``). It is placed in a
 block of ten rows with the flow's taps and padding, legalized and filled as the final stage does,
 merged to GDS and run through the kit's KLayout deck ``sky130A_mr.drc`` with the sign-off's options:
