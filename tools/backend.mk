@@ -67,3 +67,9 @@ define power_placed
 	LAYOUT=$(1) POWER_SDC=$(SDC)_func.sdc POWER_ACTIVITY=$(2) laypnr -exit flow/power_placed.tcl > $(3) 2>&1 \
 	    || { tail -20 $(3); exit 1; }
 endef
+
+# One step of the metal revision, script $(1), with its log in the layout folder
+define run_metal_step
+	METAL_OUT=$(FLOW_DIR) METAL_THREADS=$(TOOL_THREADS) laypnr -exit $(1) > $(FLOW_DIR)/$(basename $(notdir $(1))).log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/$(basename $(notdir $(1))).log; exit 1; }
+endef

@@ -80,6 +80,11 @@ define simulate_sram_gate
 poppy sim --threads 4 --build-threads 4 --seed 1 --timescale 1ns/1ps --top sram_gate_tb $(1)
 endef
 
+# Register file testbench on files $(1), its log in $(2)
+define simulate_regs
+poppy sim --threads 4 --build-threads 4 --seed 1 --timescale 1ns/1ps --top rpe_regs_tb $(1) > $(2) 2>&1
+endef
+
 # Testbench from file list $(1) with the known-clock checks bound in
 define simulate_gate_known
 poppy sim -f $(1) --top sylph_rpe_tb --seed 1 --threads 4 --build-threads 4 $(GATE_KNOWN_FILES) \
