@@ -258,7 +258,7 @@ must run while a reset is held, because the core logic clears on a clock edge.
      - Minimum length
      - Alone
    * - ``core_rst_n``
-     - 178 ns (16 ``core_clk`` cycles at 90 MHz, 18 at 100 MHz)
+     - 178 ns (17 ``core_clk`` cycles at 90 MHz, 18 at 100 MHz)
      - Every profile in the engine is lost, the registers and counters return to their reset values
        and CONTROL.run is cleared. ``stripe_credit`` and ``wear_valid`` go low at once. The ring
        node keeps forwarding and answers its own requests with status reset. The tables are kept.
@@ -505,7 +505,7 @@ on a written reason.
 In the whole sign-off of the base the testbench catches all 30 mutants drawn over all modules and 18
 of the 20 drawn in the control logic. Mutants 90 and 98 survive (run record "Mutation check").
 Mutant 90 removes the reset of the calibration mapper's marker pipe. It cannot be seen with a legal
-reset, because the pipe is 10 stages long and a core reset of at least 16 cycles shifts zeros
+reset, because the pipe is 10 stages long and a core reset of at least 17 cycles shifts zeros
 through it, so the minimum core reset length matters here too. Mutant 98 holds the search's done
 flag high on a skipped search. It cannot be seen at the ports, because buffer control copies the
 search results at the handoff 2,250 cycles after the start, when the real result has always arrived.
@@ -526,10 +526,9 @@ iterations within its 2,048-cycle stage, and the resampler keeps each point in i
 and a 32-segment FIFO. The outline was sized from the measured netlist, so the slot holds it, but
 the power is about twice the estimate, as given under Supply.
 
-The sign-off's pending list holds one row, under a key of the project's own: the testbench sets
-its core reset to 16 periods, so on the 100 MHz grade it applies 160 ns, not the 178 ns minimum.
-Every reset run passes at that length, so no check fails, but the minimum itself is not applied to
-the grade. Nothing stands in the pending list of the testbench.
+The testbench applies each reset for its minimum in ns rounded up to whole cycles of the level's
+period, which is 17 cycles (188.9 ns) of core reset at 90 MHz and 18 cycles (180 ns) at 100 MHz,
+and every reset run passes at that length. The sign-off's pending list is empty.
 
 Hand-off files
 --------------

@@ -107,7 +107,9 @@ Bench runs
        takes targets past the grid's left and bottom edges. The first table is then written back
        and case grid_top run on it.
 
-Resets are applied at their minimum lengths, 16 core cycles and one ring cycle. A run with
+Resets are applied at their minimum lengths rounded up to whole cycles of the level's period: 178 ns
+of core reset, which is 17 cycles at 90 MHz and 18 at 100 MHz, and one ring cycle. Each run prints
+the lengths that it applies. A run with
 ``+ring_ns`` moves the ring clock by less than 1% so that the two clocks drift through their
 phases.
 
@@ -123,8 +125,7 @@ Running the testbench
 
 The sign-off command runs every run of ``design.json`` in the simulator, at the first clock's
 period, and for the 100 MHz grade every run of ``designs/sylph_rpe_100.json`` at 10 ns with the same
-testbench. Note that the testbench sets its core reset to 16 periods, so at 10 ns its reset runs
-apply 160 ns, not the 178 ns minimum of the interface document. To run them yourself,
+testbench, which applies 180 ns of core reset there. To run them yourself,
 prepare the file list and the run-time copies of the kit's SRAM and clock-gate models, then give
 ``scripts/bench.py`` the built simulation:
 

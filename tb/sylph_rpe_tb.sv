@@ -13,9 +13,11 @@ module sylph_rpe_tb;
     logic core_rst_n = 1'b1;
     logic ring_rst_n = 1'b1;
 
-    // Minimum reset lengths, 16 core cycles and one ring cycle, set once the periods are known
+    // Minimum reset lengths, 178 ns and one ring cycle, applied in whole cycles once the periods are known
+    real core_reset_min_ns = 178.0;
     real core_reset_ns = 178.0;
     real ring_reset_ns = 40.0;
+    int  core_reset_cycles = 16;
 
     // The receiver takes points from the third core edge that samples core_rst_n high, and the
     // ring node answers within three ring cycles after either reset ends
@@ -1962,7 +1964,10 @@ module sylph_rpe_tb;
         if (!$value$plusargs("cases=%s", directory)) begin
             directory = "tests/cases";
         end
-        core_reset_ns = $ceil(16.0 * core_period);
+
+        // Round the core reset up to whole core cycles
+        core_reset_cycles = int'($ceil(core_reset_min_ns / core_period - 1.0e-6));
+        core_reset_ns = real'(core_reset_cycles) * core_period;
         ring_reset_ns = ring_period;
         run_seed = seed;
         run_name = $sformatf("%s/%0d", test_name, seed);
@@ -1990,6 +1995,8 @@ module sylph_rpe_tb;
         end
         note($sformatf("%0d test cases, core clock %0.3f ns, ring clock %0.2f ns", case_count, core_period,
                        ring_period));
+        note($sformatf("core reset %0.3f ns (%0d core cycles, minimum %0.1f ns), ring reset %0.2f ns (one ring cycle)",
+                       core_reset_ns, core_reset_cycles, core_reset_min_ns, ring_reset_ns));
 
         // A second test may follow in the same simulation, from its own power-up
         run_test(test_name);

@@ -201,7 +201,7 @@ in progress may be left with a leading part of its burst written.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``core_rst_n`` must stay low for at least 178 ns (16 ``core_clk`` cycles at 90 MHz). The core logic
+``core_rst_n`` must stay low for at least 178 ns (17 ``core_clk`` cycles at 90 MHz, 18 at 100 MHz). The core logic
 itself clears on the first edge of ``rst_n``. The time goes to the ring side, which must see the
 core reset and clear its side of both FIFOs before the core side leaves reset and looks at the FIFO
 pointers again. ``rpe_sync`` takes two ``ring_clk`` edges, a third when its first stage resolves
