@@ -227,9 +227,9 @@ The release record named below is the run record "Release 1.2".
        side's 160 ns.
      - serious
      - The minimum is a time, 178 ns, which is 18 cycles at 10 ns (Sylph-RPE specification, section
-       Speed grade at 100 MHz). The locked testbench computes its core reset as 16 periods, so at
-       10 ns it applies 160 ns, not the minimum. Its reset and crossing runs pass at that length,
-       and the gap stands in the sign-off's pending list.
+       Speed grade at 100 MHz). The testbench applies each reset for its minimum rounded up to whole
+       cycles, 18 cycles (180 ns) at 10 ns and 17 cycles at 90 MHz, and its reset and crossing runs
+       pass at that length.
      - ``+test=reset_core``, ``+test=reset_cdc`` (ring periods of 39.83 and 40.29 ns),
        ``+test=reset_both`` on the grade at 10 ns, in its whole sign-off
    * - G3
@@ -330,3 +330,87 @@ way (P1 to P6). The release record named below is the run record "Release 1.3".
      - ``make spares-drc`` (one group clean, the fault breaks ``npc.2``), ``make spare-cells-routed``,
        the grade's sign-off DRC
 
+
+Metal revision of the 100 MHz grade
+-----------------------------------
+
+The plan's section on the metal revision of the grade, ``sylph_rpe_100_meco``, was reviewed once in
+the same way, against the requirements and the grade as released in release 1.3 (M1 to M7). The
+release record named below is the run record "Release 1.4".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - M1
+     - Holding the error counters at 0xFFFF needs the AND of all 16 bits of each counter, about 10
+       ``nand2_1`` and 5 ``nor2_1`` a counter, since synthesis never uses a tied AOI, OAI or
+       multiplexer as a two-input gate. At two ``nand2_1`` a group the five counters need about 25
+       groups. From the centre of the register ring's spare groups, 6 lie within 250 um and the 25th
+       at 724 um. A 372 um branch adds about 70 fF to a counter flip-flop, whose ``sdfrtp_1``
+       reaches 1.0 ns of transition at 77 fF, with no room for a buffer beside it.
+     - serious
+     - Each error counter holds at 0x8000, its bit 15 blocking its own event, which takes one or
+       two cells a counter and about 15 to 30 cells in all. The patch is mapped by hand against
+       each group's mix from the flip-flops' positions in the routed grade, with at least 20% of
+       each cell type within reach left unused.
+     - spare-assignment table ``runs/sylph_rpe_100_meco-spares.csv`` with distances and loads (run
+       record "Metal-only change: patch and spare budget"), the sign-off's electrical check on
+       ``sylph_rpe_100_meco``
+   * - M2
+     - The frozen check has one ``except`` list for every item, and a register's names include the
+       nets that it drives. A spare NAND whose inputs leave its group's tie net changes that tie
+       net's met1 wires, which no register pattern matches, so the layer comparison fails on about
+       every rewired net. A pattern for an event net also exempts the register that drives it.
+     - serious
+     - Every new net takes one prefix, and the list names that prefix, the used groups' tie nets,
+       the event and bit-15 nets by their exact names, the five counters' registers and the
+       read-data register bits 0, 1 and 4, with no broader wildcard. The equivalence proof covers
+       the exempted source registers (Sylph-RPE specification, section Metal revision of the 100
+       MHz grade).
+     - the sign-off's frozen check on ``sylph_rpe_100_meco``, with every ``except`` pattern matched
+   * - M3
+     - A used spare's pin gets its first connection through an ``L1M1_PR`` via, which carries a
+       0.17 x 0.17 um li1 pad. The frozen check records a via on every layer that it spans, so
+       freezing li1 fails on about every new net, and a shape-by-shape GDS comparison sees new li1
+       shapes although the pad lies inside the pin and the li1 mask is the same.
+     - serious
+     - li1 is left out of the frozen layers. The masks are compared on the GDS as the XOR of each
+       layer's merged, flattened region against the grade's, which must show li1 and every layer
+       below mcon unchanged.
+     - GDS mask comparison against the grade (``make masks``), seen to fail on a GDS with a changed
+       base layer (``make masks-fault``)
+   * - M4
+     - The plan gave 70 fF for ``nand2_1`` at 1.0 ns of transition, where the Liberty at ss gives
+       63 fF.
+     - minor
+     - The figure is corrected. The NAND's reach of about 250 um on met3 still holds.
+     - the sign-off's electrical check on ``sylph_rpe_100_meco``
+   * - M5
+     - The plan left the spare flip-flops unused because of the clock tree, but they already hang
+       on ``core_clk`` leaves, so using one would leave the tree as it is.
+     - minor
+     - The reasons are corrected: the spare flip-flops are off the scan chains and have their reset
+       tied. The change needs no flip-flop.
+     - the frozen check's clock-tree item, the scan-shift run on the level's netlist
+   * - M6
+     - Driving RING_ERR with the testbench's malformed-packet sequence costs about 152 ring cycles a
+       packet, 398 ms for 65,536 packets. The sign-off runs each test on the netlists from several
+       start states, with a time limit for each run.
+     - minor
+     - RING_ERR is driven with header-only packets, about 2.6 ms for 32,768.
+     - the level's sign-off testbench runs on its netlist, inside the time limit
+   * - M7
+     - The plan compared the rebuilt grade with release 1.3's build, which a clean checkout does not
+       hold, so ``make signoff`` there would fail on a missing file.
+     - minor
+     - Digests of release 1.3's grade netlist, DEF sections and GDS layers are committed with the
+       script that writes them, and the rebuilt grade is compared with those before it becomes the
+       start database.
+     - ``make grade-start`` against the committed digests, seen to fail by
+       ``make grade-start-fault``, and the release run from a fresh clone in the release record

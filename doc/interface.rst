@@ -294,7 +294,10 @@ Registers
 ---------
 
 Registers are 32 bits wide in space 0. Unused bits read as zero, writes to read-only registers are
-ignored, and an address with no register gets status bad address.
+ignored, and an address with no register gets status bad address. The table gives the registers of
+the base, its timing ECO and the 100 MHz grade as released up to release 1.3. The metal revision of
+the 100 MHz grade changes ID, STATUS and the five error counters, as given in section Metal
+revision of the 100 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +397,8 @@ ignored, and an address with no register gets status bad address.
      - 0
      - request packets discarded for their length
 
-Counters are 16 bits wide, wrap, and are cleared only by a core reset.
+Counters are 16 bits wide, wrap from 0xFFFF to 0, and are cleared only by a core reset. Writes to
+them are ignored, and a ring reset leaves them as they are.
 
 Tables
 ------
@@ -440,7 +444,7 @@ running. Each reset must meet its minimum length. Both clocks must run during a 
      - Minimum length
      - Reason
    * - ``core_rst_n``
-     - 178 ns, that is 16 ``core_clk`` cycles at 90 MHz
+     - 178 ns, that is 17 ``core_clk`` cycles at 90 MHz and 18 at 100 MHz
      - the ring side must see the core reset through a two-flop synchronizer (up to three
        ``ring_clk`` edges) and clear its side of both crossing FIFOs on the next edge, 160 ns, before
        the core side leaves reset
@@ -451,6 +455,12 @@ running. Each reset must meet its minimum length. Both clocks must run during a 
 
 When both resets are asserted together each must meet its own minimum, and they may be released in
 either order.
+
+The minimum is a time. If you count a reset in clock cycles, round the minimum up to whole cycles of
+the clock's period. At 90 MHz, 178 ns is 16.02 cycles of 11.111 ns, so the core reset takes 17
+cycles (188.9 ns). At 100 MHz it is 17.8 cycles of 10 ns, so 18 cycles (180 ns). The testbench
+applies every reset in this way, for at least its minimum in ns rounded up to whole cycles of the
+level's period.
 
 A core reset alone loses every profile in the engine, returns the registers and counters to their
 reset values and clears CONTROL.run, so the engine stays stopped until the ring master sets it
@@ -485,6 +495,8 @@ Where requests meet
      - the open profile and the stages finish, no new profile opens, STATUS.busy falls when all are idle
    * - any request during a core reset
      - reply status reset
+   * - counter event in the cycle in which a read samples that counter
+     - the read returns the value before the event. The event is counted as if there were no read.
    * - request taken by the node before the node sees a core reset
      - exactly one reply, either status reset or the complete reply. A write answered with status
        reset may have written a leading part of its burst, each word at its own address.
@@ -498,3 +510,111 @@ Where requests meet
        counts in DROPPED
    * - ``wear_ready`` low
      - the record waits; the refine holds its buffer, and later profiles may be dropped as above
+
+Metal revision of the 100 MHz grade
+-----------------------------------
+
+Release 1.4 adds a metal revision of the 100 MHz grade, the level ``sylph_rpe_100_meco``. It
+changes the error counters, STATUS and ID, and nothing else. The ports, their timing, the stripe
+link, the wear stream, the ring protocol, the resets, the throughput and the latency are those of
+the grade as released. The base, its timing ECO and the grade as released keep the behaviour given
+in the sections above, and release 1.4 delivers them unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Base, timing ECO and grade as released (release 1.3 and earlier)
+     - Metal revision of the grade (release 1.4)
+   * - ID (0x000)
+     - 0x52504501
+     - 0x52504502
+   * - STATUS (0x002) bit 4
+     - reads 0
+     - count full: reads 1 while any error counter holds 0x8000
+   * - DROPPED, ORDER_ERR, INCOMPLETE, OVERRUN, RING_ERR (0x012 to 0x016)
+     - count to 0xFFFF and wrap to 0
+     - count to 0x8000 and hold there until a core reset
+   * - PROFILES, RECORDS (0x010, 0x011)
+     - count to 0xFFFF and wrap to 0
+     - count to 0xFFFF and wrap to 0
+
+Revision in ID
+~~~~~~~~~~~~~~
+
+Read ID. Its low byte gives the revision of the register behaviour, and bits 31:8 are the same in
+every revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID bits 7:0
+     - Revision
+   * - 0x01
+     - base, timing ECO and 100 MHz grade as released
+   * - 0x02
+     - metal revision of the 100 MHz grade
+
+Software that serves both revisions should read ID and take the error counters as wrapping for
+0x01 and as holding for 0x02.
+
+Error counters
+~~~~~~~~~~~~~~
+
+In the metal revision the five error counters (DROPPED, ORDER_ERR, INCOMPLETE, OVERRUN and RING_ERR)
+count up to 32,768 (0x8000) and then hold. Each counter's bit 15 blocks its own event, so a full
+counter ignores every further event until a core reset, and the other counters keep counting. A
+value of 0x8000 therefore means 32,768 or more events since the last core reset, and any lower
+value is the exact count.
+
+PROFILES and RECORDS still wrap, because you use them by taking the difference of two reads, which
+a wrap does not disturb as long as fewer than 65,536 profiles pass between the reads.
+
+STATUS bit 4 (count full) reads 1 while any of the five error counters holds 0x8000, so one read of
+STATUS tells you whether any of them has stopped counting. Since only a core reset takes a counter
+out of 0x8000, the bit stays 1 until the next core reset. Bits 3:0 of STATUS are unchanged.
+
+Only a core reset clears the counters and count full. Writes to the counters and to STATUS are
+ignored, as in every revision, and a ring reset leaves them as they are. Note that a core reset also
+stops the engine and loses every profile in it (section Resets), so CONTROL.run must be set again
+afterwards.
+
+A wrapped error counter can read low after a burst of errors and hide a fault, for example 3 after
+65,539 points dropped for column order. A counter that holds at 0x8000 cannot hide one, because
+0x8000 reads as 32,768 or more. The counters hold at 0x8000 rather than at 0xFFFF because holding at
+0xFFFF needs a detect of all 16 bits of each counter, and the spare cells within reach of the
+counters cannot build that in the metal layers alone (Sylph-RPE specification, section Metal
+revision of the 100 MHz grade). Bit 15 alone needs one or two cells a counter.
+
+Where events meet on a counter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A counter takes at most one event a cycle. These cases apply to each of the five error counters in
+the metal revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - event while the counter holds 0x7FFF
+     - counted. The counter holds 0x8000 from the next cycle, and count full reads 1 from then on.
+   * - event while the counter holds 0x8000
+     - blocked. The counter stays at 0x8000.
+   * - event in the cycle in which a read samples the counter
+     - the read returns the value before the event, as in every revision (section Where requests
+       meet). An event at 0x7FFF is still counted, so that read returns 0x7FFF and the next returns
+       0x8000. At 0x8000 the read returns 0x8000.
+   * - event that takes a counter to 0x8000 in the cycle in which a read samples STATUS
+     - if no other counter holds 0x8000, the read returns count full as 0, and the next read of
+       STATUS returns 1
+   * - events on several counters in the same cycle
+     - each counter counts or holds by its own bit 15
+   * - core reset while a counter counts or holds 0x8000
+     - the counter returns to 0 and count full to 0 when the core logic clears, on the second
+       ``core_clk`` edge after the pin falls. Reads during the reset get status reset. The counter
+       counts again from 0 once the core leaves reset.
+   * - ring reset while a counter counts or holds 0x8000
+     - the counter and count full keep their values
+   * - write to a counter or to STATUS
+     - ignored

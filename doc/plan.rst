@@ -12,7 +12,8 @@ about 36,000 cells. The refiner's multipliers and the resampler's segment FIFO t
 difference, as the section Units explains. What is seen at its ports and
 registers is specified in the interface document (Sylph-RPE interface), which you need to drive the
 block. This document describes how the engine works inside, with its floorplan, clocks and budgets.
-A faster grade of the same block, ``sylph_rpe_100`` at 100 MHz, is described at the end.
+A faster grade of the same block, ``sylph_rpe_100`` at 100 MHz, and its metal revision
+``sylph_rpe_100_meco`` are described at the end.
 
 Data flow
 ---------
@@ -409,8 +410,10 @@ The 100 MHz grade ``sylph_rpe_100`` is the same block with a faster core clock, 
 faster line rate. It has the base's function, die, pin table, met5 straps and supply pins, so its
 abstract equals the base's and the chip can take either grade in the same slot without a floorplan
 change. Its constraints, its layout and its views differ, and since release 1.3 it has clock gates
-and spare cells of its own (section Power recovery and spare cells in the 100 MHz grade). The line stays at 2,250 cycles, and the grade
-is specified at that line only, because the testbench and the latency figure are for that line.
+and spare cells of its own (section Power recovery and spare cells in the 100 MHz grade). Release
+1.4 adds a metal revision of the grade with a change in its error counters (section Metal revision
+of the 100 MHz grade). The line stays at 2,250 cycles, and the grade is specified at that line only,
+because the testbench and the latency figure are for that line.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +435,7 @@ is specified at that line only, because the testbench and the latency figure are
      - 1.5 ns (1.0 ns after the timing ECO)
    * - Core reset minimum
      - 178 ns, 18 cycles
-     - 178 ns, 16 cycles
+     - 178 ns, 17 cycles
    * - Power on the workload
      - 122.7 mW (172.2 mW in release 1.2)
      - 159.3 mW
@@ -449,7 +452,8 @@ and ``wear_ready`` keeps 4.67 ns. The port registers stay within 300 ps of the m
 
 The core reset minimum is a time because the ring side sets it (section Clocks, resets and modes):
 three ``ring_clk`` edges to see the reset and one more to clear, 160 ns, which the minimum covers
-with margin at either core period.
+with margin at either core period. In cycles it is rounded up, to 17 cycles of 11.111 ns and 18 of
+10 ns (Sylph-RPE interface, section Resets).
 
 Synthesis at 10 ns meets the grade with the base's floorplan and placement settings, so the grade
 adds no register stage and keeps the base's latency. The run records "Speed grade: first
@@ -541,3 +545,235 @@ power: breakdown of release 1.2" and "Release 1.3" split them by unit and SRAM p
 
 The grade also holds spare-cell groups for a metal-only change after its base layers are released.
 Their mix and positions are in section Floorplan.
+
+Metal revision of the 100 MHz grade
+-----------------------------------
+
+The grade's base layers were released with release 1.3. Release 1.4 adds a change of function that
+the chip's software needs, and the grade takes it in its metal layers alone, on the spare cells that
+release 1.3 placed (section Floorplan, Spare cells of the 100 MHz grade). The change is a level of
+its own, ``sylph_rpe_100_meco``, built on the grade's routed database. The base, its timing ECO and
+the grade stay buildable and byte-identical to release 1.3.
+
+The level is built as an ECO is. The grade's RTL and scripts stay as they are. The RTL change and
+the testbench change are patches in ``eco/`` that make applies to copies in the level's build
+folder, and the level's design file names those copies. The level has its own sign-off
+configuration, which includes the grade's locked limits unchanged and adds a ``[frozen]`` table and
+the level's own targets.
+
+Change of function
+~~~~~~~~~~~~~~~~~~
+
+The five error counters (DROPPED, ORDER_ERR, INCOMPLETE, OVERRUN and RING_ERR) count to 32,768
+(0x8000) and hold there until a core reset, because each counter's bit 15 blocks its own event.
+PROFILES and RECORDS still wrap, because software takes their differences. STATUS bit 4 (count
+full) reads 1 while any of the five holds 0x8000. ID reads 0x52504502, and its low byte gives the
+revision. Everything else is as in release 1.3, including the resets, the ring protocol, the order
+of a read against an event in the same cycle, the throughput and the latency. The interface
+document gives the register behaviour and every case in which events meet on a counter (Sylph-RPE
+interface, section Metal revision of the 100 MHz grade).
+
+A wrapped error counter can read low after a burst and hide a fault, while a count that holds at
+0x8000 reads as 32,768 or more. Holding at 0xFFFF was rejected because it does not fit the spare
+cells (Design review, section Metal revision of the 100 MHz grade, row M1). It needs the AND of all
+16 bits of each counter, which the groups' two-input gates build from about 10 ``nand2_1`` and 5
+``nor2_1`` a counter. At two ``nand2_1`` a group the five counters would take about 25 groups. From
+the centre of the register ring's spare groups, 6 groups lie within 250 um and the 25th at 724 um. A
+372 um branch adds about 70 fF to a counter flip-flop, whose ``sdfrtp_1`` reaches 1.0 ns of
+transition at 77 fF, and a metal-only change cannot place a buffer beside it. Bit 15 alone takes one
+or two cells a counter.
+
+Patch on the spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counters are plain 16-bit incrementers without an enable, in the register file near the ring
+node. Gating a counter's event with its bit 15 takes one or two cells (a ``mux2_1`` with one data
+input tied low, or an ``inv_2`` and an ``and2_1``), so the five take 5 to 10. STATUS bit 4 takes the
+OR of the five bits 15 into its read-data bit, and the ID changes its read-data bits 0 and 1. Each
+read-data bit needs its register's address decode, which may exist as a net or may cost a few
+cells. The patch is therefore about 15 to 30 cells in two to four groups.
+
+Transition sets the reach of each spare cell. At ss, 1.60 V and 100 C the Liberty gives 1.0 ns of
+output transition at these loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Load at 1.0 ns
+   * - ``nand2_1``
+     - 63 fF
+   * - ``nor2_1``
+     - 34 fF
+   * - ``a21oi_1``
+     - 29 fF
+   * - ``buf_2``
+     - 131 fF
+   * - ``sdfrtp_1`` (counter flip-flop)
+     - 77 fF
+
+At max RC met2 takes about 0.15 fF/um and met3 about 0.22 fF/um. With two or three pin loads a NAND
+output therefore reaches about 250 um, and a NOR, AOI or OAI output about 100 um. The patch is
+mapped by hand against each group's mix, onto the groups nearest the counters and the read-data
+registers, because synthesis does not use a tied AOI, OAI or multiplexer. The outputs of
+``nor2_1``, ``a21oi_1`` and ``o21ai_1`` stay inside their group, and a net longer than its driver's
+reach is driven through the group's ``buf_2`` or ``buf_8``. At least 20% of each cell type within
+reach is left unused for a later change. The added load on each counter's bit 15 and on each event
+net is timed as well.
+
+Before any edit the positions of the five counters' flip-flops and of the read-data registers are
+read from the routed grade, and the assignment is laid out with its distances and loads (run record
+"Metal-only change: patch and spare budget"). The mapping script names each spare cell used, its new
+function and its pin connections, writes the database edits, and writes the generated table
+``runs/sylph_rpe_100_meco-spares.csv`` (group, cell, function, nets, distance and load).
+
+Metal-only rules
+~~~~~~~~~~~~~~~~
+
+* No cell is added, removed, resized or moved, spare or not. Hold and transition are met by the
+  choice and wiring of spares, never by inserting or sizing cells in repair.
+* An antenna violation is fixed by a change of layer near the gate, never by a diode, because a
+  diode is a new cell.
+* No spare flip-flop is used. The spare flip-flops are off the scan chains and have their reset
+  tied, so one would add a register that scan cannot reach and a reset branch. The change needs
+  none.
+* Every input of a used spare cell is on a real net or on its group's tie cell. A cell whose
+  function the patch takes over keeps its inputs connected and its output open.
+* Only the changed nets are routed. Every other net is held, because the router would otherwise
+  move neighbouring wires.
+
+The masks change only from mcon upwards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks
+     - In the metal revision
+   * - every mask below mcon, li1 included
+     - as released
+   * - mcon, met1, via, met2, via2, met3
+     - may change
+   * - via3, met4
+     - may change, but the routing aims to leave them as released
+   * - via4, met5
+     - as released
+
+The run record "Metal-only change: routing and sign-off" lists the masks that changed and why.
+
+Frozen check
+~~~~~~~~~~~~
+
+The ``[frozen]`` table starts from the rebuilt grade's routed database. It keeps ports, clock tree,
+logic, base layers, pins, pin order and outline, and freezes the layers met1 to met5, so that every
+net outside the change keeps its wires. Its one ``except`` list applies to every item, and a
+register's names include the nets that it drives. Every new net therefore takes one prefix, and the
+list names that prefix, the tie nets of the used groups, the event and bit-15 nets by their exact
+names, the five counters' registers and the read-data register bits 0, 1 and 4, each with its
+reason. No broader wildcard is used, and every pattern must match. An entry for an event net also
+takes the register that drives it out of the logic comparison, so the equivalence proof covers
+those registers.
+
+li1 is left out of the frozen layers. Each new connection to a cell pin lands through an
+``L1M1_PR`` via whose 0.17 x 0.17 um li1 pad lies inside the pin, so the database sees new li1
+shapes although the li1 mask is the same. The masks are compared on the GDS instead, as the XOR of
+each layer's merged, flattened region against the grade's. The comparison must show li1 and every
+layer below mcon unchanged, and it lists the layers that changed.
+
+Flow
+~~~~
+
+1. The Makefile rebuilds the grade from committed files and compares its netlist, DEF sections and
+   GDS layers with digests of release 1.3's grade, which are committed with the script that wrote
+   them (``make grade-start``). The rebuilt grade is the start database, so a clean checkout can
+   build the level.
+2. The patched RTL is synthesized with the grade's settings, as the reference for equivalence.
+3. The mapping script edits the database and writes the spare table.
+4. The changed nets are routed with every other net held, and antennas are repaired by layer.
+5. The level is signed off, its hand-off views (GDS, LEF, Liberty, netlist, SPEF and standalone
+   SDC) are written and read back within 10 ps at ss and ff in both modes, and its GDS masks are
+   compared with the grade's (``make masks``).
+
+A list of every spare cell and net that the change touched gives setup, hold and transition before
+and after, as the timing ECO's list does.
+
+Verification
+~~~~~~~~~~~~
+
+The top-level testbench, with its change as a patch in ``eco/``, runs on the patched RTL and on the
+level's netlist. It shows ORDER_ERR and RING_ERR reaching 0x8000 and holding under further events,
+STATUS bit 4 rising with the first of them, and the new ID. RING_ERR is driven with header-only
+request packets, a header and an idle slot each, so 32,768 of them take about 2.6 ms and a run on
+the netlist stays inside the sign-off's time limit for one run. The register file's own testbench
+drives each event input directly on the patched RTL. It shows all five error counters holding at
+0x8000, PROFILES and RECORDS wrapping, an event in the cycle that reaches 0x8000, and a core reset
+in mid-count. The mutants of the changed module run against both testbenches.
+
+The sign-off's equivalence proof holds the database to the patched RTL, and its frozen check holds
+it to the start database. The project's own checks run on the level as on the grade, and each is
+seen to fail once on a bad input: the GDS mask comparison (on a GDS with a changed base layer), the
+routed check (hold share, tree slew, port registers, no pin over 1.0 ns, no endpoint under 60 ps of
+hold), the pins against the pin table, the abstract against the grade's, the supply join, the scan
+shift through every chain of the level's netlist, the four-state and gate-known checks, and the
+read-back of the views.
+
+Targets of the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level keeps the grade's locked limits unchanged and adds targets of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Set by
+   * - Setup at ss, 1.60 V, 100 C, every mode
+     - met at 10.0 ns with 0.33 ns of uncertainty
+     - grade's limits
+   * - Hold at ss and at ff, 1.95 V, -40 C
+     - met with 60 ps of uncertainty
+     - grade's limits
+   * - Maximum transition
+     - 1.0 ns
+     - grade's limits
+   * - Port budgets
+     - the grade's in ns: 7.222 ns for the stripe link, 5.0 ns for the wear stream, 20 ns for the
+       ring and for every port in ``shift``
+     - grade's limits
+   * - Static IR drop
+     - within 3% of each rail
+     - grade's limits
+   * - Signal routing
+     - met1 to met4
+     - grade's limits
+   * - Standard cells
+     - at most 72,000
+     - grade's limits
+   * - Power on the workload
+     - at most 146 mW
+     - grade's limits
+   * - Throughput
+     - at least 44,000 profiles/s, at 2,250 cycles a profile
+     - grade's limits
+   * - Latency, last stripe point to last wear word
+     - at most 4,750 cycles
+     - grade's limits
+   * - Die
+     - the grade's, 3,247 x 2,172 um
+     - grade's limits
+   * - Frozen against the rebuilt grade
+     - ports, clock tree, logic, base layers, pins, pin order and outline kept, layers met1 to met5
+       without li1, only the listed exceptions
+     - level's own
+   * - Hold buffers
+     - under 8% of cell area
+     - level's own
+   * - Port registers
+     - within 300 ps of their clock's mean arrival
+     - level's own
+   * - Abstract
+     - equal to the grade's
+     - level's own
+   * - GDS masks below mcon
+     - equal to the grade's
+     - level's own
