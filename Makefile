@@ -10,21 +10,24 @@ TOP := sylph_rpe
 # Level: the base, or a speed grade with its own design file, constraints and
 # build folder (make LEVEL=sylph_rpe_100)
 LEVEL ?= $(TOP)
+GRADE := sylph_rpe_100
+METAL := sylph_rpe_100_meco
 ifeq ($(LEVEL),$(TOP))
 DESIGN := design.json
 BUILD := build
 else
 DESIGN := designs/$(LEVEL).json
 BUILD := build/$(LEVEL)
-export LEVEL_SETTINGS := flow/$(LEVEL).tcl
+# The grade's metal revision keeps the grade's settings and constraints.
+GRADE_OF_LEVEL := $(if $(filter $(METAL),$(LEVEL)),$(GRADE),$(LEVEL))
+export LEVEL_SETTINGS := flow/$(GRADE_OF_LEVEL).tcl
 # A grade meets the qualification's hold and transition targets in its own
 # closure, so its routed check holds it to them as the ECO's does.
 export ROUTED_TARGETS := eco
 endif
 export BENCH_DESIGN := $(DESIGN)
 export BENCH_OUT := $(BUILD)/bench
-SDC := constraints/$(LEVEL)
-GRADE := sylph_rpe_100
+SDC := constraints/$(if $(GRADE_OF_LEVEL),$(GRADE_OF_LEVEL),$(LEVEL))
 
 # Kit views
 PDK_ROOT ?= /opt/pdk
@@ -41,6 +44,7 @@ KIT_SRAM_LEF := $(KIT_REF)/sky130_sram_macros/lef/$(SRAM).lef
 
 # Sources, as the design file lists them
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
 # A grade may add layout constraints of its own
 FLOW_SDC := $(strip $(SDC)_func.sdc constraints/$(TOP)_flow.sdc \
     $(filter-out constraints/$(TOP)_flow.sdc,$(wildcard $(SDC)_flow.sdc)))
@@ -57,6 +61,10 @@ SRAM_LEF := $(KIT_DIR)/$(SRAM).lef
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 LAST_STAGE := 10_detail_place
+# The metal revision has no placement of its own: its checks read the routed layout.
+ifeq ($(LEVEL),$(METAL))
+LAST_STAGE := 15_finish
+endif
 PLACED_DEF := $(FLOW_DIR)/$(LAST_STAGE).def
 
 export PDK_ROOT PLATFORM_DIR TECH_LEF KIT_TECH_LEF CELL_LEF SLOW_LIB SRAM_LIB SRAM_LEF KIT_SRAM_LIB FLOW_SDC
@@ -66,13 +74,18 @@ export NETLIST := $(SYNTH_NETLIST)
 include tools/tools.mk
 include tools/backend.mk
 
-.PHONY: unit-cells scan-shift-eco check-pins pins-fault
+# The metal revision's reference netlist takes the grade's synthesis settings.
+ifeq ($(LEVEL),$(METAL))
+SYNTH_LEVEL_SCRIPT := tools/synth_$(GRADE).tcl
+endif
+
+.PHONY: unit-cells scan-shift-eco check-pins pins-fault metal-spares metal-budget metal-touched early-synth signoff-meco
 .PHONY: all synth floorplan outline place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault picture ci-flow tool-versions \
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     route views check-routed check-routed-fault groups scan-shift scan-shift-fault routed-picture signoff-route signoff \
     eco eco-cells check-eco check-eco-fault signoff-eco read-views read-views-fault supply-join supply-join-fault \
     groups-placed groups-base grade compare-release compare-abstract compare-abstract-fault read-views-level signoff-grade ci-grade \
-    ci-grade-bench ci-grade-mutants \
+    ci-grade-bench ci-grade-mutants ci-meco-bench ci-meco-mutants regs-bench regs-bench-fault regs-mutants regs-mutants-top \
     sram-gate sram-gate-fault check-gate-known check-gate-known-fault power-breakdown power-breakdown-fault \
     spare-cells spare-cells-routed spares-drc spares-picture power-placed \
     clean FORCE
@@ -110,6 +123,16 @@ $(BUILD)/rtl/%.sv: rtl/%.sv rtl/grade/%.patch
 	mkdir -p $(@D)
 	patch --quiet --output=- $< rtl/grade/$*.patch > $@
 
+# The metal revision's copy, with its functional change applied
+$(BUILD)/rtl/%.sv: rtl/%.sv eco/%.patch
+	mkdir -p $(@D)
+	patch --quiet --output=- $< eco/$*.patch > $@
+
+# The metal revision's testbench copy, with its test change applied
+$(BUILD)/tb/%.sv: tb/%.sv eco/%.patch
+	mkdir -p $(@D)
+	patch --quiet --output=- $< eco/$*.patch > $@
+
 # Synthesis
 $(STAMPS)/synth: $(RTL) $(FLOW_SDC) tools/synth.tcl $(SYNTH_LEVEL_SCRIPT) tools/tools.mk $(SRAM_LIB) $(SRAM_LEF) FORCE
 	$(refresh)
@@ -137,6 +160,7 @@ $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1)
 	$$(call run_stage,$(1))
 endef
 
+ifneq ($(LEVEL),$(METAL))
 $(eval $(call stage_rules,1_floorplan,$(SYNTH_NETLIST)))
 $(eval $(call stage_rules,2_pins,$(FLOW_DIR)/1_floorplan.odb flow/pins.csv))
 $(eval $(call stage_rules,3_taps,$(FLOW_DIR)/2_pins.odb))
@@ -147,6 +171,7 @@ $(eval $(call stage_rules,7_scan_stitch,$(FLOW_DIR)/6_place_initial.odb))
 $(eval $(call stage_rules,8_place,$(FLOW_DIR)/7_scan_stitch.odb flow/spares.tcl))
 $(eval $(call stage_rules,9_repair,$(FLOW_DIR)/8_place.odb))
 $(eval $(call stage_rules,10_detail_place,$(FLOW_DIR)/9_repair.odb))
+endif
 
 floorplan: $(FLOW_DIR)/5_scan_swap.odb
 
@@ -162,11 +187,57 @@ $(PLACED_DEF): $(FLOW_DIR)/$(LAST_STAGE).odb ;
 # Back end: clock trees to the final database
 BACKEND_COMMON := flow/corners.tcl flow/report.tcl
 
+ifneq ($(LEVEL),$(METAL))
 $(eval $(call stage_rules,11_cts,$(FLOW_DIR)/10_detail_place.odb $(BACKEND_COMMON)))
 $(eval $(call stage_rules,12_cts_repair,$(FLOW_DIR)/11_cts.odb $(BACKEND_COMMON)))
 $(eval $(call stage_rules,13_global_route,$(FLOW_DIR)/12_cts_repair.odb $(BACKEND_COMMON)))
 $(eval $(call stage_rules,14_detail_route,$(FLOW_DIR)/13_global_route.odb $(BACKEND_COMMON)))
 $(eval $(call stage_rules,15_finish,$(FLOW_DIR)/14_detail_route.odb $(BACKEND_COMMON) flow/write_views.tcl))
+else
+
+# Metal revision
+# Its layout is the grade's routed database, rebuilt by make and compared with
+# release 1.3's digests, with the spare cells connected and only the changed
+# nets routed. Each step is a stage of its own.
+GRADE_BUILD := build/$(GRADE)
+METAL_START := $(GRADE_BUILD)/flow/15_finish.odb
+export METAL_START
+
+$(STAMPS)/metal_edit: $(GRADE_BUILD)/grade-start.pass $(METAL_START) eco/metal_patch.tcl eco/metal_edit.tcl FORCE
+	$(refresh)
+
+$(FLOW_DIR)/metal_edit.def: $(STAMPS)/metal_edit
+	mkdir -p $(FLOW_DIR)
+	@echo "Spare cells connected on $(METAL_START)"
+	$(call run_metal_step,eco/metal_edit.tcl)
+	grep -E "^(Spare|Changed)" $(FLOW_DIR)/metal_edit.log
+
+$(FLOW_DIR)/changed_nets.txt: $(FLOW_DIR)/metal_edit.def ;
+
+$(STAMPS)/metal_route: $(FLOW_DIR)/metal_edit.def $(FLOW_DIR)/changed_nets.txt eco/metal_route.tcl FORCE
+	$(refresh)
+
+$(FLOW_DIR)/metal_route.def: $(STAMPS)/metal_route
+	@echo "Routing the changed nets"
+	$(call run_metal_step,eco/metal_route.tcl)
+	grep -E "^(Held|Router)" $(FLOW_DIR)/metal_route.log
+
+$(FLOW_DIR)/metal_splice.def: $(FLOW_DIR)/metal_edit.def $(FLOW_DIR)/metal_route.def eco/metal_splice.py
+	python3 eco/metal_splice.py $(FLOW_DIR)/metal_edit.def $(FLOW_DIR)/metal_route.def $(FLOW_DIR)/changed_nets.txt $@
+
+$(FLOW_DIR)/metal_splice.odb: $(FLOW_DIR)/metal_splice.def eco/metal_load.tcl
+	$(call run_metal_step,eco/metal_load.tcl)
+
+$(STAMPS)/15_finish: $(FLOW_DIR)/metal_splice.odb eco/metal_finish.tcl $(FLOW_COMMON) $(BACKEND_COMMON) \
+    flow/write_views.tcl FORCE
+	$(refresh)
+
+$(FLOW_DIR)/15_finish.odb: $(STAMPS)/15_finish
+	@echo "Final database of the metal revision"
+	$(call run_metal_step,eco/metal_finish.tcl)
+	grep -E "^(Nets over|setup_wns|hold_wns|slew_over)" $(FLOW_DIR)/metal_finish.log
+
+endif
 
 ROUTED := $(FLOW_DIR)/15_finish.odb
 ROUTED_DEF := $(FLOW_DIR)/15_finish.def
@@ -439,14 +510,14 @@ model-tests:
 	@for test in model/test_*.py; do echo "Model test $$test"; python3 $$test || exit 1; done
 
 # Testbench and its coverage through the sign-off command, and its mutation check
-bench: $(RTL)
+bench: $(RTL) $(BENCH_FILES)
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage --out $(BUILD)/signoff_bench
 
-mutants: $(RTL)
+mutants: $(RTL) $(BENCH_FILES)
 	signoff run signoff/$(LEVEL).toml --only mutants --out $(BUILD)/signoff_mutants
 
 # Own simulations: every run, the four-state check and the clock-gate check in blanking
-bench-prepare: $(RTL)
+bench-prepare: $(RTL) $(BENCH_FILES)
 	python3 scripts/bench.py prepare
 
 bench-sim: bench-prepare
@@ -460,7 +531,7 @@ check-gate-idle: bench-prepare
 
 # Checks of the grade's own clock gates, which run in the grade's build folder
 ifneq ($(LEVEL),$(GRADE))
-sram-gate sram-gate-fault check-gate-known check-gate-known-fault spare-cells spare-cells-routed spares-drc spares-picture:
+sram-gate sram-gate-fault spare-cells spare-cells-routed spares-drc spares-picture:
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) $@
 else
 
@@ -551,6 +622,14 @@ sram-gate-fault: bench-prepare
 	grep -E "^sram_gate: errors in clk0 edges [1-9][0-9]*, clk1 edges [1-9]" $(SRAM_GATE_FAULT_DIR)/sram_gate.log
 	grep "^SRAM GATE FAIL" $(SRAM_GATE_FAULT_DIR)/sram_gate.log
 
+endif
+
+# The grade and its metal revision check the clock gates of their own RTL
+ifeq ($(filter $(LEVEL),$(GRADE) $(METAL)),)
+check-gate-known check-gate-known-fault:
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) $@
+else
+
 # Known gate enables and SRAM clocks from the first edge after a core reset, and
 # no SRAM write during one, checked inside the grade in four states
 GATE_KNOWN_FILES := $(addprefix tests/gate_known/,rpe_gate_known_pkg.sv rpe_gate_known_check.sv \
@@ -602,8 +681,47 @@ check-gate-known-fault: bench-prepare
 
 endif
 
+# The metal revision's register file alone, driven at its event inputs, with
+# its mutants against that testbench and against the top-level one
+REGS_BENCH_DIR := $(BUILD)/regs_bench
+REGS_RTL := $(BUILD)/rtl/rpe_pkg.sv $(BUILD)/rtl/rpe_regs.sv eco/rpe_regs_unit.sv
+REGS_SEEDS := 1 2
+
+ifneq ($(LEVEL),$(METAL))
+regs-bench regs-bench-fault regs-mutants regs-mutants-top:
+	$(MAKE) --no-print-directory LEVEL=$(METAL) $@
+else
+
+regs-bench: $(REGS_RTL) eco/rpe_regs_tb.sv
+	mkdir -p $(REGS_BENCH_DIR)
+	for seed in $(REGS_SEEDS); do \
+	    $(call simulate_regs,$(REGS_RTL) eco/rpe_regs_tb.sv +seed=$$seed,$(REGS_BENCH_DIR)/seed$$seed.log); \
+	    grep -E "^(\[regs|ERROR|BENCH)" $(REGS_BENCH_DIR)/seed$$seed.log; \
+	    test "$$(grep -E '^BENCH (PASS|FAIL)' $(REGS_BENCH_DIR)/seed$$seed.log | tail -1)" = "BENCH PASS"; \
+	done
+
+# Show that the testbench fails on the released register file, which reads the
+# old ID and wraps its error counters
+regs-bench-fault: rtl/rpe_pkg.sv rtl/rpe_regs.sv eco/rpe_regs_unit.sv eco/rpe_regs_tb.sv
+	mkdir -p $(REGS_BENCH_DIR)
+	$(call simulate_regs,rtl/rpe_pkg.sv rtl/rpe_regs.sv eco/rpe_regs_unit.sv eco/rpe_regs_tb.sv +seed=1,$(REGS_BENCH_DIR)/fault.log) || true
+	grep -m1 "after power-up: ID reads 52504501, expected 52504502" $(REGS_BENCH_DIR)/fault.log
+	grep -m1 "STATUS with DROPPED at 0x8000 reads 00000000, expected 00000010" $(REGS_BENCH_DIR)/fault.log
+	grep -m1 -E "with DROPPED held: DROPPED reads 0000[0-9a-f]{4}, expected 8000" $(REGS_BENCH_DIR)/fault.log
+	test "$$(grep -E '^BENCH (PASS|FAIL)' $(REGS_BENCH_DIR)/fault.log | tail -1)" = "BENCH FAIL"
+
+# The register file as its own top, and the top with every other unit kept
+regs-mutants: $(REGS_RTL) eco/rpe_regs_tb.sv eco/rpe_regs.json
+	signoff run signoff/rpe_regs.toml --only mutants --out $(BUILD)/signoff_regs_mutants
+
+regs-mutants-top: $(RTL) $(BENCH_FILES)
+	signoff run signoff/rpe_regs_top.toml --only mutants --out $(BUILD)/signoff_regs_top_mutants
+
+endif
+
 # Everything that CI runs, each step counted
-CI_STEPS := model-tests bench four-state check-gate-idle mutants ci-flow ci-grade-bench ci-grade-mutants ci-grade
+CI_STEPS := model-tests bench four-state check-gate-idle mutants ci-flow ci-grade-bench ci-grade-mutants ci-grade \
+    ci-meco-bench ci-meco-mutants
 
 # The grade has RTL of its own, so CI runs the locked testbench, coverage and
 # mutants on it too, with the checks of its clock gates, and takes its flow to
@@ -617,6 +735,14 @@ ci-grade-mutants:
 
 ci-grade:
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) place equivalence early check-floorplan spare-cells
+
+# The metal revision runs its patched testbench on its patched RTL, the
+# register file's own testbench, and the mutants of the register file.
+ci-meco-bench:
+	$(MAKE) --no-print-directory LEVEL=$(METAL) bench four-state regs-bench regs-bench-fault
+
+ci-meco-mutants:
+	$(MAKE) --no-print-directory LEVEL=$(METAL) regs-mutants regs-mutants-top
 
 ci:
 	@passed=0; failed=0; \
@@ -855,7 +981,8 @@ power-placed: $(FLOW_DIR)/$(LAST_STAGE).odb flow/power_placed.tcl
 # Speed grade
 # Its abstract must equal the base's in outline, pins and supply pins, so that
 # the chip takes either grade in the same slot.
-BASE_LEF := $(BASE_BUILD)/views/$(TOP).lef
+# The metal revision's abstract must equal the grade's.
+BASE_LEF := $(if $(filter $(LEVEL),$(METAL)),build/$(GRADE),$(BASE_BUILD))/views/$(TOP).lef
 
 $(BUILD)/abstract.pass: $(VIEWS_DIR)/$(TOP).lef $(BASE_LEF) scripts/compare_abstract.py
 	python3 scripts/compare_abstract.py $(BASE_LEF) $(VIEWS_DIR)/$(TOP).lef > $(BUILD)/abstract.log 2>&1 \
@@ -892,6 +1019,153 @@ RELEASE := 7bb3d15
 compare-release:
 	test -d "$(RELEASE_BUILD)" || { echo "give RELEASE_BUILD, the build folder of release $(RELEASE)"; exit 1; }
 	python3 scripts/compare_release.py $(RELEASE_BUILD) $(BUILD) --release $(RELEASE)
+
+# Metal revision: start database and masks
+# The grade rebuilt from this checkout is the metal revision's start database.
+# It must equal release 1.3's grade, whose build a clean checkout does not
+# hold, so it is compared with committed digests of that build's netlists,
+# routed DEF sections and GDS layers.
+.PHONY: grade-digests grade-start grade-start-fault masks masks-fault
+
+GRADE_DIGESTS := eco/$(GRADE)_release13.digests
+GRADE_RELEASE := 87c8310
+START_PASS := build/$(GRADE)/grade-start.pass
+
+# Write the digests from release 1.3's build: make grade-digests GRADE_RELEASE_BUILD=DIR
+grade-digests: scripts/grade_digests.py
+	test -d "$(GRADE_RELEASE_BUILD)" || { echo "give GRADE_RELEASE_BUILD, the $(GRADE) build folder of release 1.3"; exit 1; }
+	python3 scripts/grade_digests.py write $(GRADE_RELEASE_BUILD) $(GRADE_DIGESTS) \
+	    --comment "make grade-digests on the $(GRADE) build folder of release 1.3 ($(GRADE_RELEASE))"
+
+# Masks of GDS $(2) against GDS $(1), into log $(3)
+MASK_LAYERS := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+
+define compare_masks
+	python3 scripts/compare_masks.py $(1) $(2) --layers $(MASK_LAYERS) --threads 4 > $(3) 2>&1
+endef
+
+ifeq ($(LEVEL),$(GRADE))
+
+$(START_PASS): $(SYNTH_NETLIST) $(ROUTED) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds $(GRADE_DIGESTS) \
+    scripts/grade_digests.py
+	rm -f $@
+	python3 scripts/grade_digests.py compare $(BUILD) $(GRADE_DIGESTS) | tee $(BUILD)/grade-start.log
+	touch $@
+
+grade-start: $(START_PASS)
+
+# Show that the comparison fails on a copy with one cell moved in the DEF, a
+# poly rectangle added to the GDS and the hand-off netlist missing
+START_FAULT_DIR := $(BUILD)/grade-start-fault
+
+grade-start-fault: $(SYNTH_NETLIST) $(ROUTED) $(VIEWS_DIR)/$(TOP).gds $(GRADE_DIGESTS) scripts/grade_digests.py \
+    eco/fault_move.py tests/masks/add_shapes.py
+	rm -rf $(START_FAULT_DIR) && mkdir -p $(START_FAULT_DIR)/synth $(START_FAULT_DIR)/flow $(START_FAULT_DIR)/views
+	ln -s $(abspath $(SYNTH_NETLIST)) $(START_FAULT_DIR)/synth/
+	python3 eco/fault_move.py $(ROUTED_DEF) $(START_FAULT_DIR)/flow/15_finish.def
+	python3 tests/masks/add_shapes.py $(VIEWS_DIR)/$(TOP).gds $(START_FAULT_DIR)/views/$(TOP).gds 66/20:2,2,3,3
+	! python3 scripts/grade_digests.py compare $(START_FAULT_DIR) $(GRADE_DIGESTS) > $(START_FAULT_DIR)/compare.log 2>&1
+	grep "^FAIL read netlist views/$(TOP).v" $(START_FAULT_DIR)/compare.log
+	grep "^FAIL def flow/15_finish.def COMPONENTS: different" $(START_FAULT_DIR)/compare.log
+	grep "^FAIL gds views/$(TOP).gds 66/20: different" $(START_FAULT_DIR)/compare.log
+	test $$(grep -c "^FAIL" $(START_FAULT_DIR)/compare.log) -eq 5
+	grep "^FAIL start database" $(START_FAULT_DIR)/compare.log
+	rm -f $(START_FAULT_DIR)/flow/15_finish.def $(START_FAULT_DIR)/views/$(TOP).gds
+
+# Show that the mask comparison fails on the grade's GDS with a poly rectangle
+# added, lists a met3 rectangle as a change that a metal revision may make, and
+# fails on a missing file
+MASKS_FAULT_DIR := build/$(METAL)/masks-fault
+
+masks-fault: $(VIEWS_DIR)/$(TOP).gds scripts/compare_masks.py tests/masks/add_shapes.py
+	rm -rf $(MASKS_FAULT_DIR) && mkdir -p $(MASKS_FAULT_DIR)
+	python3 tests/masks/add_shapes.py $< $(MASKS_FAULT_DIR)/$(TOP).gds 66/20:2,2,3,3 70/20:2,5,3,6
+	! $(call compare_masks,$<,$(MASKS_FAULT_DIR)/$(TOP).gds,$(MASKS_FAULT_DIR)/masks.log)
+	grep "^FAIL 66/20 poly.drawing: changed, XOR 1.0000 um2 in 1 polygons" $(MASKS_FAULT_DIR)/masks.log
+	grep "^PASS 70/20 met3.drawing: changed, XOR 1.0000 um2 in 1 polygons" $(MASKS_FAULT_DIR)/masks.log
+	test $$(grep -c "^FAIL" $(MASKS_FAULT_DIR)/masks.log) -eq 2
+	grep "^FAIL masks: 1 layers" $(MASKS_FAULT_DIR)/masks.log
+	! $(call compare_masks,$<,$(MASKS_FAULT_DIR)/missing.gds,$(MASKS_FAULT_DIR)/missing.log)
+	grep "^FAIL read: .*/missing.gds: no such file" $(MASKS_FAULT_DIR)/missing.log
+	rm -f $(MASKS_FAULT_DIR)/$(TOP).gds
+
+else
+grade-start grade-start-fault masks-fault:
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) $@
+endif
+
+# The metal revision's masks against the grade's
+ifeq ($(LEVEL),$(METAL))
+
+$(START_PASS): FORCE
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) grade-start
+
+$(BUILD)/masks.pass: $(VIEWS_DIR)/$(TOP).gds $(START_PASS) scripts/compare_masks.py
+	rm -f $@
+	@echo "Masks of $(VIEWS_DIR)/$(TOP).gds against build/$(GRADE)/views/$(TOP).gds"
+	$(call compare_masks,build/$(GRADE)/views/$(TOP).gds,$(VIEWS_DIR)/$(TOP).gds,$(BUILD)/masks.log) \
+	    || { cat $(BUILD)/masks.log; exit 1; }
+	grep -E "^(FAIL|PASS masks|Changed|    )" $(BUILD)/masks.log
+	touch $@
+
+masks: $(BUILD)/masks.pass
+
+else
+masks:
+	$(MAKE) --no-print-directory LEVEL=$(METAL) masks
+endif
+
+# Metal revision: spare table, touched list and whole sign-off
+ifeq ($(LEVEL),$(METAL))
+
+# Used spare cells with their functions, nets, distances and loads at ss
+runs/$(METAL)-spares.csv: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef eco/metal_patch.tcl eco/metal_spares.py
+	python3 eco/metal_spares.py table eco/metal_patch.tcl $(ROUTED_DEF) $(VIEWS_DIR)/$(TOP)_slow.spef \
+	    --liberty $(SLOW_LIB) --out $@ | tee $(BUILD)/spares-table.log
+
+metal-spares: runs/$(METAL)-spares.csv
+
+# Positions and the groups within reach, read from the grade's routed layout
+metal-budget: eco/metal_spares.py
+	python3 eco/metal_spares.py budget build/$(GRADE)/flow/15_finish.def --liberty $(SLOW_LIB)
+
+# Nets and spare cells touched, with figures before (the grade) and after, at ss and ff
+METAL_FIGURES := $(addprefix $(BUILD)/figures_,before_slow.txt before_fast.txt after_slow.txt after_fast.txt)
+
+$(BUILD)/figures_before_%.txt: $(FLOW_DIR)/changed_nets.txt eco/metal_figures.tcl eco/metal_patch.tcl flow/load_corner.tcl
+	$(call metal_figures,build/$(GRADE)/flow/15_finish.odb,build/$(GRADE)/views/$(TOP)_$*.spef,$*,$@)
+
+$(BUILD)/figures_after_%.txt: $(ROUTED) $(VIEWS_DIR)/$(TOP)_%.spef eco/metal_figures.tcl eco/metal_patch.tcl \
+    flow/load_corner.tcl
+	$(call metal_figures,$(ROUTED),$(VIEWS_DIR)/$(TOP)_$*.spef,$*,$@)
+
+runs/$(METAL)-touched.csv: $(METAL_FIGURES) eco/metal_touched.py
+	python3 eco/metal_touched.py $(METAL_FIGURES) $@
+
+metal-touched: runs/$(METAL)-touched.csv
+
+# Early sign-off of the constraints on the synthesized netlist, which CI does not place
+$(BUILD)/early-synth.pass: $(SYNTH_NETLIST) $(MODE_SDC) signoff/$(METAL).toml $(DESIGN)
+	@echo "Early sign-off on $(SYNTH_NETLIST)"
+	signoff run signoff/$(LEVEL).toml --early $(SYNTH_NETLIST) > $(BUILD)/early-synth.log 2>&1 \
+	    || { tail -30 $(BUILD)/early-synth.log; exit 1; }
+	tail -1 $(BUILD)/early-synth.log
+	touch $@
+
+early-synth: $(BUILD)/early-synth.pass
+
+# Whole sign-off of the metal revision, with its own checks and the read-back
+signoff-meco: $(VIEWS) $(BUILD)/masks.pass masks-fault $(BUILD)/equivalence.pass $(BUILD)/check-routed.pass \
+    check-routed-fault $(BUILD)/pins.pass $(BUILD)/abstract.pass compare-abstract-fault $(BUILD)/supply-join.pass \
+    supply-join-fault scan-shift scan-shift-fault four-state check-gate-known check-gate-known-fault regs-bench \
+    regs-bench-fault runs/$(METAL)-spares.csv runs/$(METAL)-touched.csv
+	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory read-views-level
+
+else
+metal-spares metal-budget metal-touched early-synth signoff-meco:
+	$(MAKE) --no-print-directory LEVEL=$(METAL) $@
+endif
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence $(VIEWS_DIR) $(ECO_DIR)
