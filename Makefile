@@ -85,7 +85,7 @@ endif
     route views check-routed check-routed-fault groups scan-shift scan-shift-fault routed-picture signoff-route signoff \
     eco eco-cells check-eco check-eco-fault signoff-eco read-views read-views-fault supply-join supply-join-fault \
     groups-placed groups-base grade compare-release compare-abstract compare-abstract-fault read-views-level signoff-grade ci-grade \
-    ci-grade-bench ci-grade-mutants ci-meco-bench ci-meco-mutants regs-bench regs-bench-fault regs-mutants regs-mutants-top \
+    ci-grade-bench ci-grade-mutants ci-meco-bench ci-meco-mutants ci-meco regs-bench regs-bench-fault regs-mutants regs-mutants-top \
     sram-gate sram-gate-fault check-gate-known check-gate-known-fault power-breakdown power-breakdown-fault \
     spare-cells spare-cells-routed spares-drc spares-picture power-placed \
     clean FORCE
@@ -635,7 +635,9 @@ else
 GATE_KNOWN_FILES := $(addprefix tests/gate_known/,rpe_gate_known_pkg.sv rpe_gate_known_check.sv \
     rpe_macro_known_check.sv rpe_gate_known_summary.sv gate_known_bind.sv)
 GATE_KNOWN_DIR := $(BUILD)/gate_known
-GATE_KNOWN_LOGS := four_state.log run_test_reset_core.log run_test_reset_both_seed_5.log
+# The metal revision's testbench runs RING_ERR's test after the second of these.
+GATE_KNOWN_LOGS := four_state.log run_test_reset_core.log \
+    run_test_reset_both_seed_5$(if $(filter $(LEVEL),$(METAL)),_then_ring_err_hold).log
 
 # The lanes, the refiner, both ports of the eight SRAMs and the 32 segment FIFO entries
 GATE_KNOWN_GATES := 50
@@ -721,7 +723,7 @@ endif
 
 # Everything that CI runs, each step counted
 CI_STEPS := model-tests bench four-state check-gate-idle mutants ci-flow ci-grade-bench ci-grade-mutants ci-grade \
-    ci-meco-bench ci-meco-mutants
+    ci-meco-bench ci-meco-mutants ci-meco
 
 # The grade has RTL of its own, so CI runs the locked testbench, coverage and
 # mutants on it too, with the checks of its clock gates, and takes its flow to
@@ -743,6 +745,11 @@ ci-meco-bench:
 
 ci-meco-mutants:
 	$(MAKE) --no-print-directory LEVEL=$(METAL) regs-mutants regs-mutants-top
+
+# Its layout is an edit of the grade's routed database, which CI does not
+# build, so its constraints are held to its limits on its synthesized netlist.
+ci-meco:
+	$(MAKE) --no-print-directory LEVEL=$(METAL) early-synth
 
 ci:
 	@passed=0; failed=0; \

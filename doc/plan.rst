@@ -627,6 +627,15 @@ read from the routed grade, and the assignment is laid out with its distances an
 function and its pin connections, writes the database edits, and writes the generated table
 ``runs/sylph_rpe_100_meco-spares.csv`` (group, cell, function, nets, distance and load).
 
+The patch takes 15 spare cells in four groups, each within 100 um of the registers that it
+changes. Group ``spare_8_22``, west of the counters and beside their event inputs, holds the
+count-full logic,
+STATUS bit 4, bit 1 of ID and the gates of ORDER_ERR and INCOMPLETE. Each counter's bit 15 runs to
+one group only. Buffers in ``spare_8_22`` and ``spare_8_24`` carry the bits 15 of DROPPED, RING_ERR
+and OVERRUN on to the groups that block those events (``spare_10_22`` and ``spare_6_22``). OVERRUN is
+blocked on the active-low side of its event, and RING_ERR on the ring-reset term of its event. Bit 0
+of ID needs no cell: the ID term of its read value is tied off to a spare tie cell.
+
 Metal-only rules
 ~~~~~~~~~~~~~~~~
 

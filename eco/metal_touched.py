@@ -15,6 +15,7 @@ def figures(path):
             if len(words) != 5:
                 sys.exit(f"FAIL {path}:{number}: unparsable line")
             kind, name, slew, setup, hold = words
+            name = name.strip("{}")
             table[(kind, name)] = (slew, setup, hold)
     return table
 
