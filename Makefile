@@ -84,19 +84,24 @@ endif
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     route views check-routed check-routed-fault groups scan-shift scan-shift-fault routed-picture signoff-route signoff \
     eco eco-cells check-eco check-eco-fault signoff-eco read-views read-views-fault supply-join supply-join-fault \
-    groups-placed groups-base grade compare-release compare-abstract compare-abstract-fault read-views-level signoff-grade ci-grade \
+    groups-placed groups-base grade metal compare-release compare-abstract compare-abstract-fault read-views-level signoff-grade ci-grade \
     ci-grade-bench ci-grade-mutants ci-meco-bench ci-meco-mutants ci-meco regs-bench regs-bench-fault regs-mutants regs-mutants-top \
     sram-gate sram-gate-fault check-gate-known check-gate-known-fault power-breakdown power-breakdown-fault \
     spare-cells spare-cells-routed spares-drc spares-picture power-placed \
     clean FORCE
 
 all: place equivalence early check-floorplan picture route views check-routed routed-picture eco check-eco \
-    eco-cells grade
+    eco-cells grade metal
 
 # The speed grade's layout, views and routed check, in its own build folder
 grade:
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) place equivalence early check-floorplan picture spare-cells spares-picture \
 	    route views check-routed routed-picture spare-cells-routed
+
+# The grade's metal revision on the rebuilt grade's routed database, with its
+# views, spare table and touched list
+metal:
+	$(MAKE) --no-print-directory LEVEL=$(METAL) route views equivalence metal-spares metal-touched
 
 # Renew a stamp only when the content of its inputs changes, so that a stage
 # reruns on changed content and never on a newer date alone.
@@ -897,6 +902,7 @@ signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault scan-shift scan-
 	signoff run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff_eco $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory read-views read-views-fault
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) signoff-grade
+	$(MAKE) --no-print-directory LEVEL=$(METAL) signoff-meco
 
 # Hand-off views read back, a fresh timer session for each revision, mode,
 # corner and step
@@ -1019,9 +1025,9 @@ signoff-grade: $(VIEWS) $(BUILD)/equivalence.pass $(BUILD)/check-routed.pass sca
 	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory read-views-level power-breakdown power-breakdown-fault
 
-# The base and the ECO against the build of an earlier release, for a release
+# The base, the ECO and the grade against the build of an earlier release, for a release
 # record: make compare-release RELEASE_BUILD=DIR
-RELEASE := 7bb3d15
+RELEASE := 87c8310
 
 compare-release:
 	test -d "$(RELEASE_BUILD)" || { echo "give RELEASE_BUILD, the build folder of release $(RELEASE)"; exit 1; }

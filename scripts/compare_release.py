@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Release comparison of the base and the ECO
+# Release comparison of the base, the ECO and the grade
 
 import argparse
 import hashlib
@@ -53,24 +53,29 @@ def gds_same(old, new):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the base and the ECO of a build with an earlier release's.")
+    parser = argparse.ArgumentParser(description="Compare the base, the ECO and the grade of a build with an earlier release's.")
     parser.add_argument("old_build", help="build folder of the earlier release")
     parser.add_argument("new_build", help="build folder to compare")
     parser.add_argument("--release", required=True, help="commit of the earlier release, for its RTL files")
     options = parser.parse_args()
     failures = 0
 
-    # RTL files of the base, as the design file lists them
-    with open("design.json") as handle:
-        files = json.load(handle)["files"]
-    changed = []
-    for name in files:
-        old = subprocess.run(["git", "show", f"{options.release}:{name}"], capture_output=True)
-        if old.returncode != 0 or digest(old.stdout) != file_digest(name):
-            changed.append(name)
-    failures += bool(changed)
-    print(f"{'FAIL' if changed else 'PASS'} rtl: {len(files) - len(changed)} of {len(files)} files with the hashes "
-          f"of {options.release}" + (f" (changed: {', '.join(changed)})" if changed else ""))
+    # RTL files of the base and the grade, as their design files list them
+    # A grade's patched copies in the build are compared through their sources.
+    for design in ("design.json", "designs/sylph_rpe_100.json"):
+        with open(design) as handle:
+            files = [name for name in json.load(handle)["files"] if not name.startswith("build/")]
+        files += [path for path in subprocess.run(["git", "ls-files", "rtl/grade"], capture_output=True,
+                                                  text=True).stdout.split() if design != "design.json"]
+        files = list(dict.fromkeys(files))
+        changed = []
+        for name in files:
+            old = subprocess.run(["git", "show", f"{options.release}:{name}"], capture_output=True)
+            if old.returncode != 0 or digest(old.stdout) != file_digest(name):
+                changed.append(name)
+        failures += bool(changed)
+        print(f"{'FAIL' if changed else 'PASS'} rtl of {design}: {len(files) - len(changed)} of {len(files)} files "
+              f"with the hashes of {options.release}" + (f" (changed: {', '.join(changed)})" if changed else ""))
 
     # Netlists, DEF sections and GDS of both revisions
     views = [
@@ -81,7 +86,17 @@ def main():
         ("ECO netlist", "eco/sylph_rpe_eco.v", "file"),
         ("ECO DEF", "eco/sylph_rpe_eco.def", "def"),
         ("ECO GDS", "eco/sylph_rpe_eco.gds", "gds"),
+        ("grade synthesized netlist", "sylph_rpe_100/synth/sylph_rpe.v", "file"),
+        ("grade hand-off netlist", "sylph_rpe_100/views/sylph_rpe.v", "file"),
+        ("grade DEF", "sylph_rpe_100/flow/15_finish.def", "def"),
+        ("grade GDS", "sylph_rpe_100/views/sylph_rpe.gds", "gds"),
     ]
+    # Hand-off abstracts, parasitics, timing views and constraints, byte for byte
+    for label, folder, stem in (("base", "views", "sylph_rpe"), ("ECO", "eco", "sylph_rpe_eco"),
+                                ("grade", "sylph_rpe_100/views", "sylph_rpe")):
+        for suffix in (".lef", "_slow.spef", "_fast.spef", "_typical.spef", "_slow.lib", "_fast.lib", "_typical.lib",
+                       "_func.sdc", "_shift.sdc"):
+            views.append((f"{label} {stem}{suffix}", f"{folder}/{stem}{suffix}", "file"))
     for label, path, kind in views:
         old = os.path.join(options.old_build, path)
         new = os.path.join(options.new_build, path)
