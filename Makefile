@@ -79,7 +79,8 @@ ifeq ($(LEVEL),$(METAL))
 SYNTH_LEVEL_SCRIPT := tools/synth_$(GRADE).tcl
 endif
 
-.PHONY: unit-cells scan-shift-eco check-pins pins-fault metal-spares metal-budget metal-touched early-synth signoff-meco
+.PHONY: unit-cells scan-shift-eco check-pins pins-fault metal-spares metal-budget metal-touched early-synth early-synth-fault \
+    signoff-meco
 .PHONY: all synth floorplan outline place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault picture ci-flow tool-versions \
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     route views check-routed check-routed-fault groups scan-shift scan-shift-fault routed-picture signoff-route signoff \
@@ -754,7 +755,7 @@ ci-meco-mutants:
 # Its layout is an edit of the grade's routed database, which CI does not
 # build, so its constraints are held to its limits on its synthesized netlist.
 ci-meco:
-	$(MAKE) --no-print-directory LEVEL=$(METAL) early-synth
+	$(MAKE) --no-print-directory LEVEL=$(METAL) early-synth early-synth-fault
 
 ci:
 	@passed=0; failed=0; \
@@ -1158,14 +1159,31 @@ runs/$(METAL)-touched.csv: $(METAL_FIGURES) eco/metal_touched.py
 metal-touched: runs/$(METAL)-touched.csv
 
 # Early sign-off of the constraints on the synthesized netlist, which CI does not place
-$(BUILD)/early-synth.pass: $(SYNTH_NETLIST) $(MODE_SDC) signoff/$(METAL).toml $(DESIGN)
+# The netlist has no scan swap or stitching yet, so the four scan-port
+# exceptions match no path there, and the sign-off lists that item as open
+# under a pending row. Only those four may stand open: the log must name
+# exactly them, and each must constrain a scan port.
+EARLY_OPEN := fail paths: 4 of 17 exceptions match no path in any mode: set_max_delay at $(SDC)_func.sdc:60, \
+    set_max_delay at $(SDC)_func.sdc:61, set_false_path at $(SDC)_func.sdc:62, set_false_path at $(SDC)_func.sdc:63
+early_open_items = grep -q "^SIGNOFF PARTIAL" $(1) && test $$(grep -c "^OPEN  " $(1)) -eq 1 \
+    && grep -qF "$(EARLY_OPEN)" $(1) && test $$(sed -n 60,63p $(SDC)_func.sdc | grep -cE "(scan_in|scan_out)\*") -eq 4
+
+$(BUILD)/early-synth.pass: $(SYNTH_NETLIST) $(MODE_SDC) signoff/$(METAL).toml signoff/pending $(DESIGN)
+	rm -f $@
 	@echo "Early sign-off on $(SYNTH_NETLIST)"
 	signoff run signoff/$(LEVEL).toml --early $(SYNTH_NETLIST) > $(BUILD)/early-synth.log 2>&1 \
 	    || { tail -30 $(BUILD)/early-synth.log; exit 1; }
-	tail -1 $(BUILD)/early-synth.log
+	grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" $(BUILD)/early-synth.log
+	$(call early_open_items,$(BUILD)/early-synth.log) || { echo "an item other than the scan-port exceptions is open"; exit 1; }
 	touch $@
 
 early-synth: $(BUILD)/early-synth.pass
+
+# Show that the open item's check fails where a fifth exception matches no path
+early-synth-fault: $(BUILD)/early-synth.pass
+	sed 's/fail paths: 4 of 17 exceptions match no path in any mode: /fail paths: 5 of 17 exceptions match no path in any mode: set_false_path at $(subst /,\/,$(SDC))_func.sdc:70, /' \
+	    $(BUILD)/early-synth.log > $(BUILD)/early-synth-fault.log
+	! { $(call early_open_items,$(BUILD)/early-synth-fault.log); }
 
 # Whole sign-off of the metal revision, with its own checks and the read-back
 signoff-meco: $(VIEWS) $(BUILD)/masks.pass masks-fault $(BUILD)/equivalence.pass $(BUILD)/check-routed.pass \
@@ -1176,7 +1194,7 @@ signoff-meco: $(VIEWS) $(BUILD)/masks.pass masks-fault $(BUILD)/equivalence.pass
 	$(MAKE) --no-print-directory read-views-level
 
 else
-metal-spares metal-budget metal-touched early-synth signoff-meco:
+metal-spares metal-budget metal-touched early-synth early-synth-fault signoff-meco:
 	$(MAKE) --no-print-directory LEVEL=$(METAL) $@
 endif
 

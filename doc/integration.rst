@@ -490,6 +490,30 @@ in the refiner, the resampler and the register ring, and ``runs/sylph_rpe_100-sp
 gives each group's name, position and cells (run record "Spare cells"). A change that uses them is a
 new revision of the grade and needs its own sign-off.
 
+Metal revision of the 100 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``sylph_rpe_100_meco``, a revision of the grade that changes only its metal layers,
+on 15 of the spare cells. Software sees three changes (Sylph-RPE interface, section Metal revision of
+the 100 MHz grade). The five error counters count to 0x8000 and hold there until a core reset, STATUS
+bit 4 reads 1 while any of them holds 0x8000, and ID reads 0x52504502, so its low byte tells the
+revisions apart. PROFILES and RECORDS still wrap. Every other register, the ring protocol, the
+resets, the throughput and the latency are the grade's.
+
+For the chip nothing changes at the pins. The abstract equals the grade's (outline, 159 signal pins
+and both supply pins, ``make LEVEL=sylph_rpe_100_meco compare-abstract``), so the revision takes the
+grade's slot with the same floorplan, grid and clock tree. No cell was added, moved or resized and
+the clock tree is the grade's, so the port registers, the mean clock arrival and the port budgets
+are the grade's, and the revision's sign-off meets the same targets. Time the chip with the
+revision's own views in ``build/sylph_rpe_100_meco/views``, because 34 nets inside the block were
+rerouted. Plan the supply on the grade's figure.
+
+The masks that change from the grade's are mcon, met1, via, met2, via2 and met3, where the new
+connections run, and met4 and via3, where three rerouted nets lost their old met4 segments. li1,
+every layer below it, via4 and met5 are the grade's (``make LEVEL=sylph_rpe_100_meco masks``, run
+record "Metal-only change: routing and sign-off"). A wafer run of the revision therefore reuses the
+grade's base masks and needs new masks from mcon to met4.
+
 Known limits
 ------------
 

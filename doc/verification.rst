@@ -177,6 +177,36 @@ only keeps a clock running cannot be seen at the block's ports, so the wrapper h
 own (``make sram-gate``), and it fails on a copy with that chip select held low, with 3,747 selects
 reaching the macro in scan mode.
 
+Metal revision of the grade
+---------------------------
+
+The metal revision ``sylph_rpe_100_meco`` runs the same testbench with two patches in ``eco/``, which
+make applies to copies in ``build/sylph_rpe_100_meco/tb``. ``eco/rpe_tb_pkg.patch`` expects ID
+0x52504502. ``eco/sylph_rpe_tb.patch`` adds two tests, chained onto existing runs so that the
+design file keeps twelve runs: ``+then=ring_err_hold`` after ``+test=reset_both +seed=5`` and
+``+then=order_hold`` after ``+test=reset_both +seed=6``. Each takes its counter to 0x7FFF with STATUS
+bit 4 low, then to 0x8000 with bit 4 high, and keeps it there under further events: ORDER_ERR under
+2,000 more dropped points, RING_ERR under 1,000 more header-only packets and one long malformed
+packet. A ring reset leaves the counter and bit 4 as they are, and a core reset clears them. RING_ERR
+is driven with header-only packets, 32,767 of them in 262,152 core cycles (2.62 ms), so that a run on
+the netlist stays inside the sign-off's time limit.
+
+The register file has a testbench of its own, ``eco/rpe_regs_tb.sv``, which drives every event input
+directly on the patched RTL through a wrapper with a packed table port (``eco/rpe_regs_unit.sv``).
+It takes each error counter to 0x8000 and holds it there, wraps PROFILES and RECORDS, delivers the
+event that reaches 0x8000 alone, in the cycle in which a read samples the counter or STATUS, and one
+cycle earlier, blocks each counter by its own bit 15 only, and resets the core in mid-count and at
+0x8000 (``make regs-bench``). ``make regs-bench-fault`` runs it on the released register file, where
+it fails on the ID, on STATUS bit 4 and on a counter past 0x8000. Its mutants are drawn by the
+sign-off command on the register file alone (``make regs-mutants``, 30 of 30 and 20 of 20 caught)
+and on the register file inside the top with every other unit kept as written
+(``make regs-mutants-top``, 26 of 30 and 15 of 20). Seven mutants of the register file survive the
+top-level testbench, each of them a change that only the register file's request timing or its idle
+outputs show. Each was applied by hand to a copy of the register file and fails its own testbench,
+but no make target repeats that. Two survivors of that draw lie outside the register file, in the
+unchanged top (``mem_p1_en[5]`` stuck at 1 and the search buffer's select stuck at 1), and are not
+caught by either testbench.
+
 Checks of the netlist and layout
 --------------------------------
 
