@@ -322,6 +322,26 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 0
      - 0
      - 3.20 mm2 (46.2%), grade 3.23 mm2 (46.6%)
+   * - ``metal-patch.rst``, metal revision of the 100 MHz grade, mappings A and B on a copy of the
+       grade's routed database
+     - grade of release 1.3 with the metal revision's patch in trial
+     - changed nets routed, with the router's extraction, 34 and 6 pins over 1.0 ns
+     - +0.454 ns
+     - 0
+     - +0.053 ns
+     - 0
+     - 0
+     - 3.23 mm2 (46.6%)
+   * - ``metal-signoff.rst``, metal revision of the 100 MHz grade, mapping C
+     - a877046 and later, patched register file, grade's routed database
+     - whole sign-off of the level (30 checks passed, the record of its first run failed for want of a
+       row), every own check, read-back of the views
+     - +0.390 ns
+     - 0
+     - +0.041 ns
+     - 0
+     - 0
+     - 3.23 mm2 (46.6%)
 
 Cell counts after synthesis:
 
@@ -383,3 +403,8 @@ of release 1.3, and ``sylph_rpe_100-spares.png``, which ``make LEVEL=sylph_rpe_1
 writes, shows the spare groups. ``mutants.rst`` records the mutation check and its survivors. ``rtl-freeze.rst`` records the RTL
 freeze, its outline and the runs that led to the frozen layout. ``eco.rst`` records the timing ECO,
 and ``eco-cells.csv``, which ``make eco-cells`` writes, lists every cell that it touched.
+``metal-patch.rst`` and ``metal-signoff.rst`` record the grade's metal revision of release 1.4, with
+its spare budget and mappings, its routing with every other net held, its masks and its sign-off.
+``sylph_rpe_100_meco-spares.csv`` and ``sylph_rpe_100_meco-touched.csv``, which ``make metal-spares``
+and ``make metal-touched`` write, list the spare cells that it used and every net and cell that it
+touched.
