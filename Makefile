@@ -220,7 +220,7 @@ $(FLOW_DIR)/metal_edit.def: $(STAMPS)/metal_edit
 
 $(FLOW_DIR)/changed_nets.txt: $(FLOW_DIR)/metal_edit.def ;
 
-$(STAMPS)/metal_route: $(FLOW_DIR)/metal_edit.def $(FLOW_DIR)/changed_nets.txt eco/metal_route.tcl FORCE
+$(STAMPS)/metal_route: $(FLOW_DIR)/metal_edit.def $(FLOW_DIR)/changed_nets.txt eco/metal_route.tcl $(SRAM_LEF) FORCE
 	$(refresh)
 
 $(FLOW_DIR)/metal_route.def: $(STAMPS)/metal_route
@@ -231,7 +231,7 @@ $(FLOW_DIR)/metal_route.def: $(STAMPS)/metal_route
 $(FLOW_DIR)/metal_splice.def: $(FLOW_DIR)/metal_edit.def $(FLOW_DIR)/metal_route.def eco/metal_splice.py
 	python3 eco/metal_splice.py $(FLOW_DIR)/metal_edit.def $(FLOW_DIR)/metal_route.def $(FLOW_DIR)/changed_nets.txt $@
 
-$(FLOW_DIR)/metal_splice.odb: $(FLOW_DIR)/metal_splice.def eco/metal_load.tcl
+$(FLOW_DIR)/metal_splice.odb: $(FLOW_DIR)/metal_splice.def eco/metal_load.tcl $(SRAM_LEF)
 	$(call run_metal_step,eco/metal_load.tcl)
 
 $(STAMPS)/15_finish: $(FLOW_DIR)/metal_splice.odb eco/metal_finish.tcl $(FLOW_COMMON) $(BACKEND_COMMON) \
