@@ -1159,14 +1159,16 @@ runs/$(METAL)-touched.csv: $(METAL_FIGURES) eco/metal_touched.py
 metal-touched: runs/$(METAL)-touched.csv
 
 # Early sign-off of the constraints on the synthesized netlist, which CI does not place
-# The netlist has no scan swap or stitching yet, so the four scan-port
-# exceptions match no path there, and the sign-off lists that item as open
-# under a pending row. Only those four may stand open: the log must name
-# exactly them, and each must constrain a scan port.
-EARLY_OPEN := fail paths: 4 of 17 exceptions match no path in any mode: set_max_delay at $(SDC)_func.sdc:60, \
-    set_max_delay at $(SDC)_func.sdc:61, set_false_path at $(SDC)_func.sdc:62, set_false_path at $(SDC)_func.sdc:63
+# The netlist has no scan swap or stitching yet, so the scan-port exceptions
+# match no path there, and the sign-off lists that item as open under a pending
+# row. Only those may stand open: the log must name exactly the exceptions that
+# the functional constraints set on scan ports, no more and no fewer.
+SCAN_EXCEPTIONS := $(shell awk '/^set_(max_delay|false_path) .*(scan_in|scan_out)\*/ \
+    { printf "%s%s at %s:%d", (n++ ? ", " : ""), $$1, FILENAME, FNR }' $(SDC)_func.sdc)
+SCAN_EXCEPTION_COUNT := $(words $(filter set_%,$(SCAN_EXCEPTIONS)))
 early_open_items = grep -q "^SIGNOFF PARTIAL" $(1) && test $$(grep -c "^OPEN  " $(1)) -eq 1 \
-    && grep -qF "$(EARLY_OPEN)" $(1) && test $$(sed -n 60,63p $(SDC)_func.sdc | grep -cE "(scan_in|scan_out)\*") -eq 4
+    && grep -qF "fail paths: $(SCAN_EXCEPTION_COUNT) of " $(1) \
+    && grep -qF "match no path in any mode: $(SCAN_EXCEPTIONS) [open: " $(1)
 
 $(BUILD)/early-synth.pass: $(SYNTH_NETLIST) $(MODE_SDC) signoff/$(METAL).toml signoff/pending $(DESIGN)
 	rm -f $@
@@ -1179,9 +1181,9 @@ $(BUILD)/early-synth.pass: $(SYNTH_NETLIST) $(MODE_SDC) signoff/$(METAL).toml si
 
 early-synth: $(BUILD)/early-synth.pass
 
-# Show that the open item's check fails where a fifth exception matches no path
+# Show that the open item's check fails where one more exception matches no path
 early-synth-fault: $(BUILD)/early-synth.pass
-	sed 's/fail paths: 4 of 17 exceptions match no path in any mode: /fail paths: 5 of 17 exceptions match no path in any mode: set_false_path at $(subst /,\/,$(SDC))_func.sdc:70, /' \
+	sed 's/fail paths: $(SCAN_EXCEPTION_COUNT) of /fail paths: '$$(($(SCAN_EXCEPTION_COUNT) + 1))' of /; s/ \[open: /, set_false_path at $(subst /,\/,$(SDC))_func.sdc:70 [open: /' \
 	    $(BUILD)/early-synth.log > $(BUILD)/early-synth-fault.log
 	! { $(call early_open_items,$(BUILD)/early-synth-fault.log); }
 
