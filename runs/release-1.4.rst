@@ -1,19 +1,18 @@
 Release 1.4
 ===========
 
-Release 1.4 adds the metal revision of the 100 MHz grade, ``sylph_rpe_100_meco``, whose error
-counters hold at 0x8000, whose STATUS bit 4 reads count full and whose ID reads 0x52504502, built on
-the grade's spare cells in the metal layers alone (Sylph-RPE specification, section Metal revision
-of the 100 MHz grade). The base, its timing ECO and the grade stay release 1.3's. This record gives
-the release run of commit d8a2925, which signed off the base, the ECO and the grade and stopped at
-the metal revision, and the metal revision's sign-off in the same clone after the fix. Release 1.4
-is made once one ``make signoff`` of a fresh clone passes at every level, which has not been run
-yet.
+Release 1.4 is commit 8f59645. It adds the metal revision of the 100 MHz grade,
+``sylph_rpe_100_meco``, whose error counters hold at 0x8000, whose STATUS bit 4 reads count full and
+whose ID reads 0x52504502, built on the grade's spare cells in the metal layers alone (Sylph-RPE
+specification, section Metal revision of the 100 MHz grade). The base, its timing ECO and the grade
+stay release 1.3's. This record gives the release run, one ``make signoff`` of a fresh clone of
+8f59645 that signed off all four levels, and, at its end, the earlier run of d8a2925 that stopped at
+the metal revision's routing.
 
-The run of d8a2925
-------------------
+The release run
+---------------
 
-The run was built from a fresh clone of commit d8a2925, laid beside the project's checkout so that
+The run was built from a fresh clone of commit 8f59645, laid beside the project's checkout so that
 the sign-off found the locked limits, with an empty ``build`` folder, by one command:
 
 .. code-block:: text
@@ -23,9 +22,11 @@ the sign-off found the locked limits, with an empty ``build`` folder, by one com
 ``make signoff`` rebuilt the base, its views, the ECO and its views, ran the project's own checks
 and the whole sign-off of both revisions, and read their views back. It then built the grade from
 synthesis at 10 ns to its views, ran its own checks, its whole sign-off, the read-back of its views
-and the breakdown of its power. It then compared the rebuilt grade with release 1.3's committed
-digests, connected the metal revision's spare cells on the grade's routed database, and stopped at
-the routing of the changed nets, after 8,934 s (149 minutes) on this machine's 15 cores:
+and the breakdown of its power. Last it compared the rebuilt grade with release 1.3's committed
+digests, connected the metal revision's spare cells on the grade's routed database, routed the
+changed nets, wrote the level's views, ran its own checks, its whole sign-off and the read-back of
+its views. It ended with exit status 0 after 11,344 s (189 minutes) on this machine's 15 cores, with
+signoff 1.6d (verdict lines in ``runs/excerpts/release-1.4.txt``):
 
 .. code-block:: text
 
@@ -33,51 +34,26 @@ the routing of the changed nets, after 8,934 s (149 minutes) on this machine's 1
     SIGNOFF PASS sylph_rpe_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS sylph_rpe_100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     PASS start database: 60 items equal to eco/sylph_rpe_100_release13.digests
-    [ERROR ORD-0001] build/sylph_rpe_100_meco/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef does not exist.
-    release make rc=2 in 8934 s
-
-The routing step reads the level's run-time copy of the SRAM abstract, which make writes for a
-level only when a step names it as an input. In the project's own build folder an earlier step of
-the level had written it, so the missing dependency did not show there. Commit 16e4d4a adds it to
-the routing and database steps and changes nothing else.
-
-The lock check compared the two locked limits files with the project's copies and passed in the
-three sign-offs. The base's, the ECO's and the grade's figures equal release 1.3's, apart from the
-simulators' own run times.
-
-The metal revision after the fix
---------------------------------
-
-The clone was brought to 16e4d4a and the metal revision built and signed off in the same build
-folder, by:
-
-.. code-block:: text
-
-    make LEVEL=sylph_rpe_100_meco signoff-meco SIGNOFF_FLAGS=--record
-
-It rebuilt the run-time SRAM views, routed the changed nets, wrote the level's views, ran its own
-checks, its whole sign-off and the read-back of its views, and ended with exit status 0 after
-3,382 s (56 minutes):
-
-.. code-block:: text
-
-    PASS  frozen       13 of 13 items passed
-    PASS  lock         1 of 1 items passed
+    PASS  frozen       13 of 13 items passed, 432 s
     SIGNOFF PASS sylph_rpe_100_meco: 30 passed; not applicable: rebuilt, levels, faults, record
-    metal revision make rc=0 in 3382 s
+    release make rc=0 in 11344 s
 
-``--record`` wrote the level's figures into ``signoff.csv``, its first rows there, and the other
-three levels' rows stayed as they were. The level's routed DEF (header and every section), netlist,
-abstract, parasitics and constraints in this build are byte for byte those of the project's own
+The lock check compared the two locked limits files with the project's copies and passed in all four
+sign-offs. ``--record`` wrote every level's figures into the clone's ``runs/signoff.csv``, which
+after the run was byte for byte the committed file: each figure of the four levels is the one
+already recorded. The metal revision's hand-off views (GDS, abstracts, netlist, Liberty and
+parasitics of each corner, constraints of each mode) are byte for byte those of the project's own
 build, in which the level was first signed off (run record "Metal-only change: routing and
-sign-off").
+sign-off"); the views' logs differ only in run times.
+
+The metal revision's figures in this run, against the grade's in the same run:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Metal revision
-     - Grade (release 1.3)
+     - Grade (same run, equal to release 1.3)
    * - Setup at ss_100C_1v60 (func / shift)
      - +0.390 / +11.595 ns
      - +0.393 / +11.594 ns
@@ -106,9 +82,9 @@ sign-off").
 Own checks
 ----------
 
-The base's, the ECO's and the grade's ran inside ``make signoff`` as in release 1.3 (run record
-"Release 1.3") and passed, and each failing demonstration failed as it must. The metal revision's
-ran inside ``make LEVEL=sylph_rpe_100_meco signoff-meco``:
+Every own check of the four levels ran inside ``make signoff`` and passed, and each failing
+demonstration failed as it must. The base's, the ECO's and the grade's are those of release 1.3 (run
+record "Release 1.3"). The metal revision's:
 
 .. list-table::
    :header-rows: 1
@@ -149,17 +125,19 @@ Comparison with release 1.3
 ---------------------------
 
 ``make compare-release RELEASE_BUILD=...`` compared the run's build with release 1.3's build, which
-was made from a fresh clone of 87c8310 in the same way. Every item passed:
+was made from a fresh clone of 87c8310 in the same way. All 40 items passed (each line in
+``runs/excerpts/release-1.4.txt``); the first and last:
 
 .. code-block:: text
 
     PASS rtl of design.json: 30 of 30 files with the hashes of 87c8310
     PASS rtl of designs/sylph_rpe_100.json: 30 of 30 files with the hashes of 87c8310
+    PASS base synthesized netlist: same bytes
     PASS base GDS: cells, instances and shapes on every layer same
     PASS ECO DEF: sections VIAS, COMPONENTS, PINS, SPECIALNETS, NETS: same; header and rows same
     PASS grade DEF: sections VIAS, COMPONENTS, PINS, SPECIALNETS, NETS: same; header and rows same
     PASS grade GDS: cells, instances and shapes on every layer same
-    PASS grade sylph_rpe_typical.lib: same bytes
+    PASS grade sylph_rpe_shift.sdc: same bytes
     PASS release comparison
 
 The RTL of the base and the grade, their netlists, routed DEF sections and GDS, and every hand-off
@@ -196,3 +174,23 @@ touches, are:
      - 127
      - none
      - every cell of every group
+
+The earlier run of d8a2925
+--------------------------
+
+A first release run, of commit d8a2925 in a fresh clone in the same way, signed off the base (29
+passed), the ECO (30) and the grade (29), found the rebuilt grade equal to release 1.3's digests, and
+stopped at the metal revision's routing after 8,934 s:
+
+.. code-block:: text
+
+    [ERROR ORD-0001] build/sylph_rpe_100_meco/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef does not exist.
+    release make rc=2 in 8934 s
+
+The routing step reads the level's run-time copy of the SRAM abstract, which make writes for a
+level only when a step names it as an input. In the project's own build folder an earlier step of
+the level had written it, so the missing dependency did not show there. Commit 16e4d4a adds it to
+the routing and database steps and changes nothing else. In that clone and build folder, ``make
+LEVEL=sylph_rpe_100_meco signoff-meco SIGNOFF_FLAGS=--record`` then gave ``SIGNOFF PASS
+sylph_rpe_100_meco`` (30 passed, exit status 0 after 3,382 s) and wrote the level's first rows in
+``runs/signoff.csv``. The release run above repeats all of it from one command on the last commit.

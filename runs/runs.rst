@@ -342,6 +342,16 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 0
      - 0
      - 3.23 mm2 (46.6%)
+   * - ``release-1.4.rst``, release 1.4, fresh clone beside the checkout, ``excerpts/release-1.4.txt``
+     - 4ebc41f, LANES=4, grade with its gates, metal revision, release 8f59645
+     - whole sign-off of both revisions, of the 100 MHz grade and of its metal revision, SIGNOFF
+       PASS, read-back of the views
+     - +0.683 ns (grade +0.393 ns, metal revision +0.390 ns)
+     - 0
+     - +0.046 ns (ECO +0.063 ns, grade and metal revision +0.041 ns)
+     - 0
+     - 0
+     - 3.20 mm2 (46.2%), grade and metal revision 3.23 mm2 (46.6%)
 
 Cell counts after synthesis:
 
