@@ -79,8 +79,8 @@ ifeq ($(LEVEL),$(METAL))
 SYNTH_LEVEL_SCRIPT := tools/synth_$(GRADE).tcl
 endif
 
-.PHONY: unit-cells scan-shift-eco check-pins pins-fault metal-spares metal-budget metal-touched early-synth early-synth-fault \
-    signoff-meco
+.PHONY: unit-cells scan-shift-eco check-pins pins-fault metal-spares metal-budget metal-touched metal-ports early-synth \
+    early-synth-fault signoff-meco
 .PHONY: all synth floorplan outline place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault picture ci-flow tool-versions \
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     route views check-routed check-routed-fault groups scan-shift scan-shift-fault routed-picture signoff-route signoff \
@@ -1158,6 +1158,11 @@ runs/$(METAL)-touched.csv: $(METAL_FIGURES) eco/metal_touched.py
 
 metal-touched: runs/$(METAL)-touched.csv
 
+# Port slack and clock arrival of the level against the grade's, from the read-back of both
+# levels' views (make signoff, or read-views-level of each); a report that judges nothing
+metal-ports: scripts/compare_ports.py
+	python3 scripts/compare_ports.py build/$(GRADE)/read-views/$(GRADE) $(READ_DIR)/$(LEVEL)
+
 # Early sign-off of the constraints on the synthesized netlist, which CI does not place
 # The netlist has no scan swap or stitching yet, so the scan-port exceptions
 # match no path there, and the sign-off lists that item as open under a pending
@@ -1196,7 +1201,7 @@ signoff-meco: $(VIEWS) $(BUILD)/masks.pass masks-fault $(BUILD)/equivalence.pass
 	$(MAKE) --no-print-directory read-views-level
 
 else
-metal-spares metal-budget metal-touched early-synth early-synth-fault signoff-meco:
+metal-spares metal-budget metal-touched metal-ports early-synth early-synth-fault signoff-meco:
 	$(MAKE) --no-print-directory LEVEL=$(METAL) $@
 endif
 
