@@ -503,10 +503,32 @@ resets, the throughput and the latency are the grade's.
 For the chip nothing changes at the pins. The abstract equals the grade's (outline, 159 signal pins
 and both supply pins, ``make LEVEL=sylph_rpe_100_meco compare-abstract``), so the revision takes the
 grade's slot with the same floorplan, grid and clock tree. No cell was added, moved or resized and
-the clock tree is the grade's, so the port registers, the mean clock arrival and the port budgets
-are the grade's, and the revision's sign-off meets the same targets. Time the chip with the
-revision's own views in ``build/sylph_rpe_100_meco/views``, because 34 nets inside the block were
-rerouted. Plan the supply on the grade's figure.
+the clock tree's cells and wires are the grade's, so the port registers and the port budgets are the
+grade's, and the revision's sign-off meets the same targets. At the ports the timing moves by a few
+picoseconds only. In the release run of release 1.4 (run record "Release 1.4"), ``make
+LEVEL=sylph_rpe_100_meco metal-ports`` compared the read-back of both levels' views, port by port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change from the grade, flat layout
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - Largest change of a port's setup slack
+     - -3.7 ps (``wear_valid``)
+     - -6.9 ps (``core_rst_n``, shift mode); -1.6 ps in the func mode
+   * - Largest change of a port's hold slack
+     - -4.3 ps (``scan_in[15]``, shift mode); -3.8 ps in the func mode (``wear_ready``)
+     - -1.8 ps
+   * - ``core_clk`` arrival at the registers, latest
+     - +2.3 ps
+     - +0.9 ps
+
+The hand-off views give the same changes within 0.1 ps. No cell or clock wire moved, so the changes
+come from the extracted capacitance of wires beside the 34 rerouted nets; they were not traced net
+by net. Every port still meets its budget in the revision's sign-off. Time the chip with the
+revision's own views in ``build/sylph_rpe_100_meco/views``, not the grade's. Plan the supply on the
+grade's figure.
 
 The masks that change from the grade's are mcon, met1, via, met2, via2 and met3, where the new
 connections run, and met4 and via3, where three rerouted nets lost their old met4 segments. li1,

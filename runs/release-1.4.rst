@@ -121,6 +121,27 @@ record "Release 1.3"). The metal revision's:
    * - Read-back of the level's views, ss and ff, both modes
      - pass: every port within 1.5 ps of the sign-off (limit 10 ps)
 
+Port timing against the grade
+-----------------------------
+
+After the run, ``make LEVEL=sylph_rpe_100_meco metal-ports`` in the clone compared the read-back
+tables of the metal revision with the grade's, port by port (the report judges nothing):
+
+.. code-block:: text
+
+    func slow ports, flat layout: 155 names; largest change setup -0.0037 (wear_valid), hold -0.0038 (wear_ready)
+    func slow clock arrival: 2 names; largest change latest +0.0023 (core_clk), earliest +0.0020 (core_clk)
+    func fast ports, flat layout: 155 names; largest change setup -0.0016 (wear_valid), hold -0.0017 (wear_ready)
+    shift slow ports, flat layout: 156 names; largest change setup -0.0037 (wear_valid), hold -0.0043 ({scan_in[15]})
+    shift fast ports, flat layout: 156 names; largest change setup -0.0069 (core_rst_n), hold -0.0018 ({scan_in[15]})
+    shift fast ports, hand-off views: 156 names; largest change setup -0.0068 (core_rst_n), hold -0.0019 ({scan_in[15]})
+
+The port timing of the metal revision is therefore not byte for byte the grade's: it moves by at
+most 6.9 ps, with a ``core_clk`` arrival 2.3 ps later at ss and 0.9 ps at ff. No cell or clock wire
+moved (frozen check), so the change comes from the extracted capacitance of wires beside the
+rerouted nets; it was not traced net by net. Each port still meets its budget in the level's
+sign-off.
+
 Comparison with release 1.3
 ---------------------------
 
