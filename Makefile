@@ -1158,9 +1158,12 @@ runs/$(METAL)-touched.csv: $(METAL_FIGURES) eco/metal_touched.py
 
 metal-touched: runs/$(METAL)-touched.csv
 
-# Port slack and clock arrival of the level against the grade's, from the read-back of both
-# levels' views (make signoff, or read-views-level of each); a report that judges nothing
+# Port slack and clock arrival of the level against the grade's, from a fresh read-back of
+# both levels' views; a report that judges nothing. The read-back needs each level's whole
+# sign-off of its current layout, as make signoff leaves it, and fails without.
 metal-ports: scripts/compare_ports.py
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) read-views-level
+	$(MAKE) --no-print-directory read-views-level
 	python3 scripts/compare_ports.py build/$(GRADE)/read-views/$(GRADE) $(READ_DIR)/$(LEVEL)
 
 # Early sign-off of the constraints on the synthesized netlist, which CI does not place
