@@ -124,8 +124,9 @@ record "Release 1.3"). The metal revision's:
 Port timing against the grade
 -----------------------------
 
-After the run, ``make LEVEL=sylph_rpe_100_meco metal-ports`` in the clone compared the read-back
-tables of the metal revision with the grade's, port by port (the report judges nothing):
+After the run, the clone was brought to bfc4d96, which adds the report, and ``make
+LEVEL=sylph_rpe_100_meco metal-ports`` read both levels' views back again (both passed) and compared
+the metal revision's read-back tables with the grade's, port by port (the report judges nothing):
 
 .. code-block:: text
 
