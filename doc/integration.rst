@@ -505,8 +505,8 @@ and both supply pins, ``make LEVEL=sylph_rpe_100_meco compare-abstract``), so th
 grade's slot with the same floorplan, grid and clock tree. No cell was added, moved or resized and
 the clock tree's cells and wires are the grade's, so the port registers and the port budgets are the
 grade's, and the revision's sign-off meets the same targets. At the ports the timing moves by a few
-picoseconds only. In the release run of release 1.4 (run record "Release 1.4"), ``make
-LEVEL=sylph_rpe_100_meco metal-ports`` compared the read-back of both levels' views, port by port:
+picoseconds only. On the build of release 1.4's release run (run record "Release 1.4"), ``make
+LEVEL=sylph_rpe_100_meco metal-ports`` read both levels' views back and compared them, port by port:
 
 .. list-table::
    :header-rows: 1
