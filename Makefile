@@ -911,6 +911,8 @@ signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault scan-shift scan-
 # and resolved constraints, which must be of the same layouts.
 READ_DIR := $(BUILD)/read-views
 READ_FILES := flow/read_views.tcl flow/judge.tcl tests/views/$(TOP)_wrapper.v
+READ_MODES := func shift
+READ_CORNERS := slow fast
 SIGNOFF_DIR ?= $(BUILD)/signoff_full
 ECO_SIGNOFF_DIR ?= $(BUILD)/signoff_eco
 
@@ -918,10 +920,10 @@ ECO_SIGNOFF_DIR ?= $(BUILD)/signoff_eco
 # and port slacks in $(4)
 define read_views
 	rm -rf $(4) && mkdir -p $(4); \
-	for mode in func shift; do \
+	for mode in $(READ_MODES); do \
 	    kinds="reference block"; \
 	    if [ $$mode = func ]; then kinds="$$kinds wrapper"; fi; \
-	    for corner in slow fast; do \
+	    for corner in $(READ_CORNERS); do \
 	        for kind in $$kinds; do \
 	            log=$(4)/$$kind-$$mode-$$corner.log; \
 	            echo "Reading $(notdir $(1)) views, $$kind in the $$mode mode at the $$corner corner"; \
@@ -1164,7 +1166,8 @@ metal-touched: runs/$(METAL)-touched.csv
 metal-ports: scripts/compare_ports.py
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) read-views-level
 	$(MAKE) --no-print-directory read-views-level
-	python3 scripts/compare_ports.py build/$(GRADE)/read-views/$(GRADE) $(READ_DIR)/$(LEVEL)
+	python3 scripts/compare_ports.py --modes "$(READ_MODES)" --corners "$(READ_CORNERS)" \
+	    build/$(GRADE)/read-views/$(GRADE) $(READ_DIR)/$(LEVEL)
 
 # Early sign-off of the constraints on the synthesized netlist, which CI does not place
 # The netlist has no scan swap or stitching yet, so the scan-port exceptions

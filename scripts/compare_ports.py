@@ -9,17 +9,19 @@ and corner, the setup and hold slack of every port as the flat layout times it
 change of a port's slack and of a clock's arrival from the first folder to the
 second, with the port that shows it.
 
-    compare_ports.py BEFORE_DIR AFTER_DIR
+    compare_ports.py --modes "func shift" --corners "slow fast" BEFORE_DIR AFTER_DIR
+
+The modes and corners are those that the read-back ran (make passes its own
+lists).
 
 It reports and judges nothing. A missing table, a line that does not parse, or
 a port or clock that only one side has ends it with exit status 1.
 """
+import argparse
 import os
 import re
 import sys
 
-MODES = ("func", "shift")
-CORNERS = ("slow", "fast")
 LINE = re.compile(r"^(\S+)\s+\{(\S+)\s+(\S+)\}$")
 
 
@@ -60,12 +62,19 @@ def largest(before, after, path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit(__doc__)
-    before_dir, after_dir = sys.argv[1:]
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--modes", required=True, help="modes of the read-back, blank-separated")
+    parser.add_argument("--corners", required=True, help="corners of the read-back, blank-separated")
+    parser.add_argument("before_dir")
+    parser.add_argument("after_dir")
+    args = parser.parse_args()
+    modes, corners = args.modes.split(), args.corners.split()
+    if not modes or not corners:
+        raise ValueError("no mode or no corner given")
+    before_dir, after_dir = args.before_dir, args.after_dir
     print(f"# change from {before_dir} to {after_dir}, in ns")
-    for mode in MODES:
-        for corner in CORNERS:
+    for mode in modes:
+        for corner in corners:
             for kind, label, columns in (("ports-reference", "ports, flat layout", ("setup", "hold")),
                                          ("ports-block", "ports, hand-off views", ("setup", "hold")),
                                          ("clocks", "clock arrival", ("latest", "earliest"))):
