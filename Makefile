@@ -7,11 +7,12 @@ SHELL := /bin/bash
 
 TOP := sylph_rpe
 
-# Level: the base, or a speed grade with its own design file, constraints and
-# build folder (make LEVEL=sylph_rpe_100)
+# Level: the base, or a speed grade or derivative with its own design file,
+# constraints and build folder (make LEVEL=sylph_rpe_100)
 LEVEL ?= $(TOP)
 GRADE := sylph_rpe_100
 METAL := sylph_rpe_100_meco
+COMPACT := sylph_rpe_compact
 ifeq ($(LEVEL),$(TOP))
 DESIGN := design.json
 BUILD := build
@@ -21,13 +22,15 @@ BUILD := build/$(LEVEL)
 # The grade's metal revision keeps the grade's settings and constraints.
 GRADE_OF_LEVEL := $(if $(filter $(METAL),$(LEVEL)),$(GRADE),$(LEVEL))
 export LEVEL_SETTINGS := flow/$(GRADE_OF_LEVEL).tcl
-# A grade meets the qualification's hold and transition targets in its own
-# closure, so its routed check holds it to them as the ECO's does.
+# A grade or derivative meets the qualification's hold and transition targets
+# in its own closure, so its routed check holds it to them as the ECO's does.
 export ROUTED_TARGETS := eco
 endif
 export BENCH_DESIGN := $(DESIGN)
 export BENCH_OUT := $(BUILD)/bench
 SDC := constraints/$(if $(GRADE_OF_LEVEL),$(GRADE_OF_LEVEL),$(LEVEL))
+# Pin table: the base's, or the derivative's own
+PIN_CSV := flow/$(if $(filter $(COMPACT),$(LEVEL)),$(COMPACT)_,)pins.csv
 
 # Kit views
 PDK_ROOT ?= /opt/pdk
@@ -79,6 +82,7 @@ ifeq ($(LEVEL),$(METAL))
 SYNTH_LEVEL_SCRIPT := tools/synth_$(GRADE).tcl
 endif
 
+.PHONY: spare-cells-fault compact equivalence-routed ci-compact synth-shared synth-shared-fault check-floorplan-turn-fault signoff-compact
 .PHONY: unit-cells scan-shift-eco check-pins pins-fault metal-spares metal-budget metal-touched metal-ports early-synth \
     early-synth-fault signoff-meco
 .PHONY: all synth floorplan outline place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault picture ci-flow tool-versions \
@@ -92,12 +96,17 @@ endif
     clean FORCE
 
 all: place equivalence early check-floorplan picture route views check-routed routed-picture eco check-eco \
-    eco-cells grade metal
+    eco-cells grade metal compact
 
 # The speed grade's layout, views and routed check, in its own build folder
 grade:
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) place equivalence early check-floorplan picture spare-cells spares-picture \
 	    route views check-routed routed-picture spare-cells-routed
+
+# The compact derivative's layout, views and routed check, in its own build folder
+compact:
+	$(MAKE) --no-print-directory LEVEL=$(COMPACT) place equivalence early check-floorplan picture spare-cells \
+	    spares-picture route views check-routed routed-picture spare-cells-routed
 
 # The grade's metal revision on the rebuilt grade's routed database, with its
 # views, spare table and touched list
@@ -168,7 +177,7 @@ endef
 
 ifneq ($(LEVEL),$(METAL))
 $(eval $(call stage_rules,1_floorplan,$(SYNTH_NETLIST)))
-$(eval $(call stage_rules,2_pins,$(FLOW_DIR)/1_floorplan.odb flow/pins.csv))
+$(eval $(call stage_rules,2_pins,$(FLOW_DIR)/1_floorplan.odb $(PIN_CSV)))
 $(eval $(call stage_rules,3_taps,$(FLOW_DIR)/2_pins.odb))
 $(eval $(call stage_rules,4_grid,$(FLOW_DIR)/3_taps.odb))
 $(eval $(call stage_rules,5_scan_swap,$(FLOW_DIR)/4_grid.odb))
@@ -423,6 +432,17 @@ $(BUILD)/equivalence.pass: $(STAMPS)/equivalence
 
 equivalence: $(BUILD)/equivalence.pass
 
+# Equivalence of the routed netlist with the RTL, in a folder of its own
+$(BUILD)/equivalence-routed.pass: LAST_STAGE := 15_finish
+$(BUILD)/equivalence-routed.pass: EQ_DIR = $(shell readlink -f $(BUILD))/equivalence-routed
+
+$(BUILD)/equivalence-routed.pass: $(ROUTED) $(SYNTH_NETLIST) $(RTL) $(EQUIVALENCE_FILES)
+	@echo "Equivalence check of 15_finish against the RTL"
+	$(check_equivalence)
+	touch $@
+
+equivalence-routed: $(BUILD)/equivalence-routed.pass
+
 # Early sign-off of the constraints and taps on the placed layout
 $(STAMPS)/early: $(PLACED_DEF) $(MODE_SDC) $(wildcard signoff/*.toml) $(DESIGN) FORCE
 	$(refresh)
@@ -436,7 +456,8 @@ $(BUILD)/early.pass: $(STAMPS)/early
 early: $(BUILD)/early.pass
 
 # Floorplan and scan targets of the placed layout
-$(STAMPS)/check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl flow/judge.tcl flow/settings.tcl FORCE
+$(STAMPS)/check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl flow/judge.tcl flow/settings.tcl $(LEVEL_SETTINGS) \
+    flow/pins.csv FORCE
 	$(refresh)
 
 $(BUILD)/check-floorplan.pass: $(STAMPS)/check-floorplan
@@ -455,6 +476,17 @@ check-floorplan-fault: $(PLACED_DEF)
 	    > $(BUILD)/check-floorplan-fault.log 2>&1
 	grep "^FAIL orientation/u_prof0" $(BUILD)/check-floorplan-fault.log
 
+# Show that it fails on an SRAM turned by 90 degrees and on two west pins swapped
+check-floorplan-turn-fault: $(PLACED_DEF)
+	sed -e '/^ *- u_cal_odd.u_macro /s/ FS ;/ W ;/' \
+	    -e '/^    - stripe_row\[7\] /,/ ;$$/s/ 785060 )/ 786420 )/' \
+	    -e '/^    - stripe_row\[15\] /,/ ;$$/s/ 786420 )/ 785060 )/' $(PLACED_DEF) > $(FLOW_DIR)/fault_turn.def
+	! LAYOUT_DEF=$(FLOW_DIR)/fault_turn.def openroad -exit -no_init -threads 8 flow/check_floorplan.tcl \
+	    > $(BUILD)/check-floorplan-turn-fault.log 2>&1
+	grep "^FAIL turn/u_cal_odd: R90" $(BUILD)/check-floorplan-turn-fault.log
+	grep "^FAIL pin_order/west: .* first difference: stripe_row\[15\] where stripe_row\[7\] is expected" \
+	    $(BUILD)/check-floorplan-turn-fault.log
+
 # Show that it fails on a chain that ends on a synchronizer's first stage
 check-floorplan-chain-fault: $(PLACED_DEF)
 	LAYOUT_DEF=$(PLACED_DEF) FAULT_DEF=$(FLOW_DIR)/fault_chain_end.def openroad -exit -no_init -threads 8 \
@@ -465,10 +497,10 @@ check-floorplan-chain-fault: $(PLACED_DEF)
 
 # Pins of the routed layout against the pin table, which holds release 1.0's
 # Only the rows are compared, since each table's header names its own layout.
-compare_pins = python3 scripts/pin_table.py $(1) "$(1)" $(2) && diff <(grep -v '^\#' flow/pins.csv) <(grep -v '^\#' $(2)) > $(2:.csv=.diff)
+compare_pins = python3 scripts/pin_table.py $(1) "$(1)" $(2) && diff <(grep -v '^\#' $(PIN_CSV)) <(grep -v '^\#' $(2)) > $(2:.csv=.diff)
 
-$(BUILD)/pins.pass: $(ROUTED) flow/pins.csv scripts/pin_table.py
-	@echo "Pins of $(ROUTED_DEF) against flow/pins.csv"
+$(BUILD)/pins.pass: $(ROUTED) $(PIN_CSV) scripts/pin_table.py
+	@echo "Pins of $(ROUTED_DEF) against $(PIN_CSV)"
 	$(call compare_pins,$(ROUTED_DEF),$(BUILD)/pins-routed.csv) || { cat $(BUILD)/pins-routed.diff; exit 1; }
 	touch $@
 
@@ -478,17 +510,17 @@ check-pins: $(BUILD)/pins.pass
 # port, and that the comparison fails on a moved pin
 PINS_FAULT_DIR := $(FLOW_DIR)/pins-fault
 
-pins-fault: $(FLOW_DIR)/1_floorplan.odb $(ROUTED) flow/2_pins.tcl flow/pins.csv scripts/pin_table.py
+pins-fault: $(FLOW_DIR)/1_floorplan.odb $(ROUTED) flow/2_pins.tcl $(PIN_CSV) scripts/pin_table.py
 	rm -rf $(PINS_FAULT_DIR) && mkdir -p $(PINS_FAULT_DIR)/missing $(PINS_FAULT_DIR)/extra
 	ln -s $(abspath $(FLOW_DIR)/1_floorplan.odb) $(PINS_FAULT_DIR)/missing/
 	ln -s $(abspath $(FLOW_DIR)/1_floorplan.odb) $(PINS_FAULT_DIR)/extra/
-	grep -v '^stripe_valid,' flow/pins.csv > $(PINS_FAULT_DIR)/missing.csv
-	{ cat flow/pins.csv; echo 'stripe_enable,west,met3,1000.000'; } > $(PINS_FAULT_DIR)/extra.csv
+	grep -v '^stripe_valid,' $(PIN_CSV) > $(PINS_FAULT_DIR)/missing.csv
+	{ cat $(PIN_CSV); echo 'stripe_enable,west,met3,1000.000'; } > $(PINS_FAULT_DIR)/extra.csv
 	$(call stage_stops,2_pins,$(PINS_FAULT_DIR)/missing,PIN_TABLE=$(PINS_FAULT_DIR)/missing.csv FLOW_OUT=$(PINS_FAULT_DIR)/missing)
 	grep "ports without a row: 1 (stripe_valid)" $(PINS_FAULT_DIR)/missing/2_pins.log
 	$(call stage_stops,2_pins,$(PINS_FAULT_DIR)/extra,PIN_TABLE=$(PINS_FAULT_DIR)/extra.csv FLOW_OUT=$(PINS_FAULT_DIR)/extra)
 	grep "rows without a port: 1 (stripe_enable)" $(PINS_FAULT_DIR)/extra/2_pins.log
-	sed '/^    - wear_valid /,/ N ;$$/s/( 3246600 987700 )/( 3246600 990420 )/' $(ROUTED_DEF) > $(PINS_FAULT_DIR)/moved.def
+	sed -E '/^    - wear_valid /,/ N ;$$/s/\( ([0-9]+) 987700 \)/( \1 990420 )/' $(ROUTED_DEF) > $(PINS_FAULT_DIR)/moved.def
 	! ( $(call compare_pins,$(PINS_FAULT_DIR)/moved.def,$(PINS_FAULT_DIR)/moved.csv) )
 	grep "^> wear_valid,east,met3,990.420" $(PINS_FAULT_DIR)/moved.diff
 
@@ -535,30 +567,38 @@ four-state: bench-prepare
 check-gate-idle: bench-prepare
 	$(call run_gate_idle,16)
 
-# Checks of the grade's own clock gates, which run in the grade's build folder
-ifneq ($(LEVEL),$(GRADE))
-sram-gate sram-gate-fault spare-cells spare-cells-routed spares-drc spares-picture:
+# Checks of the grade's own clock gates and of the spare cells, which run in
+# the build folder of the grade or of the derivative
+ifeq ($(filter $(LEVEL),$(GRADE) $(COMPACT)),)
+sram-gate sram-gate-fault spare-cells spare-cells-fault spare-cells-routed spares-drc spares-picture:
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) $@
 else
 
 # Spare-cell groups of the placed layout: list, mix, free sites beside the
 # tie cells, and how far legalization moved them
 SPARE_LEF := $(TECH_LEF),$(CELL_LEF)
+# The derivative's spare cells must take 1.5% to 2.5% of the cell area.
+SPARE_SHARE := $(if $(filter $(COMPACT),$(LEVEL)),--share 1.5 2.5)
 
 $(BUILD)/spare-cells.pass: $(PLACED_DEF) scripts/spare_cells.py
 	rm -f $@
 	python3 scripts/spare_cells.py $(PLACED_DEF) --lef $(SPARE_LEF) --moved-from $(FLOW_DIR)/9_repair.def \
-	    --table $(BUILD)/spare-cells.csv | tee $(BUILD)/spare-cells.log
+	    --table $(BUILD)/spare-cells.csv $(SPARE_SHARE) | tee $(BUILD)/spare-cells.log
 	touch $@
 
 spare-cells: $(BUILD)/spare-cells.pass
+
+# Show that the share check fails where the spare cells take less than the least share
+spare-cells-fault: $(PLACED_DEF) scripts/spare_cells.py
+	! python3 scripts/spare_cells.py $(PLACED_DEF) --lef $(SPARE_LEF) --share 2.5 3.5 > $(BUILD)/spare-cells-fault.log
+	grep "^FAIL spare cells take .* outside 2.5 to 3.5%" $(BUILD)/spare-cells-fault.log
 
 # The same on the routed layout, where only fill cells may stand beside a
 # tie cell and no later repair may have removed or resized a spare cell, into
 # the committed table of the groups
 spare-cells-routed: $(ROUTED) scripts/spare_cells.py
 	python3 scripts/spare_cells.py $(ROUTED_DEF) --lef $(SPARE_LEF) --moved-from $(PLACED_DEF) \
-	    --table runs/$(LEVEL)-spare-cells.csv | tee $(BUILD)/spare-cells-routed.log
+	    --table runs/$(LEVEL)-spare-cells.csv $(SPARE_SHARE) | tee $(BUILD)/spare-cells-routed.log
 
 # One group legalized alone, filled and checked by the kit's DRC deck, then
 # the fault: its tie cell abutting an o21ai_0 and an and3_1 without the
@@ -729,7 +769,7 @@ endif
 
 # Everything that CI runs, each step counted
 CI_STEPS := model-tests bench four-state check-gate-idle mutants ci-flow ci-grade-bench ci-grade-mutants ci-grade \
-    ci-meco-bench ci-meco-mutants ci-meco
+    ci-meco-bench ci-meco-mutants ci-meco ci-compact synth-shared synth-shared-fault
 
 # The grade has RTL of its own, so CI runs the locked testbench, coverage and
 # mutants on it too, with the checks of its clock gates, and takes its flow to
@@ -757,14 +797,59 @@ ci-meco-mutants:
 ci-meco:
 	$(MAKE) --no-print-directory LEVEL=$(METAL) early-synth early-synth-fault
 
+# The compact derivative has the base's RTL, so CI takes its own layout to
+# placement, with its equivalence, early sign-off, floorplan check and its
+# failing cases, and the spare-cell list.
+ci-compact:
+	$(MAKE) --no-print-directory LEVEL=$(COMPACT) place equivalence early check-floorplan check-floorplan-fault \
+	    check-floorplan-turn-fault spare-cells spare-cells-fault
+
+# The derivative's synthesis reads the base's RTL with constraints that differ
+# only in the hold uncertainty and the transition limit, and its netlist must
+# be the base's. Both netlists must already be built.
+synth-shared:
+	cmp build/synth/$(TOP).v build/$(COMPACT)/synth/$(TOP).v
+	@echo "PASS synthesis of $(COMPACT) equals the base's: $$(grep -c ' sky130_' build/synth/$(TOP).v) cell lines"
+
+# Show that the comparison fails on a netlist with one cell renamed
+synth-shared-fault:
+	mkdir -p $(CI_DIR)
+	sed '0,/ sky130_fd_sc_hd__nand2_1 /s// sky130_fd_sc_hd__nand2_2 /' build/$(COMPACT)/synth/$(TOP).v > $(CI_DIR)/synth-fault.v
+	! cmp build/synth/$(TOP).v $(CI_DIR)/synth-fault.v
+
+# Lanes of CI steps, one build folder each, which run side by side
+# A lane's steps run in order, and each writes its log under build/ci.
+CI_LANES := base grade metal compact
+CI_LANE_base := model-tests bench four-state check-gate-idle mutants ci-flow
+CI_LANE_grade := ci-grade-bench ci-grade-mutants ci-grade
+CI_LANE_metal := ci-meco-bench ci-meco-mutants ci-meco
+CI_LANE_compact := ci-compact
+CI_LANE_final := synth-shared synth-shared-fault
+CI_DIR := build/ci
+
+$(addprefix ci-lane-,$(CI_LANES) final): ci-lane-%:
+	@for step in $(CI_LANE_$*); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	        echo "== $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        echo "== $$step FAILED in $$(( $$(date +%s) - start )) s, last lines of $(CI_DIR)/$$step.log:"; \
+	        tail -30 $(CI_DIR)/$$step.log; \
+	    fi; \
+	done
+
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
-	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR); \
+	start=$$(date +%s); \
+	for lane in $(CI_LANES); do \
+	    $(MAKE) --no-print-directory ci-lane-$$lane > $(CI_DIR)/lane-$$lane.log 2>&1 & \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	wait; \
+	$(MAKE) --no-print-directory ci-lane-final > $(CI_DIR)/lane-final.log 2>&1; \
+	for lane in $(CI_LANES) final; do echo "== lane $$lane"; cat $(CI_DIR)/lane-$$lane.log; done; \
+	passed=$$(cat $(CI_DIR)/lane-*.log | grep -c '^== .* passed in' || true); \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	echo "ci: $$passed passed, $$failed failed, in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 tool-versions:
@@ -859,8 +944,11 @@ check-eco-fault: $(ECO).def eco/check_eco.py
 JOIN_FILES := flow/supply_join.tcl flow/judge.tcl doc/integration.rst
 
 # Trial of abstract $(1) with the block moved up by $(2) um, into DEF $(3) and log $(4)
+# The derivative's strap positions stand in a section of their own.
+JOIN_SECTION := $(if $(filter $(COMPACT),$(LEVEL)),Supply of the compact derivative,Supply)
+
 define supply_join
-	JOIN_LEF=$(1) JOIN_SHIFT=$(2) JOIN_NOTES=doc/integration.rst JOIN_DEF=$(3) \
+	JOIN_LEF=$(1) JOIN_SHIFT=$(2) JOIN_NOTES=doc/integration.rst JOIN_DEF=$(3) JOIN_SECTION="$(JOIN_SECTION)" \
 	    openroad -exit -no_init -no_splash -threads 8 flow/supply_join.tcl > $(4) 2>&1
 endef
 
@@ -904,6 +992,7 @@ signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault scan-shift scan-
 	$(MAKE) --no-print-directory read-views read-views-fault
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) signoff-grade
 	$(MAKE) --no-print-directory LEVEL=$(METAL) signoff-meco
+	$(MAKE) --no-print-directory LEVEL=$(COMPACT) signoff-compact
 
 # Hand-off views read back, a fresh timer session for each revision, mode,
 # corner and step
@@ -1027,6 +1116,13 @@ signoff-grade: $(VIEWS) $(BUILD)/equivalence.pass $(BUILD)/check-routed.pass sca
     $(BUILD)/pins.pass $(BUILD)/supply-join.pass $(BUILD)/abstract.pass compare-abstract-fault
 	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory read-views-level power-breakdown power-breakdown-fault
+
+# Whole sign-off of the compact derivative (make LEVEL=sylph_rpe_compact), with its own checks and the read-back
+signoff-compact: $(VIEWS) $(BUILD)/equivalence-routed.pass $(BUILD)/check-routed.pass check-routed-fault scan-shift \
+    scan-shift-fault bench-sim four-state check-gate-idle check-floorplan check-floorplan-fault check-floorplan-turn-fault \
+    spare-cells-routed spare-cells-fault spares-drc $(BUILD)/pins.pass pins-fault $(BUILD)/supply-join.pass supply-join-fault
+	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory read-views-level read-views-fault power-breakdown
 
 # The base, the ECO and the grade against the build of an earlier release, for a release
 # record: make compare-release RELEASE_BUILD=DIR

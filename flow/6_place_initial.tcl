@@ -134,8 +134,12 @@ set band_top [expr {[um [expr {max([$first yMin], [$second yMin])}]] - $macro_ha
 # Size the region for the refiner's cells at its own density across the band,
 # and centre it on the refiner's connections as far as the band allows
 set region_height [expr {$refiner_area / $refiner_density / ($band_right - $band_left)}]
+
+# Widen the region west where the band is too low to hold it between the banks
 if {$region_height > $band_top - $band_bottom} {
-    error [format "the refiner needs %.1f um of the band's %.1f um" $region_height [expr {$band_top - $band_bottom}]]
+    set region_height [expr {$band_top - $band_bottom}]
+    set band_left [expr {$band_right - $refiner_area / $refiner_density / $region_height}]
+    puts [format "Refiner region widened west to %.1f um, across the whole band" $band_left]
 }
 set region_bottom [expr {min(max($centre_y - $region_height / 2, $band_bottom), $band_top - $region_height)}]
 set region_top [expr {$region_bottom + $region_height}]

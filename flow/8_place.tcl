@@ -11,7 +11,9 @@ if {[file size $out_dir/$stage.check_setup.rpt] > 0} {
     error "constraints leave gaps, see $out_dir/$stage.check_setup.rpt"
 }
 
-global_placement -timing_driven -density $place_density
+# Where the level asks for it, placement also spreads cells by the global routes' congestion
+set routability [expr {[info exists place_routability] && $place_routability ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $place_density
 
 # Count the refiner's cells that stayed in their region, then drop the region
 # Repair and clock buffers join no group, so the region serves global

@@ -12,11 +12,18 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Targets of the plan
+# Targets of the plan, where the level's settings do not give its own outline
 set aspect_target 1.5
 set aspect_tolerance 0.01
-set utilization_max 50.0
-set edge_channel_range {90.0 110.0}
+if {![info exists utilization_range]} {
+    set utilization_range {0.0 50.0}
+}
+if {![info exists edge_channel_range]} {
+    set edge_channel_range {90.0 110.0}
+}
+if {![info exists macro_orientations]} {
+    set macro_orientations {R0 MX MY R180}
+}
 set gap_range [list [expr {$macro_gap - 1.0}] [expr {$macro_gap + 1.0}]]
 
 proc um {value} {
@@ -27,9 +34,15 @@ proc um {value} {
 # Outline
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set aspect [expr {double([$core dx]) / [$core dy]}]
-judge [expr {abs($aspect - $aspect_target) <= $aspect_tolerance * $aspect_target}] outline \
-    [format "core %.1f x %.1f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
+if {[info exists outline_max]} {
+    lassign $outline_max width_max height_max
+    judge [expr {[um [$die dx]] <= $width_max && [um [$die dy]] <= $height_max}] outline \
+        [format "die %.1f x %.1f um, at most %.1f x %.1f" [um [$die dx]] [um [$die dy]] $width_max $height_max]
+} else {
+    set aspect [expr {double([$core dx]) / [$core dy]}]
+    judge [expr {abs($aspect - $aspect_target) <= $aspect_tolerance * $aspect_target}] outline \
+        [format "core %.1f x %.1f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
+}
 
 # Utilization of cells, taps and macros over the core
 set cell_area 0.0
@@ -43,8 +56,9 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
-judge [expr {$utilization <= $utilization_max}] utilization \
-    [format "%.1f%% of the core, at most %.0f%%" $utilization $utilization_max]
+lassign $utilization_range utilization_min utilization_max
+judge [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] utilization \
+    [format "%.1f%% of the core, %.0f%% to %.0f%%" $utilization $utilization_min $utilization_max]
 
 # Macros: legal, in their rows and channels
 set expected [dict create]
@@ -105,9 +119,13 @@ foreach {side plan} [list north $north_row south $south_row] {
     }
 }
 
-# Macro orientation: the critical read port's data pins face the band
+# Macro orientation: upright or mirrored, never turned, since the SRAM's met4
+# supply bars must cross the met5 straps, and the critical read port's data
+# pins face the band
 foreach inst $macros {
     set wrapper [regsub {[./]u_macro$} [$inst getName] ""]
+    judge [expr {[$inst getOrient] in $macro_orientations}] turn/$wrapper \
+        "[$inst getOrient], one of $macro_orientations"
     set port [expr {[string match u_prof* $wrapper] || $wrapper eq "u_sig" ? "dout1" : "dout0"}]
     set box [$inst getBBox]
     set facing_band 1
@@ -170,6 +188,42 @@ foreach port [$block getBTerms] {
     }
 }
 judge [expr {[llength $misplaced] == 0}] pins "[llength $misplaced] misplaced [lrange $misplaced 0 9]"
+
+# Pin sides and order along each edge against the base's table
+set base_table [open [file join $flow_dir pins.csv]]
+set base_order [dict create]
+foreach line [split [read $base_table] \n] {
+    if {$line eq "" || [string index $line 0] eq "#" || $line eq "port,side,layer,position"} continue
+    lassign [split $line ,] port side layer position
+    dict lappend base_order $side [list $port $position]
+}
+close $base_table
+foreach side {west south east} {
+    set expected [lmap entry [lsort -real -index 1 [dict get $base_order $side]] { lindex $entry 0 }]
+    set found {}
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] in {POWER GROUND}} continue
+        set shape [$port getBBox]
+        switch $side {
+            west { set on_edge [expr {[$shape xMin] == [$die xMin]}] }
+            east { set on_edge [expr {[$shape xMax] == [$die xMax]}] }
+            south { set on_edge [expr {[$shape yMin] == [$die yMin]}] }
+        }
+        if {!$on_edge} continue
+        set along [expr {$side eq "south" ? [$shape xMin] + [$shape xMax] : [$shape yMin] + [$shape yMax]}]
+        lappend found [list [$port getName] $along]
+    }
+    set found [lmap entry [lsort -integer -index 1 $found] { lindex $entry 0 }]
+    set first_difference ""
+    foreach want $expected have $found {
+        if {$want ne $have} {
+            set first_difference ", first difference: $have where $want is expected"
+            break
+        }
+    }
+    judge [expr {$found eq $expected}] pin_order/$side \
+        "[llength $found] pins, [llength $expected] in the base's table$first_difference"
+}
 
 # Wires above the top signal layer
 set high_wires 0

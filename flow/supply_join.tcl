@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] judge.tcl]
 set block_lef $::env(JOIN_LEF)
 set notes $::env(JOIN_NOTES)
 set shift_um [expr {[info exists ::env(JOIN_SHIFT)] ? $::env(JOIN_SHIFT) : 0.0}]
+set section_title [expr {[info exists ::env(JOIN_SECTION)] ? $::env(JOIN_SECTION) : "Supply"}]
 set layer_name met5
 set block_name sylph_rpe
 
@@ -25,7 +26,7 @@ set inside 0
 for {set i 0} {$i < [llength $lines] - 1} {incr i} {
     set heading [regexp {^[-=~^]{3,}$} [lindex $lines [expr {$i + 1}]]]
     if {$heading} {
-        set inside [expr {[string trim [lindex $lines $i]] eq "Supply"}]
+        set inside [expr {[string trim [lindex $lines $i]] eq $section_title}]
         incr i
         continue
     }
@@ -35,7 +36,7 @@ for {set i 0} {$i < [llength $lines] - 1} {incr i} {
 }
 set section [regsub -all {\s+} [join $section " "] " "]
 if {$section eq ""} {
-    give_up notes "no section Supply in $notes"
+    give_up notes "no section $section_title in $notes"
 }
 
 # Read the placement rule, the strap spacing and the strap width

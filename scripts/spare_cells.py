@@ -11,6 +11,8 @@ parser.add_argument("layout", help="placed or routed DEF")
 parser.add_argument("--lef", required=True, help="technology and cell LEF files, comma-separated")
 parser.add_argument("--table", help="write the groups to this CSV file as well")
 parser.add_argument("--moved-from", help="earlier DEF of the same layout, to measure how far spare cells moved")
+parser.add_argument("--share", nargs=2, type=float, metavar=("MIN", "MAX"),
+                    help="least and largest share of the standard-cell area, in percent, that the spare cells may take")
 arguments = parser.parse_args()
 
 SPARE_NAME = re.compile(r"^(spare_\d+_\d+)_([a-z]+)(\d+)$")
@@ -158,6 +160,17 @@ if crowded:
     failures.append(f"{len(crowded)} tie cells without a free site on both sides")
 if ties != len(groups):
     failures.append(f"{ties} tie cells in {len(groups)} groups")
+
+# Share of the standard-cell area, taps included and fill and decap cells left out
+if arguments.share:
+    low, high = arguments.share
+    spare_area = sum(widths[master] * site_height for cells in groups.values() for master, x, y in cells.values())
+    cell_area = sum(widths[master] * site_height for master, x, y, orient in components.values()
+                    if master in widths and not FILL_MASTER.match(master) and "__decap_" not in master)
+    share = 100.0 * spare_area / cell_area
+    print(f"Spare area: {spare_area:.0f} um2, {share:.2f}% of {cell_area:.0f} um2 of standard cells, {low} to {high}%")
+    if not low <= share <= high:
+        failures.append(f"spare cells take {share:.2f}% of the standard-cell area, outside {low} to {high}%")
 
 # Measure how far the spare cells moved since the earlier layout
 if arguments.moved_from:
