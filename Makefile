@@ -207,7 +207,18 @@ $(eval $(call stage_rules,11_cts,$(FLOW_DIR)/10_detail_place.odb $(BACKEND_COMMO
 $(eval $(call stage_rules,12_cts_repair,$(FLOW_DIR)/11_cts.odb $(BACKEND_COMMON)))
 $(eval $(call stage_rules,13_global_route,$(FLOW_DIR)/12_cts_repair.odb $(BACKEND_COMMON)))
 $(eval $(call stage_rules,14_detail_route,$(FLOW_DIR)/13_global_route.odb $(BACKEND_COMMON)))
+ifeq ($(LEVEL),$(COMPACT))
+# The derivative mends its routed layout, timed with the hand-off extraction,
+# before its final database.
+$(FLOW_DIR)/14_detail_route_%.spef: $(FLOW_DIR)/14_detail_route.odb flow/extract.tcl
+	$(call extract_views,$*,$(FLOW_DIR)/14_detail_route.def,$@)
+
+$(eval $(call stage_rules,14_route_eco,$(FLOW_DIR)/14_detail_route.odb $(FLOW_DIR)/14_detail_route_slow.spef \
+    $(FLOW_DIR)/14_detail_route_fast.spef $(BACKEND_COMMON)))
+$(eval $(call stage_rules,15_finish,$(FLOW_DIR)/14_route_eco.odb $(BACKEND_COMMON) flow/write_views.tcl))
+else
 $(eval $(call stage_rules,15_finish,$(FLOW_DIR)/14_detail_route.odb $(BACKEND_COMMON) flow/write_views.tcl))
+endif
 else
 
 # Metal revision

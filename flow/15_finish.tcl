@@ -4,6 +4,11 @@ set stage 15_finish
 set previous_stage 14_detail_route
 set clock_tree_built 1
 source [file join [file dirname [info script]] settings.tcl]
+
+# A level with a repair on the routed layout finishes that database
+if {[info exists route_eco] && $route_eco} {
+    set previous_stage 14_route_eco
+}
 source $flow_dir/corners.tcl
 
 # Fill the free sites

@@ -37,6 +37,10 @@ set place_routability 1
 set slew_limit 1.0
 set slew_margin 20
 
+# Mend what repair on the global routes' estimate leaves, on the routed layout
+# with the hand-off extraction, before the final database (flow/14_route_eco.tcl)
+set route_eco 1
+
 # Floorplan targets of the derivative's own outline
 # The floorplan check holds these in place of the base's 1.5:1 core and 45%.
 set outline_max {3040.0 1680.0}
