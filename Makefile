@@ -487,14 +487,16 @@ check-floorplan-fault: $(PLACED_DEF)
 	    > $(BUILD)/check-floorplan-fault.log 2>&1
 	grep "^FAIL orientation/u_prof0" $(BUILD)/check-floorplan-fault.log
 
-# Show that it fails on an SRAM turned by 90 degrees and on two west pins swapped
+# Show that it fails on an SRAM turned by 90 degrees, on two west pins swapped and
+# on a die 60 um wider than the derivative's slot
 check-floorplan-turn-fault: $(PLACED_DEF)
-	sed -e '/^ *- u_cal_odd.u_macro /s/ FS ;/ W ;/' \
+	sed -e '/^ *- u_cal_odd.u_macro /s/ FS ;/ W ;/' -e 's/^DIEAREA ( 0 0 ) ( 3040000 1680000 ) ;/DIEAREA ( 0 0 ) ( 3100000 1680000 ) ;/' \
 	    -e '/^    - stripe_row\[7\] /,/ ;$$/s/ 785060 )/ 786420 )/' \
 	    -e '/^    - stripe_row\[15\] /,/ ;$$/s/ 786420 )/ 785060 )/' $(PLACED_DEF) > $(FLOW_DIR)/fault_turn.def
 	! LAYOUT_DEF=$(FLOW_DIR)/fault_turn.def openroad -exit -no_init -threads 8 flow/check_floorplan.tcl \
 	    > $(BUILD)/check-floorplan-turn-fault.log 2>&1
 	grep "^FAIL turn/u_cal_odd: R90" $(BUILD)/check-floorplan-turn-fault.log
+	grep "^FAIL outline: die 3100.0 x 1680.0 um" $(BUILD)/check-floorplan-turn-fault.log
 	grep "^FAIL pin_order/west: .* first difference: stripe_row\[15\] where stripe_row\[7\] is expected" \
 	    $(BUILD)/check-floorplan-turn-fault.log
 
@@ -1135,9 +1137,9 @@ signoff-compact: $(VIEWS) $(BUILD)/equivalence-routed.pass $(BUILD)/check-routed
 	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory read-views-level read-views-fault power-breakdown
 
-# The base, the ECO and the grade against the build of an earlier release, for a release
-# record: make compare-release RELEASE_BUILD=DIR
-RELEASE := 87c8310
+# The base, the ECO, the grade and the metal revision against the build of an
+# earlier release, for a release record: make compare-release RELEASE_BUILD=DIR
+RELEASE := 8f59645
 
 compare-release:
 	test -d "$(RELEASE_BUILD)" || { echo "give RELEASE_BUILD, the build folder of release $(RELEASE)"; exit 1; }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Release comparison of the base, the ECO and the grade
+# Release comparison of the base, the ECO, the grade and its metal revision
 
 import argparse
 import hashlib
@@ -53,20 +53,26 @@ def gds_same(old, new):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the base, the ECO and the grade of a build with an earlier release's.")
+    parser = argparse.ArgumentParser(description="Compare the base, the ECO, the grade and the metal revision of a build with an earlier release's.")
     parser.add_argument("old_build", help="build folder of the earlier release")
     parser.add_argument("new_build", help="build folder to compare")
     parser.add_argument("--release", required=True, help="commit of the earlier release, for its RTL files")
     options = parser.parse_args()
     failures = 0
 
-    # RTL files of the base and the grade, as their design files list them
-    # A grade's patched copies in the build are compared through their sources.
-    for design in ("design.json", "designs/sylph_rpe_100.json"):
+    # RTL files of the base, the grade and the metal revision, as their design files list them
+    # Patched copies in the build are compared through their sources and patches, and byte for byte below.
+    copies = []
+    for design in ("design.json", "designs/sylph_rpe_100.json", "designs/sylph_rpe_100_meco.json"):
         with open(design) as handle:
-            files = [name for name in json.load(handle)["files"] if not name.startswith("build/")]
+            listed = json.load(handle)["files"]
+        files = [name for name in listed if not name.startswith("build/")]
+        copies += [name[len("build/"):] for name in listed if name.startswith("build/")]
         files += [path for path in subprocess.run(["git", "ls-files", "rtl/grade"], capture_output=True,
                                                   text=True).stdout.split() if design != "design.json"]
+        if "meco" in design:
+            files += [path for path in subprocess.run(["git", "ls-files", "eco/rpe_regs.patch", "eco/rpe_pkg.patch"],
+                                                      capture_output=True, text=True).stdout.split()]
         files = list(dict.fromkeys(files))
         changed = []
         for name in files:
@@ -90,10 +96,16 @@ def main():
         ("grade hand-off netlist", "sylph_rpe_100/views/sylph_rpe.v", "file"),
         ("grade DEF", "sylph_rpe_100/flow/15_finish.def", "def"),
         ("grade GDS", "sylph_rpe_100/views/sylph_rpe.gds", "gds"),
+        ("metal revision synthesized netlist", "sylph_rpe_100_meco/synth/sylph_rpe.v", "file"),
+        ("metal revision hand-off netlist", "sylph_rpe_100_meco/views/sylph_rpe.v", "file"),
+        ("metal revision DEF", "sylph_rpe_100_meco/flow/15_finish.def", "def"),
+        ("metal revision GDS", "sylph_rpe_100_meco/views/sylph_rpe.gds", "gds"),
     ]
+    views += [(f"patched copy {path}", path, "file") for path in dict.fromkeys(copies)]
     # Hand-off abstracts, parasitics, timing views and constraints, byte for byte
     for label, folder, stem in (("base", "views", "sylph_rpe"), ("ECO", "eco", "sylph_rpe_eco"),
-                                ("grade", "sylph_rpe_100/views", "sylph_rpe")):
+                                ("grade", "sylph_rpe_100/views", "sylph_rpe"),
+                                ("metal revision", "sylph_rpe_100_meco/views", "sylph_rpe")):
         for suffix in (".lef", "_slow.spef", "_fast.spef", "_typical.spef", "_slow.lib", "_fast.lib", "_typical.lib",
                        "_func.sdc", "_shift.sdc"):
             views.append((f"{label} {stem}{suffix}", f"{folder}/{stem}{suffix}", "file"))
