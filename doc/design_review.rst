@@ -414,3 +414,88 @@ release record named below is the run record "Release 1.4".
        start database.
      - ``make grade-start`` against the committed digests, seen to fail by
        ``make grade-start-fault``, and the release run from a fresh clone in the release record
+
+Compact derivative
+------------------
+
+The plan's section on the compact derivative, ``sylph_rpe_compact``, was reviewed once in the same
+way, by reading and arithmetic against the requirements and the released base (C1 to C7). In its
+first form the section put the derivative in a 1.5:1 slot of 2,760 x 1,840 um, with the
+calibration banks turned by 90 degrees in a west column. The run record named below is "Compact
+derivative: floorplan trial".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - The SRAM's supply pins are vertical met4 bars at x = 2.23 and 5.63 um (VSS, VDD) and 677.47
+       and 680.87 um (VDD, VSS), and only a met5 strap that crosses a bar reaches them. In a turned
+       bank the bars run parallel to the block's met5 straps, which alternate 27.2 um apart, while
+       the bars of one end are 3.4 um apart. No position within one 54.4 um period puts a strap of
+       each net on a bar, so each turned bank has a supply open. Global route does not see it, and
+       the unconnected-supply check, LVS and IR drop fail.
+     - serious
+     - No SRAM turns. The slot becomes 3,040 x 1,680 um, wide enough for the base's rows of four,
+       and the level's floorplan check allows only R0, MX, MY and R180.
+     - the floorplan check's ``turn/NAME`` items, seen to fail on ``u_cal_odd`` turned to R90
+       (``make LEVEL=sylph_rpe_compact check-floorplan-turn-fault``), and the sign-off's supply,
+       LVS and IR-drop checks on the level
+   * - C2
+     - In R90 ``u_cal_odd`` puts its port 0 address, clock and select 683 um from the stripe
+       registers. Even a mirrored turn leaves only 266.6 um of a bank's 683.1 um east face on the
+       band, so ``dout0[10]`` to ``dout0[31]`` (22 of 32 bits) open into a 43 um gap beside
+       ``u_prof0`` or ``u_prof2``, where their capture registers would have to stand within the
+       27.56 fF that a dout pin drives.
+     - serious
+     - With C1 no bank turns. The rows keep the base's order, and every macro faces the band with
+       its stage's critical read port.
+     - the floorplan check (``orientation/NAME``, row order, gaps), the far ports' paths in the run
+       record
+   * - C3
+     - The requirements fix the base's outline at 45% starting utilization. The plan neither kept
+       that figure for the base alone nor gave the derivative one, so the level's floorplan check
+       had no utilization or keep-out figure to hold.
+     - serious
+     - The derivative's outline is its own target, and the base keeps its 45% and its slot. The
+       floorplan check holds the die to 3,040 x 1,680 um, the placed utilization to 58% to 66%,
+       and the keep-outs, SRAM orientations and positions, pin sides and order, routing layers and
+       chains.
+     - the floorplan check's outline and utilization items in CI (``make ci-compact``), with its
+       failing cases ``check-floorplan-fault`` and ``check-floorplan-turn-fault``
+   * - C4
+     - A strap pitch of 27.2 um, "half the chip grid's 54.4 um", reads as straps of either net
+       every 54.4 um at the chip, which would put the chip's VSS on the block's VDD.
+     - minor
+     - The straps alternate 27.2 um apart, so each net repeats at 54.4 um, the chip grid's pitch
+       for one net. The integration notes give each net's pitch and offset (Sylph-RPE chip
+       integration, section Supply of the compact derivative).
+     - ``make LEVEL=sylph_rpe_compact supply-join`` at the new slot, and ``supply-join-fault`` with
+       the block half a pitch off
+   * - C5
+     - The requirements share the IR-drop limit out between the levels of a hierarchy, and the
+       plan kept the whole 3% for the block.
+     - minor
+     - No change to the limit. The block is flat and the chip's grid is outside this project, so
+       the 3% stands for the block's own grid fed at its met5 straps, as in the base. The
+       integration notes say that the chip's drop adds to it.
+     - the sign-off's IR-drop check on the level, the integration notes (section IR drop of the
+       compact derivative)
+   * - C6
+     - "About 2%" of spare cells can neither pass nor fail.
+     - minor
+     - The spare cells take 1.5% to 2.5% of the standard-cell area.
+     - the level's spare-cell list (``make LEVEL=sylph_rpe_compact spare-cells``), holding 1.5% to
+       2.5%
+   * - C7
+     - The tap area was scaled with the core, to about 0.055 mm2. Taps stand in the open rows,
+       about 60,660 x 2.71 / 4.66 = 35,300 of them, about 0.045 mm2.
+     - minor
+     - The figure is corrected. The starting utilization stays about 62%.
+     - ``make LEVEL=sylph_rpe_compact outline`` (34,746 taps, 62.12%), the floorplan check's
+       utilization item

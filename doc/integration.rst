@@ -5,7 +5,8 @@ Sylph-RPE, the rail-profile engine of the camera ASIC, comes to the chip as one 
 ``sylph_rpe``. It is a flat sky130hd layout of about 68,600 standard cells and eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, clocked at 90 MHz, and it fills a slot beside the
 frame packer. What the block does at its ports is given in the interface document (Sylph-RPE
-interface).
+interface). A compact derivative for a smaller slot, ``sylph_rpe_compact``, is described in section
+Compact derivative.
 
 Each figure here names the run it comes from. Both revisions and the 100 MHz grade were signed off
 on the layouts that the current checkout builds, in the ``make signoff`` of release 1.3, run in a
@@ -535,6 +536,144 @@ connections run, and met4 and via3, where three rerouted nets lost their old met
 every layer below it, via4 and met5 are the grade's (``make LEVEL=sylph_rpe_100_meco masks``, run
 record "Metal-only change: routing and sign-off"). A wafer run of the revision therefore reuses the
 grade's base masks and needs new masks from mcon to met4.
+
+Compact derivative
+------------------
+
+The compact derivative ``sylph_rpe_compact`` is the base laid out again for the smaller slot of a
+lower-cost chip. It is synthesized from the base's RTL, and its netlist equals the base's, so it has
+the base's function, port list, clocks and timing budgets at 90 MHz (Sylph-RPE specification,
+section Compact derivative). It meets the qualification's 60 ps of hold uncertainty and 1.0 ns of
+maximum transition in its own layout, so it has no ECO revision. Its whole sign-off passed in the
+project's build (run record "Compact derivative: closure"), and the figures below are from that run
+unless a section names another.
+
+Compared with the base, you must plan for these differences:
+
+* a smaller slot and outline, 3,040 x 1,680 um,
+* other positions of the south pins (the west and east pins are the base's),
+* 30 met5 straps of each net instead of the base's 39 of VDD and 40 of VSS.
+
+The port list, the port budgets, the supply placement rule modulo 54.4 um, the clocks and the
+resets are the base's. Time the chip with the derivative's own views, which ``make`` writes to
+``build/sylph_rpe_compact/views`` under the base's file names. The flow writes the abstract from
+the routed layout and cuts its met5 obstruction back at the supply pins, as in the base.
+
+Slot of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is a rectangle of 3,040 x 1,680 um. Its core measures 3,019.44 x 1,656.48 um and starts
+at (10.12, 10.88) um, and the floorplan netlist fills 62.12% of it
+(``make LEVEL=sylph_rpe_compact outline``). The SRAMs stand in the base's rows of four, the south row at y = 81.06 to 497.60 um and
+the north row at y = 1,178.16 to 1,594.70 um. The logic runs west to east in the band between them.
+Place the block in orientation N and do not rotate or mirror it, for the reasons given for the base
+(section The slot).
+
+Pins of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the base's 159 signal pins, layers and pin shapes, on the same edges and in the
+same order along each edge. The west and east pins are at the base's positions (section Pins). The
+south pins move west so that they stand at the mouths of the gaps between the SRAMs. The pin stage
+draws them from the derivative's own table ``flow/sylph_rpe_compact_pins.csv``.
+
+.. list-table:: South edge of the compact derivative, met2
+   :header-rows: 1
+
+   * - Order
+     - Ports
+     - x
+   * - 1
+     - ``core_clk``
+     - 690.23
+   * - 2
+     - ``scan_in[n]`` and ``scan_out[n]`` in pairs, in the base's order
+     - 749.11 to 794.19
+   * - 3
+     - ``ring_in_data[15:0]`` and ``ring_out_data[15:0]``, interleaved, with ``ring_clk`` at
+       1,532.49, ``ring_in_valid`` at 1,537.09, ``ring_out_valid`` at 1,539.85 and ``ring_rst_n`` at
+       1,558.25 among them
+     - 1,490.17 to 1,585.85
+   * - 4
+     - ``scan_en``
+     - 1,692.57
+   * - 5
+     - ``core_rst_n``
+     - 2,262.05
+   * - 6
+     - ``scan_mode``
+     - 2,267.57
+
+Supply of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's grid is built as the base's (section Supply): met1 rails, vertical met4 straps
+1.6 um wide at a pitch of 27.2 um, and horizontal met5 straps that are the block's only supply pins.
+The lower die holds 30 met5 straps of each net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strap
+     - VDD
+     - VSS
+   * - Layer and direction
+     - met5, horizontal
+     - met5, horizontal
+   * - Width
+     - 3.2 um
+     - 3.2 um
+   * - Pitch of each net
+     - 54.4 um
+     - 54.4 um
+   * - Count
+     - 30
+     - 30
+   * - Centres, y
+     - 65.28 to 1,642.88 um
+     - 38.08 to 1,615.68 um
+   * - Ends, x
+     - 0 and 3,040 um, the die edges
+     - 0 and 3,040 um, the die edges
+
+VDD and VSS straps alternate 27.2 um apart, so each net repeats every 54.4 um. The VSS straps are
+centred at 38.08 + k x 54.4 um and the VDD straps at 65.28 + k x 54.4 um above the block's lower
+edge, as in the base. Place the block with one of your VSS straps 38.08 um above its origin, modulo
+54.4 um, so that each of its straps lies on a strap of yours of the same net, and join your straps
+to the block's at its west and east edges. The abstract obstructs met5 only in the bands between
+the straps, 1.6 um clear of each, as in the base. ``make LEVEL=sylph_rpe_compact supply-join``
+tries this join in a chip floorplan on the derivative's abstract, and
+``make LEVEL=sylph_rpe_compact supply-join-fault`` must fail with the block half a pitch (27.2 um)
+off. Both passed on the routed layout: 60 of 60 straps joined at each edge, and 120 shorts to the
+other net half a pitch off (run record "Compact derivative: closure").
+
+The derivative draws 163.2 mW on the testbench's workload run at tt_025C_1v80, 88.0 mW of it in the
+SRAMs, against the base's 159.3 mW (whole sign-off of the derivative). Plan the chip's supply on
+this figure.
+
+IR drop of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit is the base's 3% on each rail for the block's own grid, measured between its met5 straps
+and its cells with every strap at the full supply. The drop of your grid adds to it, as for the
+base (section IR drop), so your share is what the derivative's figure leaves of the 3%. The
+derivative's own grid drops 0.074% (1.34 mV) on its worst rail (whole sign-off of the derivative),
+so about 2.9% is left for your grid.
+
+Timing and scan of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are the base's (section Port budgets): 7.222 ns outside for the stripe link,
+5.0 ns for the wear stream, 20 ns for the ring and 20 ns for every port in the ``shift`` mode, each
+counted from the mean clock arrival at the block's registers. The hand-off SDC of each mode reads
+on its own, as the base's does, and carries 60 ps of hold uncertainty and the 1.0 ns limit. The
+derivative has its own clock tree, so take its insertion delays from its own Liberty views.
+
+The block has full scan in 24 chains, as the base, 22 on ``core_clk`` and 2 on ``ring_clk``, with at
+most 1,000 flip-flops a chain. The scan ports are on the south edge (table above). The chains are
+stitched by placement, so their members and lengths differ from the base's. In the derivative's
+routed netlist the 22 ``core_clk`` chains hold 630 or 631 flip-flops each and the two ``ring_clk``
+chains 699 and 700 (``make LEVEL=sylph_rpe_compact scan-shift``). Drive the scan and test pins as for the base (section Scan).
 
 Known limits
 ------------

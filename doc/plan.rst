@@ -12,8 +12,9 @@ about 36,000 cells. The refiner's multipliers and the resampler's segment FIFO t
 difference, as the section Units explains. What is seen at its ports and
 registers is specified in the interface document (Sylph-RPE interface), which you need to drive the
 block. This document describes how the engine works inside, with its floorplan, clocks and budgets.
-A faster grade of the same block, ``sylph_rpe_100`` at 100 MHz, and its metal revision
-``sylph_rpe_100_meco`` are described at the end.
+A faster grade of the same block, ``sylph_rpe_100`` at 100 MHz, its metal revision
+``sylph_rpe_100_meco`` and a compact derivative for a smaller slot, ``sylph_rpe_compact``, are
+described at the end.
 
 Data flow
 ---------
@@ -785,4 +786,292 @@ The level keeps the grade's locked limits unchanged and adds targets of its own.
      - level's own
    * - GDS masks below mcon
      - equal to the grade's
+     - level's own
+
+Compact derivative
+------------------
+
+A lower-cost version of the camera chip gives the engine a slot of 3,040 x 1,680 um
+(5,107,200 um2), which is 72% of the base's die of 3,247 x 2,172 um. Release 1.5 fills it with a
+level of its own, ``sylph_rpe_compact``. It is synthesized from the base's RTL files, unchanged and
+with LANES = 4, so it has the base's function, ports, clocks and cycle counts at 90 MHz, and the
+base's testbench runs on it unchanged. It meets the qualification's 60 ps of hold uncertainty and
+1.0 ns of maximum transition in its own layout and has no timing ECO. Like any new tape-out it
+carries spare cells from the start.
+
+The derivative has its own design file, constraints, layout settings, pin table, build folder,
+views and run records, and its outline is a target of its own. The base keeps its slot and its 45%
+starting utilization. The base, its timing ECO, the grade and the metal revision stay as in
+release 1.4.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core keeps the base's 10 um margin, so the settings ask for 3,020 x 1,660 um. The floorplan
+rounds this to 609 rows of 6,564 ``unithd`` sites, a core of 3,019.4 x 1,656.5 um from
+(10.12, 10.88) um (floorplan log of the level). ``make LEVEL=sylph_rpe_compact outline`` measures
+the floorplan netlist after the scan swap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Instances
+     - Area
+   * - Standard cells with scan flops
+     - 68,589
+     - 787,170 um2
+   * - Tap cells
+     - 34,746
+     - 43,474 um2
+   * - SRAMs
+     - 8
+     - 2,276,308 um2
+   * - Floorplan netlist
+     -
+     - 3,106,952 um2
+
+The floorplan netlist fills 62.12% of the core as laid out, against 45% in the base. Tap cells
+stand only in the open rows, so their number follows the rows left beside the macros and not the
+core. The base has about 60,660 taps (0.076 mm2) over 4.66 mm2 of open rows, and the derivative
+has 34,746 over about 2.7 mm2. Repair, the clock trees and the spare cells add to the figure in the
+layout. The routed layout fills 64.3% of the core (whole sign-off of the derivative, run record
+"Compact derivative: closure").
+
+Macro orientation
+~~~~~~~~~~~~~~~~~
+
+The SRAM's supply pins are vertical met4 bars at x = 2.23 and 5.63 um (VSS, VDD) and at 677.47 and
+680.87 um (VDD, VSS) of the macro, and the rest of met1 to met4 is obstructed, so only a met5 strap
+that crosses a bar can reach it. In a macro turned by 90 degrees the bars would run parallel to the
+block's horizontal met5 straps, and one of its nets would be left open (Design review, section
+Compact derivative, row C1). Every SRAM therefore stands in R0, MX, MY or R180. A row of four needs
+4 x 683.1 = 2,732.4 um, so the slot keeps the width of the base's rows and loses height instead.
+
+The rows keep the base's order and orientations. Each macro faces the band with the port that
+carries its stage's critical read, as in the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - SRAMs, west to east
+   * - North
+     - ``u_cal_even`` R0, ``u_prof0`` MX, ``u_prof1`` MX, ``u_dist_even`` R0
+   * - South
+     - ``u_cal_odd`` MX, ``u_prof2`` R0, ``u_sig`` R0, ``u_dist_odd`` MX
+
+Rows and channels
+~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+    north  [ cal_even ] [  prof0   ] [  prof1   ] [ dist_even ]
+    west   stripe regs, mapper | segment FIFO, resampler | buffer ctrl, lanes | refiner | wear regs  east
+    south  [ cal_odd  ] [  prof2   ] [   sig    ] [ dist_odd  ]
+           ring node, scan and clock pins in the south channel
+
+Three gaps of 65.0 um between the macros of a row leave 3,020 - 2,732.4 - 3 x 65 = 92.6 um for the
+west and east side channels, 46.3 um each in the settings and 46.02 um on the site grid. The edge
+channel between each row and its core edge is set to 70 um. A floorplan trial compared edge channels of 100 um and 70 um at
+global route and chose 70 um (run record "Compact derivative: floorplan trial"). The floorplan snaps
+the top edge of each row to 0.8 um above a multiple of 6.9 um, as in the base, so the south row
+stands at y = 81.06 to 497.60 um and the north row at y = 1,178.16 to 1,594.70 um. The band between
+them is 680.6 um high, against 1,108 um in the base, and edge channels of 100 um would have left
+about 627 um.
+
+The band covers about 680.6 x 2,930 um = 1.99 mm2. The cells and taps take about 0.83 mm2, so the
+band would be about 42% full if all the logic stood in it, against about 25% in the base. Every net
+between the band and the edge channels passes through the gaps between the SRAMs, so soft placement
+blockages keep logic out of the gaps. Repair can still put buffers there.
+
+The refiner's cells are placed in a region, as in the base (section Floorplan). A query finds the
+refiner's registers and the logic that feeds only them, 24,246 cells with 245,054 um2, which need
+544,564 um2 at the base's density of 0.45. Between the distance banks the band is only 683.1 um
+wide and about 671 um high inside the banks' 5 um halos. The region therefore takes the whole
+height of the band and extends west, from (2,171.5, 502.6) to (2,983.6, 1,173.2) um, which is 129 um
+west of the banks (placement log of the 70 um trial).
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep the base's sides and their order along each edge. They stand in the derivative's own
+table ``flow/sylph_rpe_compact_pins.csv``, which ``scripts/compact_pins.py`` writes from the base's
+table:
+
+.. code-block:: text
+
+    python3 scripts/compact_pins.py flow/pins.csv 1500 614.56 103.5 flow/sylph_rpe_compact_pins.csv
+
+The west and east pins keep the base's positions, which lie in the band. The 88 south pins move
+west with the gaps, in two groups split at x = 1,500 um of the base's table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Positions, um from the lower-left corner
+   * - West
+     - stripe link, 37 pins
+     - met3
+     - the base's, y = 785.06 to 910.18
+   * - East
+     - wear stream, 34 pins
+     - met3
+     - the base's, y = 987.70 to 1,055.70
+   * - South, west group
+     - ``core_clk``, ``scan_in`` and ``scan_out``
+     - met2
+     - the base's less 614.56: ``core_clk`` at x = 690.23, scan ports x = 749.11 to 794.19
+   * - South, east group
+     - register ring, ``scan_en``, ``core_rst_n``, ``scan_mode``
+     - met2
+     - the base's less 103.5: ring x = 1,490.17 to 1,585.85, ``scan_en`` at 1,692.57,
+       ``core_rst_n`` at 2,262.05, ``scan_mode`` at 2,267.57
+
+The scan ports then stand at the mouth of the gap between ``u_cal_odd`` and ``u_prof2``, and the
+ring's pins start at the mouth of the gap between ``u_prof2`` and ``u_sig``. Both shifts are whole
+met2 tracks of 0.46 um. With the two groups in different gaps, the gap that the floorplan trial
+found crowded carries half the load.
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Met1 rails and met4 straps 1.6 um wide at a pitch of 27.2 um are as in the base. The met5 straps are
+horizontal, 3.2 um wide, and VDD and VSS alternate 27.2 um apart, so each net repeats every 54.4 um,
+which is the chip grid's pitch for one net. From the die's lower edge the VSS straps are centred at
+38.08 + k x 54.4 um (38.08 to 1,615.68 um, 30 straps) and the VDD straps at 65.28 + k x 54.4 um
+(65.28 to 1,642.88 um, 30 straps). Each runs from the west to the east die edge and is a supply pin
+of the block. The chip places the derivative by the base's rule (Sylph-RPE chip integration,
+section Supply of the compact derivative).
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative takes the grade's groups of 17 cells and the grade's method (section Spare cells of
+the 100 MHz grade). The groups stand on a 200 um lattice, and on a 100 um lattice where the refiner,
+the resampler or the register ring has at least 60 registers in a lattice cell. The spare cells must
+take 1.5% to 2.5% of the standard-cell area. With the grade's threshold of 90 registers the floorplan
+trial gave only 79 groups, 1.23%. A threshold of 60 is about the derivative's mean register density
+(15,279 registers over about 2.7 mm2 of open rows, about 57 in each 100 um lattice cell), so every
+lattice cell of those units that is busier than the mean gets a group. The placed figure comes from
+the level's spare-cell list.
+
+Timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register-to-register paths are the base's at 11.111 ns. The derivative's constraints of each
+mode (``constraints/sylph_rpe_compact_func.sdc`` and ``constraints/sylph_rpe_compact_shift.sdc``)
+source the base's and set only the hold uncertainty to 60 ps and the maximum transition to 1.0 ns.
+Clocks, port budgets and exceptions stay the base's. The layout's additions for the derivative
+(``constraints/sylph_rpe_compact_flow.sdc``) add one line, which lets repair pad the scan inputs for
+hold as well. The chains are stitched by location in the new floorplan, and a chain's first
+flip-flop can stand behind a clock gate whose branch arrives after the mean clock arrival from which
+the scan inputs are timed. Repair aims 20% below the 1.0 ns transition limit.
+
+Repair before routing works on the global routes' estimate, which can miss a net that the router
+leads round a macro and that antenna repair loads with diodes. The derivative therefore has one
+more stage, ``flow/14_route_eco.tcl``, on the routed layout. It times the layout with the same
+extraction as the hand-off views, keeps the clock trees and every placed cell where they are,
+repairs transition, capacitance and hold, places only the new and resized cells, and routes again
+only the nets whose pins changed. The final database is made from its result.
+
+Synthesis reads the same RTL, and its netlist is byte-identical to the base's.
+``make synth-shared`` compares the two netlists, and CI runs it.
+
+The risk to timing is congestion, not logic depth. The same logic and the same west-to-east flow
+run in a band 39% lower, so the band's horizontal tracks, the gaps and the refiner's region carry
+more wires, and detours there are what can cost setup.
+
+Targets of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's limits for the compact derivative are locked for its sign-off. The level's own
+targets are held by the project's scripts, most of them by the level's floorplan check on the
+placed layout, which CI runs (``make ci-compact``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Set by
+   * - Setup at ss, 1.60 V, 100 C, every mode
+     - met at 11.111 ns with 0.33 ns of uncertainty
+     - specification's limits
+   * - Hold at ss and at ff, 1.95 V, -40 C
+     - met with 60 ps of uncertainty
+     - specification's limits
+   * - Maximum transition
+     - 1.0 ns
+     - specification's limits
+   * - Port budgets
+     - the base's: 65% of the period outside for the stripe link, 5.0 ns for the wear stream,
+       20 ns for the ring and for every port in ``shift``
+     - specification's limits
+   * - Static IR drop
+     - within 3% of each rail, 6 mW for each SRAM
+     - specification's limits
+   * - Signal routing
+     - met1 to met4
+     - specification's limits
+   * - Standard cells
+     - at most 72,000
+     - specification's limits
+   * - Throughput
+     - at most 2,250 cycles a profile
+     - specification's limits
+   * - Latency, last stripe point to last wear word
+     - at most 4,750 cycles
+     - specification's limits
+   * - Die area
+     - at most 5,107,200 um2
+     - specification's limits
+   * - Outline
+     - die at most 3,040 x 1,680 um
+     - level's own, floorplan check
+   * - Utilization
+     - 58% to 66% of the core, on the placed layout
+     - level's own, floorplan check
+   * - Keep-outs
+     - no cell within an SRAM's 5 um halo
+     - level's own, floorplan check
+   * - SRAM orientations
+     - R0, MX, MY or R180, the critical read port facing the band
+     - level's own, floorplan check
+   * - SRAM positions
+     - the base's rows and order, gaps of 64 to 66 um, side channels of 45 to 60 um, edge channels
+       of 60 to 80 um
+     - level's own, floorplan check
+   * - Pins
+     - the base's sides, and the base's order along each edge
+     - level's own, floorplan check
+   * - Routing layers
+     - signals on met1 to met4
+     - level's own, floorplan check
+   * - Scan
+     - 24 chains of at most 1,000 flip-flops, one clock a chain
+     - level's own, floorplan check
+   * - Hold buffers
+     - under 8% of cell area
+     - level's own
+   * - Port registers
+     - within 300 ps of their clock's mean arrival
+     - level's own
+   * - Clock-tree slew
+     - measured at every pin of the tree
+     - level's own
+   * - Spare cells
+     - 1.5% to 2.5% of the standard-cell area
+     - level's own
+   * - Supply join
+     - every strap joined at both edges in a chip floorplan at the new slot
+     - level's own
+   * - Hand-off views
+     - read back within 10 ps of the sign-off
+     - level's own
+   * - Synthesized netlist
+     - byte-identical to the base's
      - level's own

@@ -352,6 +352,33 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 0
      - 0
      - 3.20 mm2 (46.2%), grade and metal revision 3.23 mm2 (46.6%)
+   * - ``compact-floorplan-trial.rst``, compact derivative, 100 um edge channels
+     - 4ebc41f, LANES=4, level's first files on c6900cd
+     - global route, failed with congestion (GRT-0116)
+     - +0.714 ns after the trees
+     - 0
+     - +0.029 ns
+     - 4% of the die over capacity, 16,320 tracks of excess demand
+     - not routed
+     - 3.11 mm2 (62.1%) at the floorplan
+   * - ``compact-floorplan-trial.rst``, compact derivative, 70 um edge channels
+     - 4ebc41f, LANES=4, level's first files on c6900cd
+     - global route, failed with congestion (GRT-0232)
+     - +0.657 ns after the trees
+     - 0
+     - +0.034 ns
+     - 1% of the die over capacity, 4,644 tracks of excess demand
+     - not routed
+     - 3.11 mm2 (62.1%) at the floorplan
+   * - ``compact-floorplan-trial.rst``, compact derivative, 70 um, gap blockages, split south pins
+     - 4ebc41f, LANES=4, layout of 84d777b
+     - detailed route, with the router's extraction
+     - +0.532 ns
+     - 0
+     - +0.030 ns
+     - 0 (610 edges over their adjusted capacity, all with free tracks)
+     - 0
+     - 3.17 mm2 (63.4%) placed
 
 Cell counts after synthesis:
 
@@ -413,6 +440,9 @@ of release 1.3, and ``sylph_rpe_100-spares.png``, which ``make LEVEL=sylph_rpe_1
 writes, shows the spare groups. ``mutants.rst`` records the mutation check and its survivors. ``rtl-freeze.rst`` records the RTL
 freeze, its outline and the runs that led to the frozen layout. ``eco.rst`` records the timing ECO,
 and ``eco-cells.csv``, which ``make eco-cells`` writes, lists every cell that it touched.
+``compact-floorplan-trial.rst`` and ``compact-closure.rst`` record the compact derivative's floorplan
+trial and its closure and sign-off, and ``sylph_rpe_compact-placed.png``, ``sylph_rpe_compact-routed.png``
+and ``sylph_rpe_compact-spares.png`` show its placed and routed layouts and its spare groups.
 ``metal-patch.rst`` and ``metal-signoff.rst`` record the grade's metal revision of release 1.4, with
 its spare budget and mappings, its routing with every other net held, its masks and its sign-off.
 ``sylph_rpe_100_meco-spares.csv`` and ``sylph_rpe_100_meco-touched.csv``, which ``make metal-spares``
