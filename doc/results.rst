@@ -4,7 +4,7 @@ Sylph-RPE results
 Sylph-RPE is signed off at four levels: the base ``sylph_rpe`` at 90 MHz, its timing ECO
 ``sylph_rpe_eco``, the 100 MHz grade ``sylph_rpe_100`` and the grade's metal revision
 ``sylph_rpe_100_meco``. A fifth level, the compact derivative ``sylph_rpe_compact``, is signed off
-in the project's build and is not yet part of a release. Each table below sets a level's targets against its measured figures,
+too, and all five were signed off together in the release 1.5 run (run record "Release 1.5"). Each table below sets a level's targets against its measured figures,
 and its last column names the run that made each figure.
 
 The base's, the ECO's and the grade's figures come from the release 1.3 run, ``make signoff
@@ -397,7 +397,8 @@ Compact derivative
 The compact derivative ``sylph_rpe_compact`` is signed off in the project's build:
 ``make LEVEL=sylph_rpe_compact signoff-compact SIGNOFF_FLAGS=--record`` on commit 462e5b4 gave
 ``SIGNOFF PASS sylph_rpe_compact: 29 passed``, with every own check (run record "Compact derivative:
-closure"). Every figure below is from that run unless the table names another.
+closure"). Every figure below is from that run unless the table names another, and the release 1.5
+run, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 1f36069, gave the same.
 
 .. list-table:: Compact derivative: targets against measured figures
    :header-rows: 1

@@ -379,6 +379,15 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 0 (610 edges over their adjusted capacity, all with free tracks)
      - 0
      - 3.17 mm2 (63.4%) placed
+   * - ``release-1.5.rst``, release 1.5, fresh clone beside the checkout, ``excerpts/release-1.5.txt``
+     - 4ebc41f, LANES=4, grade, metal revision, compact derivative, release 1f36069
+     - whole sign-off of all five levels, SIGNOFF PASS, read-back of the views
+     - +0.683 ns (compact +0.606 ns)
+     - 0
+     - +0.046 ns (compact +0.074 ns with 60 ps)
+     - 0
+     - 0
+     - 3.20 mm2 (46.2%), compact 3.22 mm2 (64.3%)
 
 Cell counts after synthesis:
 
