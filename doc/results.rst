@@ -1,11 +1,11 @@
 Sylph-RPE results
 =================
 
-Sylph-RPE is signed off at four levels: the base ``sylph_rpe`` at 90 MHz, its timing ECO
-``sylph_rpe_eco``, the 100 MHz grade ``sylph_rpe_100`` and the grade's metal revision
-``sylph_rpe_100_meco``. A fifth level, the compact derivative ``sylph_rpe_compact``, is signed off
-too, and all five were signed off together in the release 1.5 run (run record "Release 1.5"). Each table below sets a level's targets against its measured figures,
-and its last column names the run that made each figure.
+Sylph-RPE is signed off at five levels: the base ``sylph_rpe`` at 90 MHz, its timing ECO
+``sylph_rpe_eco``, the 100 MHz grade ``sylph_rpe_100``, the grade's metal revision
+``sylph_rpe_100_meco`` and the compact derivative ``sylph_rpe_compact``. All five were signed off
+together in the release 1.5 run (run record "Release 1.5"). Each table below sets a level's targets
+against its measured figures, and its last column names the run that made each figure.
 
 The base's, the ECO's and the grade's figures come from the release 1.3 run, ``make signoff
 SIGNOFF_FLAGS=--record`` in a fresh clone of 87c8310 laid beside the project's checkout, so that the

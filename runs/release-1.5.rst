@@ -34,8 +34,8 @@ machine's 15 cores, with signoff 1.6d (verdict lines in ``runs/excerpts/release-
     SIGNOFF PASS sylph_rpe_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     release make rc=0 in 15200 s
 
-The lock check compared the three locked limits files with the project's copies and passed in all
-five sign-offs. ``--record`` wrote every level's figures into the clone's
+The lock check found all 18 locked files (the three limits files, the testbench and its cases)
+present and unchanged, and no pending row off the locked list, in all five sign-offs. ``--record`` wrote every level's figures into the clone's
 ``runs/signoff.csv``, which after the run was byte for byte the committed file, so each figure of the
 five levels is the one already recorded. The compact derivative's routed DEF and every hand-off view
 (GDS, abstract, netlist, Liberty and parasitics of each corner, constraints of each mode) are byte
