@@ -34,7 +34,6 @@ module rpe_gn_refiner
     output logic        rec_valid,
     output logic [31:0] rec_data,
     input  logic        rec_ready,
-    output logic        refine_done,
     output logic        refiner_enable
 );
 
@@ -92,12 +91,10 @@ module rpe_gn_refiner
         if (!rst_n) begin
             busy           <= 1'b0;
             refiner_enable <= 1'b0;
-            refine_done    <= 1'b0;
             few_mode       <= 1'b0;
             pose_load      <= 1'b0;
         end else begin
-            refine_done <= finish;
-            pose_load   <= accept;
+            pose_load <= accept;
             if (accept) begin
                 busy           <= 1'b1;
                 refiner_enable <= 1'b1;

@@ -245,7 +245,7 @@ module sylph_rpe
     logic [5:0]  refine_flags;
     logic        refine_active;
     logic [1:0]  refine_buffer;
-    logic        refine_done;
+    logic        record_sent;
     logic        profile_opened;
     logic        profile_dropped;
 
@@ -278,7 +278,10 @@ module sylph_rpe
         .refine_flags   (refine_flags),
         .refine_active  (refine_active),
         .refine_buffer  (refine_buffer),
-        .refine_done    (refine_done),
+        // End the refine stage only when the record's last word has left the
+        // port, because the wear output still holds up to two words after the
+        // refiner's handover.
+        .refine_done    (record_sent),
         .status         (status),
         .opened         (profile_opened),
         .dropped        (profile_dropped)
@@ -351,13 +354,10 @@ module sylph_rpe
         .rec_valid          (rec_valid),
         .rec_data           (rec_data),
         .rec_ready          (rec_ready),
-        .refine_done        (refine_done),
         .refiner_enable     (refiner_enable)
     );
 
     // Wear output
-    logic record_sent;
-
     rpe_wear_tx u_wear_tx (
         .clk         (core_clk),
         .rst_n       (rst_n),
