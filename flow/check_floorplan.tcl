@@ -241,7 +241,8 @@ judge [expr {$high_wires == 0}] wire_layers "$high_wires signal wires above $max
 
 # Scan chains
 proc is_buffer {inst} {
-    regexp {__(buf|bufinv|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)_} [[$inst getMaster] getName]
+    regexp {__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp|dlygate[0-9a-z]+|dlymetal[0-9a-z]+|clkdlybuf[0-9a-z]+)_[0-9]+$} \
+        [[$inst getMaster] getName]
 }
 
 # Follow a net through buffers and inverters to the scan inputs and ports it reaches
