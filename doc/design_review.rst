@@ -126,7 +126,7 @@ argument (Sylph-RPE verification, Bench runs).
      - Points dropped for column order returned no credit, so after a core reset at column 700 the
        link stalls for good.
      - serious
-     - Every captured point returns one credit in the next cycle, accepted or dropped.
+     - Every captured point returns one credit, accepted or dropped.
      - ``+test=reset_core`` (core reset at column 700)
    * - S3
      - An asynchronous reset assertion can reach an SRAM's address, select and write enable at

@@ -250,7 +250,9 @@ ECO revision), and the jitter of the clocks that you deliver must fit within the
 
 Both reset pins are active low and may be asserted at any time. Each is synchronized inside the
 block, so you need no synchronizer for them, and they may be released in either order. Both clocks
-must run while a reset is held, because the core logic clears on a clock edge.
+must run while a reset is held, because the core logic clears on a clock edge. Reset the engine
+together with the stripe front end or after it, because only a core reset returns the eight initial
+credits (Sylph-RPE interface, section Stripe link).
 
 .. list-table::
    :header-rows: 1

@@ -127,24 +127,31 @@ Stripe link
 
 The front end offers at most one point per cycle, with ``stripe_valid`` high, and may offer a point
 only while it holds a credit. The engine captures every offered point and returns one credit for it
-on ``stripe_credit`` in the next cycle, whether the point is accepted or dropped. A credit therefore
-returns within 3 cycles of the point's arrival, as the front end's FIFO requires.
+on ``stripe_credit`` two cycles after the point, sampled at edge c + 2 for a point sampled at edge c,
+whether the point is accepted or dropped. A credit therefore returns within 3 cycles of the point's
+arrival, as the front end's FIFO requires.
 
 After a core reset ends, the engine returns eight initial credits, one per cycle, in cycles that no
 point credit uses. The credit pool is eight. During a core reset ``stripe_credit`` stays low and
 offered points are lost without a credit. If the front end is not reset together with the engine it
 keeps the credits it held, so its pool can exceed eight. The engine takes a point in every cycle in
-any case, so no point is lost for that.
+any case, so no point is lost for that. The engine returns a credit only for a point, so a front end
+that is reset alone starts without credits and stays idle until the next core reset. Reset the
+engine together with the front end or after it, because only a core reset returns the eight initial
+credits.
 
 Profiles
 ~~~~~~~~
 
 A point with column 0 opens a new profile, and closes any profile still open. A point is accepted
-when a profile is open and its column is greater than the last accepted column. Gaps are allowed. Any
-other point (no profile open, a repeated or a decreasing column) is dropped and counted in ORDER_ERR,
-and its profile is flagged. A profile closes 190 cycles after its last accepted point or when the
-next column 0 arrives, whichever comes first. A profile closed without column 2047 is flagged
-incomplete. While CONTROL.run is 0 every point is credited and ignored, and no profile opens.
+when a profile is open and its column is greater than the last accepted column. Gaps are allowed.
+Any other point (no profile open, a repeated or a decreasing column) is dropped and counted in
+ORDER_ERR, and its profile is flagged. A profile closes 176 cycles after its last accepted point or
+when the next column 0 arrives, whichever comes first. A point captured up to 176 cycles after the
+last accepted point still belongs to the profile, and a later one finds the profile closed. When a
+profile closes by the 176-cycle rule and the search is free, its search starts 190 cycles after its
+last accepted point. A profile closed without column 2047 is flagged incomplete. While CONTROL.run
+is 0 every point is credited and ignored, and no profile opens.
 
 A point whose intensity is below THRESHOLD is accepted but not used by the fit.
 
@@ -257,11 +264,12 @@ Header flit
    * - 13:12
      - status, 0 in requests. In replies: 0 ok, 1 busy, 2 reset, 3 bad address.
    * - 11:8
-     - node id. This node answers id 5.
+     - node id. This node answers id 5, and every reply that it sends carries id 5.
    * - 7:4
      - tag, returned in the reply
    * - 3:0
-     - word count minus 1 (1 to 16 words)
+     - word count minus 1 (1 to 16 words). A reply carries the word count of its request, also when
+       the reply is the header alone.
 
 Packets
 ~~~~~~~

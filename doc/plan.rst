@@ -46,9 +46,9 @@ once, and three profile buffers pass between them.
 Each of the three buffers is free, filling, filled (waiting for the search), being searched or being
 refined. A column 0 takes a free buffer. A closed fill waits for the search and starts it in the first
 cycle that the search is free. A search passes its buffer to the refine exactly 2,250 cycles after it
-started, or later if the refine has not finished, and a finished refine frees its buffer. The search
-is therefore never cut short by a new profile, and a late profile never delays the record of an
-earlier one.
+started, or later if the refine still holds its buffer. The search is therefore never cut short by a
+new profile, and a late profile never delays the record of an earlier one. The refine frees its
+buffer once the record's last word has been taken at the wear port.
 
 With continuous streaming the fill closes 190 cycles after column 2047, which is 13 cycles before
 the next column 0 and exactly 2,250 cycles after the previous search started. The search and the
@@ -58,9 +58,16 @@ gates are off in every blanking interval.
 Latency
 ~~~~~~~
 
-The last wear word of a profile leaves at most 190 + 2,250 + 2,048 = 4,488 cycles after the profile's
-last stripe point while ``wear_ready`` stays high. The requirement is 4,750 cycles, which leaves
-262 cycles of margin. Stage times do not depend on the data, so every profile has the same latency.
+A profile that ends at column 2,047 at its place on the line, as every profile from a front end that
+sends every column does, has its last wear word taken at most 190 + 2,250 + 2,048 = 4,488 cycles
+after its last stripe point while ``wear_ready`` stays high. The requirement is 4,750 cycles, which
+leaves 262 cycles of margin. A profile that ends early (a missing tail or an early column 0) closes
+while the search still works on the profile before it, and it waits for the search, up to 2,250
+cycles more (Buffer control, section Latency).
+
+Stage times do not depend on the data, except that a few-points record runs no pass. Its last word
+is taken 262 cycles after the handoff to the refine, against 2,000 for a fitted record, so it leaves
+1,738 cycles earlier.
 
 Overload
 ~~~~~~~~

@@ -50,11 +50,19 @@ Exactly 2,250 cycles after ``search_start`` the buffer is handed to the refine, 
 ``refine_start`` is high with the buffer's data on ``refine_n_valid``, ``refine_o_star``,
 ``refine_theta0``, ``refine_seq`` and ``refine_flags``. The search is free from the handoff on, so a
 filled buffer can start its search in the handoff cycle itself. If the refine is still busy, the
-handoff waits and happens in the cycle of ``refine_done``. At ``refine_done`` the buffer is free
-again.
+handoff waits and happens in the cycle of ``refine_done``.
 
 A search is therefore never cut short or restarted by a new profile, and a late column 0 never
 delays the record of the profile before it.
+
+The refine state lasts until the record's last word has been taken at the east port.
+``refine_done`` is the wear output's ``record_sent``, which is high in the cycle after the edge at
+which word 258 is taken at the port with ``wear_valid`` and ``wear_ready`` both high. If that edge
+is t, the refine state ends at edge t + 1, and a waiting handoff or a ``fill_open`` that takes effect
+at edge t + 1 already finds the buffer free. ``refine_active`` and STATUS bit 3 are registered low
+at edge t + 1 unless a handoff fills the refine state again at that edge. The buffer therefore stays
+in refine state while the last words of the record wait in the output and skid registers of the
+wear output.
 
 Order within a cycle
 ~~~~~~~~~~~~~~~~~~~~
@@ -94,7 +102,7 @@ Latency
 -------
 
 With ``wear_ready`` high and one profile per line, the last wear word of a profile is taken by the
-receiver 4,387 cycles after the edge that captured the profile's last stripe point:
+receiver 4,439 cycles after the edge that captured the profile's last stripe point:
 
 .. list-table::
    :header-rows: 1
@@ -119,9 +127,9 @@ receiver 4,387 cycles after the edge that captured the profile's last stripe poi
 The receiver's timeout, ``CLOSE_TIMEOUT`` in ``rpe_pkg``, is the 190 cycles of the fill close less
 the 14 cycles of the pipeline ahead of the search, so ``search_start`` comes exactly 190 cycles after
 the last point's capture. The total is inside the plan's bound of 190 + 2,250 + 2,048 = 4,488
-cycles, because the refine ends 50 cycles inside its 2,048, and inside the specification's 4,750.
-The search ends 2,092 cycles after ``search_start`` at 8 lanes and the refine 1,999 cycles after
-``refine_start``, so neither stage holds up a handoff.
+cycles, because the last word is taken 49 cycles inside the refine's 2,048, and inside the
+specification's 4,750. The search ends 2,092 cycles after ``search_start`` at 8 lanes and the
+refine 2,000 cycles after ``refine_start``, so neither stage holds up a handoff.
 
 A profile that closes while the search is busy waits for it, and its latency grows by the wait. This
 happens only to a profile that ends early (a missing tail or an early column 0), which can wait up
@@ -199,7 +207,8 @@ Ports
    * - ``refine_done``
      - in
      - 1
-     - the record has been taken by the wear output
+     - ``record_sent`` of the wear output, high in the cycle after the record's last word is taken
+       at the east port
    * - ``status``
      - out
      - 4

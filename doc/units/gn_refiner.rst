@@ -79,15 +79,11 @@ Ports
      - in
      - 1
      - the wear output takes ``rec_data`` at a rising edge where both are high
-   * - ``refine_done``
-     - out
-     - 1
-     - one-cycle pulse after the last record word was taken
    * - ``refiner_enable``
      - out
      - 1
-     - registered enable of ``u_cg_refiner``, high from edge 0 until the edge at which
-       ``refine_done`` rises
+     - registered enable of ``u_cg_refiner``, high from edge 0 until the edge at which the wear
+       output takes the last record word
 
 Number formats
 --------------
@@ -358,24 +354,30 @@ like a target of weight 0, so the sums hold between passes without a load enable
    * - 1739, 1740
      - header loaded and taken
    * - 1996, 1997, 1998
-     - last point word and the two pose words taken, ``refine_done`` raised and
-       ``refiner_enable`` lowered at 1998
+     - last point word and the two pose words taken by the wear output, ``refiner_enable``
+       lowered at 1998
    * - 1999
-     - first edge that sees ``refine_done`` high
+     - last pose word taken at the wear port
 
-With ``rec_ready`` high the refine thus ends at edge 1,999, 49 cycles inside its 2,048. Each
-iteration spends 85 cycles beyond its 256 reads: 20 to drain, 63 to solve and 2 from the last step
-to the next read. The first pass waits 15 cycles after the pose load for its sine and cosine. In
-pass 6 the point word leaves the pipeline at e + 17 into a 20-entry output FIFO, is loaded into
-``rec_data`` at e + 19 and is taken at e + 20. The header waits in the refiner until the first point
-word is queued, so that the 259 words leave on consecutive cycles while ``rec_ready`` is high. A
-target is issued in pass 6 only while fewer than 20 words are issued and not yet loaded into
-``rec_data``. Each word holds its place for 19 cycles, so 20 entries let pass 6 issue a target every
-cycle with ``rec_ready`` high. A stalled
-``rec_ready`` stops the issue and loses nothing.
+With ``wear_ready`` high the record's last word is thus taken at the port at edge 1,999, 49 cycles
+inside the refine's 2,048. Each iteration spends 85 cycles beyond its 256 reads: 20 to drain, 63 to
+solve and 2 from the last step to the next read. The first pass waits 15 cycles after the pose load
+for its sine and cosine. In pass 6 the point word leaves the pipeline at e + 17 into a 20-entry
+output FIFO, is loaded into ``rec_data`` at e + 19 and is taken at e + 20. The header waits in the
+refiner until the first point word is queued, so that the 259 words leave on consecutive cycles
+while ``rec_ready`` is high. A target is issued in pass 6 only while fewer than 20 words are issued
+and not yet loaded into ``rec_data``. Each word holds its place for 19 cycles, so 20 entries let
+pass 6 issue a target every cycle with ``rec_ready`` high. A stalled ``rec_ready`` stops the issue
+and loses nothing.
 
-A few-points refine loads the header at edge 1 and sends one word a cycle, so ``refine_done`` is
-first seen high at edge 261. ``rec_ready`` low delays the record and ``refine_done``.
+A few-points refine loads the header at edge 1 and sends one word a cycle, so with ``wear_ready``
+high the wear output takes the last word at edge 260 and the port takes it at edge 261.
+``rec_ready`` low delays the record.
+
+The refiner ends its busy state and ``refiner_enable`` when it hands the last word to the wear
+output. The refine stage ends later, when buffer control sees the wear output's ``record_sent``
+after the last word has been taken at the port, because up to two words can still wait in the wear
+output (Buffer control, section Normal operation).
 
 Placement
 ---------
@@ -389,9 +391,9 @@ registers beside the macros.
 Clocks and reset
 ----------------
 
-``refiner_enable`` rises at edge 0 and falls at the edge at which ``refine_done`` rises. The
-datapath clock therefore gets its first edge at edge 1 and its last one at that final edge, runs only
-during a refine and stops in blanking. The control registers, the pass
+``refiner_enable`` rises at edge 0 and falls at the edge at which the wear output takes the last
+record word. The datapath clock therefore gets its first edge at edge 1 and its last one at that
+final edge, runs only during a refine and stops in blanking. The control registers, the pass
 and FIFO counters and ``rec_valid`` are reset by ``rst_n``. Datapath registers have no reset,
 because every one of them is written before it is read in each refine.
 

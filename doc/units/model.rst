@@ -60,9 +60,9 @@ deadline for the record's last word:
   that is later.
 
 In the workload the model ends one record every 2,250 cycles, which is 40,000 profiles/s at 90 MHz,
-and each refine ends 4,439 cycles after the last point of its profile with the present unit models
-(``index.txt`` gives the figure for every record). The engine must show the same interval, and every
-record within its deadline.
+and the last word of each record is taken 4,439 cycles after the last point of its profile with the
+present unit models (``index.txt`` gives the figure for every record). The engine must show the same
+interval, and every record within its deadline.
 
 The expected records are computed for one value of LANES (8 unless you ask for another), because
 the search window and therefore ``o_star`` depend on it.

@@ -321,7 +321,10 @@ target column m, and let T be the targets that the run holds. The 33rd target co
 come at least 2T + 1 cycles after column i. The generator needs 2T cycles for the run, and the 32
 target columns after m wait in the FIFO until it has finished. Cycles are counted on ``mp_*``, so
 with one point a cycle they are columns. A profile that meets the condition for every run is
-never flagged overrun, and a profile that breaks it for any run always is.
+never flagged overrun. A profile that breaks it for some run is flagged, unless a column 0 closes the
+profile before the segment that would find the FIFO full is queued. That segment is queued 18 cycles
+after its column (section Timing), so a column 0 on ``mp_*`` 17 cycles or less after that column
+leaves the profile unflagged, because no segment finds the FIFO full.
 
 The test rail and camera (Engine model and test cases, section Test scene) set how steep a real
 profile is. The 2,048 columns span about 72 mm, or 0.035 mm a column. A surface at an angle phi to

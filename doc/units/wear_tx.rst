@@ -24,7 +24,7 @@ one word a cycle. With ``wear_ready`` random, every word leaves exactly once and
 word on the port is held until it is taken.
 
 The unit counts the words that leave the port and pulses ``record_sent`` after every 259th, for the
-RECORDS counter.
+RECORDS counter and for buffer control, which ends the refine state on it.
 
 Reset
 -----
