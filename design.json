@@ -56,9 +56,9 @@
     "plusargs": [
       "+test=workload",
       "+test=ring +then=reply_forward",
-      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=2 +then=wear_hold_stream",
       "+test=backpressure +seed=7 +then=spacing_write",
-      "+test=edges",
+      "+test=edges +then=wear_hold_status",
       "+test=late +then=grid_low",
       "+test=reset_core",
       "+test=reset_ring +seed=3 +then=ring_release",

@@ -13,6 +13,11 @@ module rpe_tb_wear_monitor
     int          ready_percent = 100;
     int unsigned ready_random = 1;
 
+    // Stall set up for one record, and the edge at which it began
+    int              hold_sequence = -1;
+    int              hold_words = 0;
+    longint unsigned hold_edge = 0;
+
     // Records expected, in the order their profiles open
     // A record number of -1 marks a profile whose words are checked only for their structure, and
     // an optional profile may be dropped for want of a buffer.
@@ -100,6 +105,7 @@ module rpe_tb_wear_monitor
             held_data = wear_data;
             if (taken) begin
                 take_word(wear_data);
+                start_hold();
             end
         end
 
@@ -124,6 +130,25 @@ module rpe_tb_wear_monitor
         expect_deadline.push_back(deadline);
         expect_optional.push_back(optional);
         expect_flags.push_back(flags);
+    endfunction
+
+    // Hold wear_ready low once a number of words of a record have been taken
+    // Ready is set from the process that takes the words, so that it is low from the edge after
+    // the last word taken whatever order the simulator runs processes in.
+    function automatic void hold_after(int sequence_number, int words);
+        hold_sequence = sequence_number & 63;
+        hold_words    = words;
+        hold_edge     = 0;
+    endfunction
+
+    function automatic void start_hold();
+        if (hold_sequence >= 0 && word_index == hold_words && current_sequence == hold_sequence) begin
+            ready_percent = 0;
+            hold_sequence = -1;
+            hold_edge     = core_cycle;
+            note($sformatf("wear_ready held low after %0d words of the record of sequence %0d", hold_words,
+                           current_sequence));
+        end
     endfunction
 
     // Forget the profiles still expected

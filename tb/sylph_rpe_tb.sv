@@ -838,6 +838,180 @@ module sylph_rpe_tb;
         stripe.check_pool("after back-pressure");
     endtask
 
+    // STATUS and table access while the last words of a record wait
+    // Each profile is sent alone and run is cleared after its last point. The stall after 257
+    // words leaves both pose words in the wear output, and after 258 only the last one.
+    task automatic test_wear_hold_status();
+        int              c;
+        int              status;
+        int              taken_words[4];
+        longint unsigned last_edge;
+        logic [31:0]     data;
+
+        start_workload(c);
+        if (c < 0) begin
+            return;
+        end
+        taken_words = '{257, 258, 255, 253};
+        if (profile_start.size() - 1 < 4) begin
+            fail($sformatf("workload case has %0d profiles, 4 needed", profile_start.size() - 1));
+            return;
+        end
+
+        for (int trial = 0; trial < 4; trial++) begin
+            // Send one profile and clear run after its last point
+            note($sformatf("one profile, wear_ready low after %0d words", taken_words[trial]));
+            if (trial > 0) begin
+                ring.write_word(SPACE_REGS, REG_CONTROL, 32'd1, STATUS_OK);
+            end
+            wear.hold_after(next_sequence, taken_words[trial]);
+            last_edge = send_profile(c, trial, core_cycle + 16, 1'b0, 1'b0);
+            wait_until(last_edge + 1);
+            ring.write_word(SPACE_REGS, REG_CONTROL, 32'd0, STATUS_OK);
+
+            // Wait for the stall and 50 cycles more
+            while (wear.hold_edge == 0 && core_cycle < last_edge + 2 * LATENCY_LIMIT) begin
+                @(posedge core_clk);
+            end
+            if (wear.hold_edge == 0) begin
+                fail($sformatf("the record never reached word %0d", taken_words[trial]));
+                return;
+            end
+            wait_until(wear.hold_edge + 50);
+            if (wear.word_index != taken_words[trial] || wear_valid !== 1'b1) begin
+                fail($sformatf("%0d words taken and wear_valid %b during the stall, expected %0d and 1",
+                               wear.word_index, wear_valid, taken_words[trial]));
+            end
+
+            // Check that the refine still holds its buffer and the tables are locked
+            ring.check_register(REG_STATUS, 32'h0000_0009,
+                                $sformatf("STATUS with %0d words taken", taken_words[trial]));
+            ring.read_word(SPACE_CALIBRATION, 10'd0, data, STATUS_BUSY);
+            ring.write_buffer[0] = ~distance[0];
+            ring.transact(KIND_WRITE, SPACE_DISTANCE, 10'd0, 1, 1'b1, status);
+            ring.expect_status(status, STATUS_BUSY, "write distance word 0 during the stall");
+
+            // Put the word back if the write got through, so that later records still compare
+            if (status == STATUS_OK) begin
+                ring.write_word(SPACE_DISTANCE, 10'd0, distance[0], STATUS_OK);
+            end
+            if (wear.word_index != taken_words[trial]) begin
+                fail($sformatf("%0d words taken by the end of the stall, expected %0d", wear.word_index,
+                               taken_words[trial]));
+            end
+
+            // Release the stall and take the rest of the record
+            wear.ready_percent = 100;
+            wear.wait_records(RECORD_WORDS);
+            wear.check_all_arrived();
+            note($sformatf("record complete %0d cycles after the stall began", core_cycle - wear.hold_edge));
+            wait_core(4);
+
+            // Check that the engine is idle and the tables open again
+            ring.check_register(REG_STATUS, 32'd0, $sformatf("STATUS after the stall at word %0d",
+                                                             taken_words[trial]));
+            ring.read_word(SPACE_CALIBRATION, 10'd0, data, STATUS_OK);
+            if (data !== calibration[0]) begin
+                fail($sformatf("calibration word 0 reads %08h, loaded %08h", data, calibration[0]));
+            end
+            ring.read_word(SPACE_DISTANCE, 10'd0, data, STATUS_OK);
+            if (data !== distance[0]) begin
+                fail($sformatf("distance word 0 reads %08h after a refused write, loaded %08h", data,
+                               distance[0]));
+            end
+        end
+
+        check_counters(16'd4, 16'd4, 16'd0, 16'd0, 16'd0, 16'd0, "after the stalls");
+        stripe.check_pool("after the stalls");
+    endtask
+
+    // Streaming through a wear stall from word 257
+    // The record of profile 1 stops after 257 words, and the column 0s of profiles 4 to 6 arrive
+    // before wear_ready rises again, 1,000 cycles into line 6. The search keeps profile 2, profile
+    // 3 fills and waits, and each of those three column 0s takes over the waiting buffer, so
+    // profiles 3 to 5 are discarded. Profile 6 is still filling at the release and goes on at the
+    // normal cadence.
+    task automatic test_wear_hold_stream();
+        int              c;
+        int              held;
+        int              stalled_lines;
+        int              profiles;
+        int              kept;
+        int              records_before;
+        bit              discarded;
+        bit              late;
+        longint unsigned base;
+        longint unsigned release_edge;
+        logic [31:0]     data;
+
+        start_workload(c);
+        if (c < 0) begin
+            return;
+        end
+
+        // Count records from here, since an earlier test in the same run leaves its own
+        records_before = wear.records_done;
+
+        held          = 1;
+        stalled_lines = 3;
+        profiles      = held + stalled_lines + 5;
+        if (profile_start.size() - 1 < profiles) begin
+            fail($sformatf("workload case has %0d profiles, %0d needed", profile_start.size() - 1, profiles));
+            return;
+        end
+
+        // Queue every profile, with records only for those that the rotation keeps
+        // The held record and the searched one behind it finish only after the release, so they
+        // carry no deadline.
+        base = core_cycle + 16;
+        kept = 0;
+        for (int k = 0; k < profiles; k++) begin
+            discarded = k >= held + 2 && k <= held + 1 + stalled_lines;
+            late      = k == held || k == held + 1;
+            if (discarded) begin
+                void'(queue_profile(k, base + k * LINE_CYCLES));
+                next_sequence++;
+            end else begin
+                void'(send_profile(c, k, base + k * LINE_CYCLES, 1'b0, !late));
+                kept++;
+            end
+        end
+        note($sformatf("%0d profiles, %0d records expected, profiles %0d to %0d discarded", profiles, kept,
+                       held + 2, held + 1 + stalled_lines));
+        wear.hold_after(held, RECORD_WORDS - 2);
+
+        // Check that the stall begins in line held + 2, before the next column 0
+        wait_until(base + (held + 3) * LINE_CYCLES);
+        if (wear.hold_edge == 0 || wear.hold_edge < base + (held + 2) * LINE_CYCLES) begin
+            fail($sformatf("stall began at edge %0d, not in line %0d", wear.hold_edge, held + 2));
+        end
+
+        // Read the counters and STATUS just before the release
+        release_edge = base + (held + 2 + stalled_lines) * LINE_CYCLES + 1000;
+        wait_until(release_edge - 300);
+        ring.check_register(REG_DROPPED, 32'(stalled_lines), "DROPPED during the stall");
+        ring.check_register(REG_STATUS, 32'h0000_000F, "STATUS during the stall");
+        ring.read_word(SPACE_REGS, REG_RECORDS, data, STATUS_OK);
+        if (data !== 32'(held)) begin
+            fail($sformatf("RECORDS reads %0d during the stall, expected %0d", data, held));
+        end
+
+        // Release and let the rotation run on
+        wait_until(release_edge);
+        note("wear_ready high again");
+        wear.ready_percent = 100;
+        wait_until(base + (profiles - 1) * LINE_CYCLES + COLUMNS + LATENCY_LIMIT);
+        wear.wait_records(LINE_CYCLES);
+        wear.check_all_arrived();
+        note($sformatf("%0d records taken after the release", wear.records_done - records_before - held));
+
+        check_counters(16'(profiles), 16'(kept), 16'(stalled_lines), 16'd0, 16'd0, 16'd0, "after the stall");
+        if (wear.records_done - records_before != kept) begin
+            fail($sformatf("%0d records seen, expected %0d", wear.records_done - records_before, kept));
+        end
+        stripe.check_pool("after the stall");
+    endtask
+
     // Edge cases from the case set, each from a core reset
     task automatic test_edges();
         int ran;
@@ -1927,6 +2101,8 @@ module sylph_rpe_tb;
             "workload":      test_workload();
             "ring":          test_ring();
             "backpressure":  test_backpressure();
+            "wear_hold_status": test_wear_hold_status();
+            "wear_hold_stream": test_wear_hold_stream();
             "edges":         test_edges();
             "late":          test_late();
             "reset_core":    test_reset_core();
