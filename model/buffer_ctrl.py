@@ -5,6 +5,8 @@ cycle t shows on a registered output (search_start, refine_start, dropped) in cy
 fill_grant answers fill_open in the same cycle.
 """
 
+from model import wear_tx
+
 SEARCH_PERIOD = 2250
 BUFFERS = 3
 
@@ -13,9 +15,9 @@ BUFFERS = 3
 FILL_DELAY = 11
 
 # From the search_start pulse to search_done at 8 lanes (2,084 + LANES), and from the
-# refine_start pulse to refine_done with wear_ready high.
+# refine_start pulse to the refiner's handover of the record's last word with rec_ready high.
 SEARCH_CYCLES = 2092
-REFINE_CYCLES = 1999
+HANDOVER_CYCLES = 1998
 
 
 class BufferControl:
@@ -124,12 +126,14 @@ class BufferControl:
         return decision
 
 
-def simulate(opens, closes, searches, refines, cycles):
+def simulate(opens, closes, searches, takes, cycles):
     """Run the unit against scripted inputs and return its output events.
 
     opens: cycles of fill_open. closes: {cycle: (n_valid, flags)}. searches: per search start in
-    order, (cycles to search_done, o_star, theta0, few). refines: per refine start in order,
-    cycles to refine_done. Events are (cycle, kind, fields) as the unit's ports show them.
+    order, (cycles to search_done, o_star, theta0, few). takes: per refine start in order, cycles
+    from the refine_start pulse to the port's take of the record's last word. refine_done is the
+    wear output's record_sent, high in the cycle after that take. Events are (cycle, kind, fields)
+    as the unit's ports show them.
     """
     unit = BufferControl()
     opens = set(opens)
@@ -156,7 +160,7 @@ def simulate(opens, closes, searches, refines, cycles):
             events.append((cycle + 1, "refine", (refine["buffer"], refine["n_valid"],
                                                  refine["o_star"], refine["theta0"], refine["seq"],
                                                  refine["flags"])))
-            refine_done_at.add(cycle + 1 + refines[refine_count])
+            refine_done_at.add(cycle + 1 + takes[refine_count] + 1)
             refine_count += 1
         if decision["dropped"]:
             events.append((cycle + 1, "dropped", ()))
@@ -164,17 +168,22 @@ def simulate(opens, closes, searches, refines, cycles):
 
 
 def schedule(profiles, fill_delay=FILL_DELAY, search_cycles=SEARCH_CYCLES,
-             refine_cycles=REFINE_CYCLES):
+             handover_cycles=HANDOVER_CYCLES):
     """Outcome of each profile: its buffer, when it was searched and refined, or that it was lost.
 
     profiles are the receiver's, in order, with "open_cycle" and "close_cycle" (None if it never
-    closed). refine_cycles is one figure or a list per profile. The result has one entry per
-    profile with "sequence", "dropped" (True if the profile got no buffer or was discarded while
-    waiting for the search), "buffer", "search_start", "refine_start" and "refine_done" (cycles
-    of the unit's pulses, None where the stage was not reached).
+    closed), and optionally "wear_stalls", the stalls of its record at the port as wear_tx.takes
+    takes them (wear_ready is high otherwise). handover_cycles, one figure or a list per profile,
+    counts from the refine_start pulse to the refiner's handover of the last record word with
+    rec_ready high. The result has one entry per profile with "sequence", "dropped" (True if the
+    profile got no buffer or was discarded while waiting for the search), "buffer",
+    "search_start", "refine_start", "last_take" (the port takes the last word) and "refine_done"
+    (record_sent, the cycle after), None where the stage was not reached.
     """
-    if isinstance(refine_cycles, int):
-        refine_cycles = [refine_cycles] * len(profiles)
+    if isinstance(handover_cycles, int):
+        handover_cycles = [handover_cycles] * len(profiles)
+    take_cycles = [wear_tx.last_take(handover, profile.get("wear_stalls"))
+                   for handover, profile in zip(handover_cycles, profiles)]
     unit = BufferControl()
     opens = {}
     closes = {}
@@ -184,13 +193,16 @@ def schedule(profiles, fill_delay=FILL_DELAY, search_cycles=SEARCH_CYCLES,
             closes[profile["close_cycle"] + fill_delay] = number
 
     results = [dict(sequence=number % 64, dropped=False, buffer=None, search_start=None,
-                    refine_start=None, refine_done=None) for number in range(len(profiles))]
+                    refine_start=None, last_take=None, refine_done=None)
+               for number in range(len(profiles))]
     owner = [None] * BUFFERS
     filling = None
     search_done_at = None
     refine_done_at = None
     last_event = max(list(opens) + list(closes) + [0])
-    end = last_event + (BUFFERS + 1) * (SEARCH_PERIOD + max(refine_cycles + [search_cycles]))
+    longest = max(take_cycles + [search_cycles]) + 1
+    stalled = sum(take - handover - 1 for take, handover in zip(take_cycles, handover_cycles))
+    end = last_event + (BUFFERS + 1) * (SEARCH_PERIOD + longest) + stalled
     for cycle in range(end):
         open_number = opens.get(cycle)
         close_number = closes.get(cycle)
@@ -204,6 +216,7 @@ def schedule(profiles, fill_delay=FILL_DELAY, search_cycles=SEARCH_CYCLES,
         refine_done = refine_done_at == cycle
         if refine_done:
             number = owner[unit.refine_index]
+            results[number]["last_take"] = cycle - 1
             results[number]["refine_done"] = cycle
             owner[unit.refine_index] = None
             refine_done_at = None
@@ -216,7 +229,7 @@ def schedule(profiles, fill_delay=FILL_DELAY, search_cycles=SEARCH_CYCLES,
         if decision["handoff"]:
             number = owner[decision["refine_index"]]
             results[number]["refine_start"] = cycle + 1
-            refine_done_at = cycle + 1 + refine_cycles[number]
+            refine_done_at = cycle + 1 + take_cycles[number] + 1
         if fill_close is not None:
             filling = None
         if open_number is not None:

@@ -277,12 +277,12 @@ def refine(points, n_valid, o_star, theta0, seq, flags, settings, dist_nodes):
     }
 
 
-def done_cycle(few_points):
-    """Edge at which refine_done is first seen high, with rec_ready held high."""
+def last_word_edge(few_points):
+    """Edge at which the wear output takes the last record word, with rec_ready held high."""
     if few_points:
-        return RECORD_WORDS + 2
+        return RECORD_WORDS + 1
     last_issue = FIRST_ISSUE + ITERATIONS * ITERATION_CYCLES + TARGETS - 1
-    return last_issue + WORD_LATENCY + 4
+    return last_issue + WORD_LATENCY + 3
 
 
 def decode_node(word):

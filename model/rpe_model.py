@@ -106,7 +106,7 @@ class Record:
     words: list
     last_point_cycle: int
     deadline: int
-    refine_done: int
+    last_take: int
     o_star: int
     theta: int
     ty: int
@@ -155,14 +155,15 @@ def receive(points):
 
 # Buffer rotation
 
-def schedule(profiles, refine_cycles, lanes, n_min):
+def schedule(profiles, handover_cycles, lanes, n_min):
     markers = []
     for profile in profiles:
         close = profile["close_cycle"]
         markers.append({"open_cycle": profile["open_cycle"] + RECEIVER_DELAY,
                         "close_cycle": None if close is None else close + RECEIVER_DELAY})
     search_cycles = corr_search.done_cycle(TARGETS, n_min, lanes)
-    return buffer_ctrl.schedule(markers, search_cycles=search_cycles, refine_cycles=refine_cycles)
+    return buffer_ctrl.schedule(markers, search_cycles=search_cycles,
+                                handover_cycles=handover_cycles)
 
 
 # Fill
@@ -226,8 +227,8 @@ def run(points, tables, settings, lanes=8):
         if profile["close_cycle"] is not None:
             profile["buffer"] = fill(profile, tables, settings)
             profile["found"] = search(profile["buffer"], tables, settings, lanes)
-    refine_cycles = [gn_refiner.done_cycle(p["found"][2] if p["found"] else 0) for p in profiles]
-    slots = schedule(profiles, refine_cycles, lanes, settings.n_min)
+    handovers = [gn_refiner.last_word_edge(p["found"][2] if p["found"] else 0) for p in profiles]
+    slots = schedule(profiles, handovers, lanes, settings.n_min)
 
     result = Result(profiles=profiles)
     counters.update({"RECORDS": 0, "DROPPED": 0, "OVERRUN": 0})
@@ -252,7 +253,7 @@ def run(points, tables, settings, lanes=8):
                        slot["search_start"] + SEARCH_PERIOD + REFINE_LIMIT + OUTPUT_MARGIN)
         result.records.append(Record(
             sequence=profile["sequence"], words=words, last_point_cycle=last_point,
-            deadline=deadline, refine_done=slot["refine_done"], o_star=profile["found"][0],
+            deadline=deadline, last_take=slot["last_take"], o_star=profile["found"][0],
             theta=fit["theta"], ty=fit["ty"], tz=fit["tz"], flags=fit["flags"],
             n_valid=buffer["n_valid"], targets=buffer["points"][:buffer["n_valid"]]))
         counters["RECORDS"] += 1

@@ -1,7 +1,7 @@
 """Self-test of the buffer rotation model, and vectors for the unit testbench.
 
 Run from the repository root:
-python3 model/test_buffer_ctrl.py [--vectors DIR [--seed N] [--case random|steady|late|short|held|fast]]
+python3 model/test_buffer_ctrl.py [--vectors DIR [--seed N] [--case random|steady|late|short|held|edge|fast]]
 """
 
 import os
@@ -10,7 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-from model import buffer_ctrl  # noqa: E402
+from model import buffer_ctrl, wear_tx  # noqa: E402
 
 LINE = 2250
 COLUMNS = 2048
@@ -18,7 +18,9 @@ COLUMNS = 2048
 # search_start follows that capture by 190 cycles in continuous streaming.
 CLOSE = 178
 LATENCY_LIMIT = 4750
+LATENCY = 4439
 FILL = buffer_ctrl.FILL_DELAY
+RECORD_WORDS = wear_tx.RECORD_WORDS
 
 failures = []
 
@@ -51,8 +53,8 @@ def stream(starts, last_columns=None):
 
 
 def latency(profile, result):
-    """Cycles from the last point's capture edge to the edge that takes the last wear word."""
-    return result["refine_done"] + 1 - profile["last_point"]
+    """Cycles from the last point's capture to the port's take of the last wear word."""
+    return result["last_take"] - profile["last_point"]
 
 
 def test_steady_stream():
@@ -65,10 +67,12 @@ def test_steady_stream():
               "profile %d search does not start 190 cycles after its last point" % number)
         check(result["refine_start"] == result["search_start"] + LINE,
               "profile %d refine does not start 2,250 cycles after its search" % number)
-        bound = CLOSE + FILL + 1 + LINE + buffer_ctrl.REFINE_CYCLES + 1
+        bound = CLOSE + FILL + 1 + LINE + buffer_ctrl.HANDOVER_CYCLES + 1
         check(latency(profile, result) <= bound,
               "profile %d latency %d over %d" % (number, latency(profile, result), bound))
         check(latency(profile, result) <= LATENCY_LIMIT, "profile %d misses 4,750" % number)
+        check(result["refine_done"] == result["last_take"] + 1,
+              "profile %d refine_done not in the cycle after its last take" % number)
     print("  latency %d cycles" % latency(profiles[0], results[0]))
 
 
@@ -105,20 +109,67 @@ def test_short_profile_during_search():
     check(not any(result["dropped"] for result in results), "a profile was dropped")
 
 
-def test_held_refine():
-    print("refine held by wear_ready, later profiles dropped")
-    profiles = stream([100 + LINE * k for k in range(7)])
-    refines = [buffer_ctrl.REFINE_CYCLES] * len(profiles)
-    refines[0] = 4 * LINE
-    results = buffer_ctrl.schedule(profiles, refine_cycles=refines)
+def held_stream(word, hold, count=10):
+    """A steady stream whose first record waits at the port for hold cycles from word on."""
+    profiles = stream([100 + LINE * k for k in range(count)])
+    profiles[0]["wear_stalls"] = {word: hold}
+    return profiles, buffer_ctrl.schedule(profiles)
+
+
+def test_held_record():
+    print("record held at the port from word 257 across three column 0s")
+    hold = 3 * LINE + 1000
+    profiles, results = held_stream(RECORD_WORDS - 2, hold)
+    first = profiles[0]["last_point"]
     dropped = [number for number, result in enumerate(results) if result["dropped"]]
-    print("  dropped profiles %s" % dropped)
-    # Profiles 2 to 4 each wait, filled, for the search and lose their buffer to the next one.
-    check(dropped == [2, 3, 4], "expected profiles 2 to 4 discarded, got %s" % dropped)
+    records = [result["sequence"] for result in results if not result["dropped"]]
+    print("  dropped profiles %s, records %s" % (dropped, records))
+
+    # Refine holds its buffer until the last take
+    check(results[0]["refine_done"] == first + LATENCY + hold + 1,
+          "refine ended at %s, not in the cycle after the last take at %d"
+          % (results[0]["refine_done"], first + LATENCY + hold))
+
+    # Search keeps its buffer and hands it over at refine_done
+    check(results[1]["search_start"] == profiles[1]["last_point"] + 190, "second search moved")
     check(results[1]["refine_start"] == results[0]["refine_done"] + 1,
-          "handoff does not follow the held refine")
-    check(not results[6]["dropped"] and results[6]["refine_done"] is not None,
-          "the rotation did not recover")
+          "handoff does not follow the held record")
+
+    # One profile fills and waits, and later column 0s take its buffer over
+    waiting = results[2]["buffer"]
+    check(waiting is not None, "profile 2 got no buffer")
+    check(all(results[k]["buffer"] == waiting for k in range(3, 7)),
+          "profiles 3 to 6 did not take over the waiting buffer: %s"
+          % [results[k]["buffer"] for k in range(3, 7)])
+    check(dropped == [2, 3, 4, 5], "expected profiles 2 to 5 discarded, got %s" % dropped)
+    check(records == [0, 1, 6, 7, 8, 9], "records %s, expected 0, 1, 6 to 9" % records)
+    check(results[6]["search_start"] == profiles[6]["last_point"] + 190,
+          "rotation did not resume with profile 6")
+
+    print("record held from word 255 ends with the same take")
+    _, early = held_stream(RECORD_WORDS - 4, hold)
+    check(early[0]["refine_done"] == results[0]["refine_done"],
+          "hold from word 255 ends at %s" % early[0]["refine_done"])
+    check([result["dropped"] for result in early] == [result["dropped"] for result in results],
+          "hold from word 255 drops other profiles")
+
+
+def test_freed_after_last_take():
+    print("buffer freed at the edge after the last take")
+
+    # Place the last take one cycle before profile 5's fill_open, then in its cycle
+    profiles = stream([100 + LINE * k for k in range(8)])
+    fill_open = profiles[5]["open_cycle"] + FILL
+    normal_take = profiles[0]["last_point"] + LATENCY
+    for hold, expected in ((fill_open - 1 - normal_take, [2, 3]),
+                           (fill_open - normal_take, [2, 3, 4])):
+        _, results = held_stream(RECORD_WORDS - 2, hold, count=8)
+        dropped = [number for number, result in enumerate(results) if result["dropped"]]
+        print("  last take in cycle %d, fill_open of profile 5 in cycle %d: dropped %s"
+              % (normal_take + hold, fill_open, dropped))
+        check(results[0]["refine_done"] == normal_take + hold + 1,
+              "hold %d: refine ended at %s" % (hold, results[0]["refine_done"]))
+        check(dropped == expected, "hold %d: expected %s dropped, got %s" % (hold, expected, dropped))
 
 
 def test_profiles_faster_than_lines():
@@ -148,8 +199,11 @@ def test_random_invariants(seed):
     for number in range(len(profiles) - 1):
         if profiles[number + 1]["open_cycle"] < profiles[number]["close_cycle"]:
             profiles[number]["close_cycle"] = profiles[number + 1]["open_cycle"]
-    refines = [rng.choice([2048, 2048, rng.randrange(300, 9000)]) for _ in profiles]
-    results = buffer_ctrl.schedule(profiles, refine_cycles=refines)
+    handovers = [rng.choice([2048, 2048, rng.randrange(300, 9000)]) for _ in profiles]
+    for profile in profiles:
+        if rng.random() < 0.2:
+            profile["wear_stalls"] = {rng.randrange(RECORD_WORDS): rng.randrange(1, 6000)}
+    results = buffer_ctrl.schedule(profiles, handover_cycles=handovers)
     order = []
     for number, result in enumerate(results):
         if result["dropped"]:
@@ -157,6 +211,12 @@ def test_random_invariants(seed):
             continue
         check(result["search_start"] is not None and result["refine_done"] is not None,
               "seed %d: profile %d never finished" % (seed, number))
+        if result["refine_done"] is not None:
+            take = wear_tx.last_take(result["refine_start"] + handovers[number],
+                                     profiles[number].get("wear_stalls"))
+            check(result["refine_done"] == take + 1,
+                  "seed %d: profile %d refine ended at %d, last take at %d"
+                  % (seed, number, result["refine_done"], take))
         check(result["refine_start"] - result["search_start"] >= LINE,
               "seed %d: profile %d search cut short" % (seed, number))
         order.append(result["search_start"])
@@ -208,17 +268,27 @@ def write_vectors(folder, seed, case="random"):
     cycles = cycle + 6 * LINE * 2
     searches = [(rng.randrange(2048, 2200), rng.randrange(512), rng.randrange(65536),
                  rng.randrange(2)) for _ in range(64)]
-    refines = [rng.choice([rng.randrange(200, 2049), rng.randrange(2049, 8000)]) for _ in range(64)]
+    handovers = [rng.choice([rng.randrange(200, 2049), rng.randrange(2049, 8000)])
+                 for _ in range(64)]
+    stalls = [{rng.randrange(RECORD_WORDS): rng.randrange(1, 4000)} if rng.random() < 0.3 else None
+              for _ in range(64)]
     if case != "random":
         opens, closes = directed_inputs(case)
         cycles = max(closes) + 4 * LINE
         searches = [(buffer_ctrl.SEARCH_CYCLES, 17 * k, 1000 * k, k % 2) for k in range(64)]
-        refines = [4 * LINE if case == "held" and k == 0 else buffer_ctrl.REFINE_CYCLES
-                   for k in range(64)]
-        if case == "held":
-            opens, closes = directed_inputs("steady")
-            cycles = max(closes) + 6 * LINE
-    events = buffer_ctrl.simulate(opens, closes, searches, refines, cycles)
+        handovers = [buffer_ctrl.HANDOVER_CYCLES] * 64
+        stalls = [None] * 64
+
+    # Hold the first record at word 257 for four lines, or until its last take falls in the cycle
+    # before the fill_open of profile 5
+    if case in ("held", "edge"):
+        opens, closes = directed_inputs("steady")
+        cycles = max(closes) + 6 * LINE
+        normal_take = 100 + COLUMNS - 1 + LATENCY
+        hold = 4 * LINE if case == "held" else opens[5] - 1 - normal_take
+        stalls[0] = {RECORD_WORDS - 2: hold}
+    takes = [wear_tx.last_take(handover, stall) for handover, stall in zip(handovers, stalls)]
+    events = buffer_ctrl.simulate(opens, closes, searches, takes, cycles)
 
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "opens.txt"), "w") as out:
@@ -230,8 +300,8 @@ def write_vectors(folder, seed, case="random"):
     with open(os.path.join(folder, "searches.txt"), "w") as out:
         for item in searches:
             out.write("%d %d %d %d\n" % item)
-    with open(os.path.join(folder, "refines.txt"), "w") as out:
-        for value in refines:
+    with open(os.path.join(folder, "takes.txt"), "w") as out:
+        for value in takes:
             out.write("%d\n" % value)
     kinds = {"grant": 1, "search": 2, "refine": 3, "dropped": 4}
     with open(os.path.join(folder, "expect.txt"), "w") as out:
@@ -247,7 +317,8 @@ def main():
     test_steady_stream()
     test_late_next_profile()
     test_short_profile_during_search()
-    test_held_refine()
+    test_held_record()
+    test_freed_after_last_take()
     test_profiles_faster_than_lines()
     print("random streams")
     for seed in range(20):

@@ -194,6 +194,12 @@ def main():
     assert result["flags"] & (1 << gn.FLAG_OFF_GRID)
     assert 0 < count < 256
 
+    print("checking the record schedule")
+    print(f"  last word handed over at edge {gn.last_word_edge(0)}, "
+          f"with few points at edge {gn.last_word_edge(1)}")
+    assert gn.last_word_edge(0) == 1998
+    assert gn.last_word_edge(1) == 1 + gn.RECORD_WORDS
+
     print("gn_refiner model: all checks passed")
 
 

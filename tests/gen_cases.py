@@ -881,7 +881,7 @@ def main():
         points.extend(point_word(*p) for p in case.points)
         for record in records:
             expected.extend(record.words)
-            if record.deadline < record.refine_done:
+            if record.deadline < record.last_take:
                 print("    warning: record %d ends after its deadline" % record.sequence)
             timing.extend([record.last_point_cycle, record.deadline])
         lines.append(describe(len(index) - 1, case, index[-1], records,
@@ -935,8 +935,8 @@ def describe(number, case, descriptor, records, fills):
         text.append("  record seq %d: flags %02X n_valid %d o* %d theta %d ty %d tz %d, "
                     "last point %d, refine done by %d (latency %d), deadline %d"
                     % (record.sequence, record.flags, record.n_valid, record.o_star, record.theta,
-                       record.ty, record.tz, record.last_point_cycle, record.refine_done,
-                       record.refine_done - record.last_point_cycle, record.deadline))
+                       record.ty, record.tz, record.last_point_cycle, record.last_take,
+                       record.last_take - record.last_point_cycle, record.deadline))
     return "\n".join(text)
 
 

@@ -57,12 +57,12 @@ module buffer_ctrl_tb;
     int search_ostar [MAX_STAGES];
     int search_theta [MAX_STAGES];
     int search_few   [MAX_STAGES];
-    int refine_time  [MAX_STAGES];
+    int take_time    [MAX_STAGES];
     int expect_event [MAX_EVENTS][8];
     int opens;
     int closes;
     int stages;
-    int refines;
+    int takes;
     int events;
     int length;
     int errors;
@@ -102,11 +102,11 @@ module buffer_ctrl_tb;
         end
         $fclose(file);
 
-        file = $fopen({folder, "/refines.txt"}, "r");
-        refines = 0;
+        file = $fopen({folder, "/takes.txt"}, "r");
+        takes = 0;
         while ($fscanf(file, "%d", values[0]) == 1) begin
-            refine_time[refines] = values[0];
-            refines++;
+            take_time[takes] = values[0];
+            takes++;
         end
         $fclose(file);
 
@@ -244,11 +244,22 @@ module buffer_ctrl_tb;
             if (refine_start) begin
                 observe(cycle, 3, int'(refine_buffer), int'(refine_n_valid), int'(refine_o_star),
                         int'(refine_theta0), int'(refine_seq), int'(refine_flags));
-                refine_due = cycle + refine_time[refine_count];
+                // Raise refine_done in the cycle after the last word's take, as record_sent
+                refine_due = cycle + take_time[refine_count] + 1;
                 refine_count++;
             end
             if (dropped) observe(cycle, 4, 0, 0, 0, 0, 0, 0);
             check_ownership(cycle);
+
+            // Keep the refine state up to refine_done and end it in the next cycle
+            if (refine_due >= 0 && cycle <= refine_due && !refine_active) begin
+                $error("cycle %0d: refine state ended before refine_done", cycle);
+                errors++;
+            end
+            if (cycle == refine_due + 1 && refine_active && !refine_start) begin
+                $error("cycle %0d: refine state held past refine_done", cycle);
+                errors++;
+            end
 
             @(posedge clk);
             #1;

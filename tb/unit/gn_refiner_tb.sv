@@ -37,7 +37,6 @@ module gn_refiner_tb;
     logic        rec_valid;
     logic [31:0] rec_data;
     logic        rec_ready = 1'b1;
-    logic        refine_done;
     logic        refiner_enable;
     logic        refiner_clk;
 
@@ -72,7 +71,6 @@ module gn_refiner_tb;
         .rec_valid          (rec_valid),
         .rec_data           (rec_data),
         .rec_ready          (rec_ready),
-        .refine_done        (refine_done),
         .refiner_enable     (refiner_enable)
     );
 
@@ -142,8 +140,8 @@ module gn_refiner_tb;
     int          case_first;
     int          edge_index = 0;
     int          start_edge = 0;
-    int          done_edge = -1;
-    int          done_count = 0;
+    int          last_edge = -1;
+    int          last_count = 0;
     int          word_index = 0;
     int          prof_reads = 0;
     int          dist_reads = 0;
@@ -151,15 +149,19 @@ module gn_refiner_tb;
     bit          running = 1'b0;
     logic        held_valid = 1'b0;
     logic [31:0] held_data;
+    bit          last_word;
 
     always @(posedge clk) begin
+        last_word = rst_n && rec_valid && rec_ready && word_index == RECORD_WORDS - 1;
         if (rst_n && refine_start && !running) begin
             start_edge = edge_index;
             running = 1'b1;
         end
-        if (refine_done) begin
-            done_edge = edge_index;
-            done_count++;
+
+        // End the refine at the handover of word 258
+        if (last_word) begin
+            last_edge = edge_index;
+            last_count++;
             running = 1'b0;
         end
         if (prof_rd_en) begin
@@ -193,7 +195,7 @@ module gn_refiner_tb;
             end
             word_index++;
         end
-        if (rst_n && !running && !refine_done && refiner_enable && edge_index > start_edge + 1) begin
+        if (rst_n && !running && !last_word && refiner_enable && edge_index > start_edge + 1) begin
             $error("refiner_enable high while idle");
             errors++;
         end
@@ -260,8 +262,8 @@ module gn_refiner_tb;
         few = cases[case_first][0];
         expected_cycle = cases[case_first + 5];
         repeat (lead_gap) @(negedge clk);
-        done_count = 0;
-        done_edge = -1;
+        last_count = 0;
+        last_edge = -1;
         word_index = 0;
         prof_reads = 0;
         dist_reads = 0;
@@ -276,20 +278,20 @@ module gn_refiner_tb;
         end
 
         timeout = 0;
-        while (done_edge < 0 && timeout < 40000) begin
+        while (last_edge < 0 && timeout < 40000) begin
             @(negedge clk);
             timeout++;
         end
 
-        if (done_edge < 0) begin
-            $error("case %0d: no refine_done", index);
+        if (last_edge < 0) begin
+            $error("case %0d: last record word never handed over", index);
             errors++;
-        end else if (done_count != 1) begin
-            $error("case %0d: refine_done high %0d times", index, done_count);
+        end else if (last_count != 1) begin
+            $error("case %0d: last record word handed over %0d times", index, last_count);
             errors++;
-        end else if (stall_percent == 0 && done_edge - start_edge != expected_cycle) begin
-            $error("case %0d: refine_done in cycle %0d, expected %0d", index,
-                   done_edge - start_edge, expected_cycle);
+        end else if (stall_percent == 0 && last_edge - start_edge != expected_cycle) begin
+            $error("case %0d: last record word handed over at edge %0d, expected %0d", index,
+                   last_edge - start_edge, expected_cycle);
             errors++;
         end
         if (word_index != RECORD_WORDS) begin
@@ -304,8 +306,8 @@ module gn_refiner_tb;
             $error("case %0d: refiner_enable still high", index);
             errors++;
         end
-        $display("case %0d: started at edge %0d, %0d words, refine_done in cycle %0d, pose %08x %08x",
-                 index, start_edge, word_index, done_edge - start_edge,
+        $display("case %0d: started at edge %0d, %0d words, last handed over at edge %0d, pose %08x %08x",
+                 index, start_edge, word_index, last_edge - start_edge,
                  cases[case_first + HEADER_WORDS + TARGETS + 1024 + RECORD_WORDS - 2],
                  cases[case_first + HEADER_WORDS + TARGETS + 1024 + RECORD_WORDS - 1]);
     endtask
@@ -319,15 +321,15 @@ module gn_refiner_tb;
         repeat (1800) @(negedge clk);
         rst_n = 1'b0;
         repeat (3) @(negedge clk);
-        if (refiner_enable || rec_valid || prof_rd_en || dist_even_p0_en || refine_done) begin
+        if (refiner_enable || rec_valid || prof_rd_en || dist_even_p0_en) begin
             $error("reset left the refiner running");
             errors++;
         end
         rst_n = 1'b1;
         running = 1'b0;
-        done_edge = -1;
+        last_edge = -1;
         repeat (2100) @(negedge clk);
-        if (done_edge >= 0 || refiner_enable || rec_valid) begin
+        if (last_edge >= 0 || refiner_enable || rec_valid) begin
             $error("aborted refine finished or kept its clock");
             errors++;
         end
@@ -353,9 +355,11 @@ module gn_refiner_tb;
         rst_n = 1'b1;
         repeat (2) @(negedge clk);
 
-        // Case 1 starts in the cycle after case 0 ends, as the buffer control can start it
+        // Start case 1 at the first edge at which buffer control can start it. Buffer control
+        // sees record_sent two edges after the last handover, and the refiner sees refine_start
+        // one edge later.
         for (int index = 0; index < case_count; index++) begin
-            run_case(index, index == 2, index == 1 ? 0 : 3);
+            run_case(index, index == 2, index == 1 ? 2 : 3);
             if (index == 3) begin
                 reset_inside(index);
             end

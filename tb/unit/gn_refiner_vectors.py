@@ -122,7 +122,7 @@ def write_cases(cases):
                 (settings["nominal_ty"] << 16) | settings["nominal_tz"],
                 (settings["dist_origin_y"] << 16) | settings["dist_origin_z"],
                 settings["pivot_min"],
-                gn.done_cycle(few),
+                gn.last_word_edge(few),
                 0,
                 0,
             ]

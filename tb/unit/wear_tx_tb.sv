@@ -57,6 +57,21 @@ module wear_tx_tb;
         cycles <= cycles + 1;
     end
 
+    // Expect record_sent exactly in the cycle after each record's last take
+    logic sent_expected = 1'b0;
+    int   sent_checked = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && record_sent !== sent_expected) begin
+            $error("record_sent %b after %0d words, expected %b", record_sent, received,
+                   sent_expected);
+            errors++;
+        end
+        if (rst_n && sent_expected) sent_checked++;
+        sent_expected <= rst_port_n && wear_valid && wear_ready
+                         && (received % RECORD_WORDS == RECORD_WORDS - 1);
+    end
+
     always @(negedge clk) begin
         wear_ready = ($urandom_range(0, 99) < ready_percent);
     end
@@ -123,7 +138,8 @@ module wear_tx_tb;
         end
 
         if (errors == 0) begin
-            $display("WEAR_TX PASS: %0d words, %0d records", received, records);
+            $display("WEAR_TX PASS: %0d words, %0d records, record_sent checked after %0d",
+                     received, records, sent_checked);
         end else begin
             $display("WEAR_TX FAIL: %0d errors", errors);
             $fatal(1);
