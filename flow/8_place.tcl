@@ -11,6 +11,23 @@ if {[file size $out_dir/$stage.check_setup.rpt] > 0} {
     error "constraints leave gaps, see $out_dir/$stage.check_setup.rpt"
 }
 
+# Keep every synchronizer's first stage wired straight to its second
+# Timing-driven placement otherwise buffers a stretched net between the two
+# stages (seen on the ring reset synchronizer), which puts logic inside the
+# synchronizer. Later repairs keep the flag, since it is stored on the net.
+set block [ord::get_db_block]
+set synchronizer_nets 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $scan_first_stage_patterns {
+        if {[string match $pattern $name]} {
+            [[$inst findITerm Q] getNet] setDoNotTouch 1
+            incr synchronizer_nets
+        }
+    }
+}
+puts "Synchronizer nets kept unbuffered: $synchronizer_nets"
+
 # Where the level asks for it, placement also spreads cells by the global routes' congestion
 set routability [expr {[info exists place_routability] && $place_routability ? "-routability_driven" : ""}]
 global_placement -timing_driven {*}$routability -density $place_density
@@ -18,7 +35,6 @@ global_placement -timing_driven {*}$routability -density $place_density
 # Count the refiner's cells that stayed in their region, then drop the region
 # Repair and clock buffers join no group, so the region serves global
 # placement only.
-set block [ord::get_db_block]
 set region [$block findRegion refiner]
 set box [lindex [$region getBoundaries] 0]
 set group [lindex [$region getGroups] 0]
