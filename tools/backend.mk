@@ -67,16 +67,3 @@ define power_placed
 	LAYOUT=$(1) POWER_SDC=$(SDC)_func.sdc POWER_ACTIVITY=$(2) laypnr -exit flow/power_placed.tcl > $(3) 2>&1 \
 	    || { tail -20 $(3); exit 1; }
 endef
-
-# One step of the metal revision, script $(1), with its log in the layout folder
-define run_metal_step
-	METAL_OUT=$(FLOW_DIR) METAL_THREADS=$(TOOL_THREADS) laypnr -exit $(1) > $(FLOW_DIR)/$(basename $(notdir $(1))).log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/$(basename $(notdir $(1))).log; exit 1; }
-endef
-
-# Figures around the metal revision's nets and spare cells on layout $(1) with
-# parasitics $(2) at corner $(3), into $(4)
-define metal_figures
-	FIGURE_LAYOUT=$(1) FIGURE_SPEF=$(2) FIGURE_CORNER=$(3) FIGURE_OUT=$(4) METAL_CHANGED=$(FLOW_DIR)/changed_nets.txt \
-	    laypnr -exit eco/metal_figures.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
-endef
