@@ -64,10 +64,6 @@ SRAM_LEF := $(KIT_DIR)/$(SRAM).lef
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 LAST_STAGE := 10_detail_place
-# The metal revision has no placement of its own: its checks read the routed layout.
-ifeq ($(LEVEL),$(METAL))
-LAST_STAGE := 15_finish
-endif
 PLACED_DEF := $(FLOW_DIR)/$(LAST_STAGE).def
 
 export PDK_ROOT PLATFORM_DIR TECH_LEF KIT_TECH_LEF CELL_LEF SLOW_LIB SRAM_LIB SRAM_LEF KIT_SRAM_LIB FLOW_SDC
@@ -83,8 +79,7 @@ SYNTH_LEVEL_SCRIPT := tools/synth_$(GRADE).tcl
 endif
 
 .PHONY: spare-cells-fault compact equivalence-routed ci-compact synth-shared synth-shared-fault check-floorplan-turn-fault signoff-compact
-.PHONY: unit-cells scan-shift-eco check-pins pins-fault metal-spares metal-budget metal-touched metal-ports early-synth \
-    early-synth-fault signoff-meco
+.PHONY: unit-cells scan-shift-eco check-pins pins-fault early-synth early-synth-fault signoff-meco
 .PHONY: all synth floorplan outline place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault picture ci-flow tool-versions \
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     route views check-routed check-routed-fault groups scan-shift scan-shift-fault routed-picture signoff-route signoff \
@@ -108,10 +103,11 @@ compact:
 	$(MAKE) --no-print-directory LEVEL=$(COMPACT) place equivalence early check-floorplan picture spare-cells \
 	    spares-picture route views check-routed routed-picture spare-cells-routed
 
-# The grade's metal revision on the rebuilt grade's routed database, with its
-# views, spare table and touched list
+# The grade's metal revision, laid out anew from its own RTL with the grade's
+# settings, in its own build folder
 metal:
-	$(MAKE) --no-print-directory LEVEL=$(METAL) route views equivalence metal-spares metal-touched
+	$(MAKE) --no-print-directory LEVEL=$(METAL) place equivalence early check-floorplan picture spare-cells spares-picture \
+	    route views check-routed routed-picture spare-cells-routed
 
 # Renew a stamp only when the content of its inputs changes, so that a stage
 # reruns on changed content and never on a newer date alone.
@@ -175,7 +171,6 @@ $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1)
 	$$(call run_stage,$(1))
 endef
 
-ifneq ($(LEVEL),$(METAL))
 $(eval $(call stage_rules,1_floorplan,$(SYNTH_NETLIST)))
 $(eval $(call stage_rules,2_pins,$(FLOW_DIR)/1_floorplan.odb $(PIN_CSV)))
 $(eval $(call stage_rules,3_taps,$(FLOW_DIR)/2_pins.odb))
@@ -186,7 +181,6 @@ $(eval $(call stage_rules,7_scan_stitch,$(FLOW_DIR)/6_place_initial.odb))
 $(eval $(call stage_rules,8_place,$(FLOW_DIR)/7_scan_stitch.odb flow/spares.tcl))
 $(eval $(call stage_rules,9_repair,$(FLOW_DIR)/8_place.odb))
 $(eval $(call stage_rules,10_detail_place,$(FLOW_DIR)/9_repair.odb))
-endif
 
 floorplan: $(FLOW_DIR)/5_scan_swap.odb
 
@@ -202,14 +196,14 @@ $(PLACED_DEF): $(FLOW_DIR)/$(LAST_STAGE).odb ;
 # Back end: clock trees to the final database
 BACKEND_COMMON := flow/corners.tcl flow/report.tcl
 
-ifneq ($(LEVEL),$(METAL))
 $(eval $(call stage_rules,11_cts,$(FLOW_DIR)/10_detail_place.odb $(BACKEND_COMMON)))
 $(eval $(call stage_rules,12_cts_repair,$(FLOW_DIR)/11_cts.odb $(BACKEND_COMMON)))
 $(eval $(call stage_rules,13_global_route,$(FLOW_DIR)/12_cts_repair.odb $(BACKEND_COMMON)))
 $(eval $(call stage_rules,14_detail_route,$(FLOW_DIR)/13_global_route.odb $(BACKEND_COMMON)))
-ifeq ($(LEVEL),$(COMPACT))
-# The derivative mends its routed layout, timed with the hand-off extraction,
-# before its final database.
+ifneq ($(filter $(LEVEL),$(GRADE) $(METAL) $(COMPACT)),)
+# The grade, its metal revision and the derivative mend their routed layouts,
+# timed with the hand-off extraction, before their final databases, because
+# the qualification's 1.0 ns transition limit holds in their own closure.
 $(FLOW_DIR)/14_detail_route_%.spef: $(FLOW_DIR)/14_detail_route.odb flow/extract.tcl
 	$(call extract_views,$*,$(FLOW_DIR)/14_detail_route.def,$@)
 
@@ -218,51 +212,6 @@ $(eval $(call stage_rules,14_route_eco,$(FLOW_DIR)/14_detail_route.odb $(FLOW_DI
 $(eval $(call stage_rules,15_finish,$(FLOW_DIR)/14_route_eco.odb $(BACKEND_COMMON) flow/write_views.tcl))
 else
 $(eval $(call stage_rules,15_finish,$(FLOW_DIR)/14_detail_route.odb $(BACKEND_COMMON) flow/write_views.tcl))
-endif
-else
-
-# Metal revision
-# Its layout is the grade's routed database, rebuilt by make and compared with
-# release 1.3's digests, with the spare cells connected and only the changed
-# nets routed. Each step is a stage of its own.
-GRADE_BUILD := build/$(GRADE)
-METAL_START := $(GRADE_BUILD)/flow/15_finish.odb
-export METAL_START
-
-$(STAMPS)/metal_edit: $(GRADE_BUILD)/grade-start.pass $(METAL_START) eco/metal_patch.tcl eco/metal_edit.tcl FORCE
-	$(refresh)
-
-$(FLOW_DIR)/metal_edit.def: $(STAMPS)/metal_edit
-	mkdir -p $(FLOW_DIR)
-	@echo "Spare cells connected on $(METAL_START)"
-	$(call run_metal_step,eco/metal_edit.tcl)
-	grep -E "^(Spare|Changed)" $(FLOW_DIR)/metal_edit.log
-
-$(FLOW_DIR)/changed_nets.txt: $(FLOW_DIR)/metal_edit.def ;
-
-$(STAMPS)/metal_route: $(FLOW_DIR)/metal_edit.def $(FLOW_DIR)/changed_nets.txt eco/metal_route.tcl $(SRAM_LEF) FORCE
-	$(refresh)
-
-$(FLOW_DIR)/metal_route.def: $(STAMPS)/metal_route
-	@echo "Routing the changed nets"
-	$(call run_metal_step,eco/metal_route.tcl)
-	grep -E "^(Held|Router)" $(FLOW_DIR)/metal_route.log
-
-$(FLOW_DIR)/metal_splice.def: $(FLOW_DIR)/metal_edit.def $(FLOW_DIR)/metal_route.def eco/metal_splice.py
-	python3 eco/metal_splice.py $(FLOW_DIR)/metal_edit.def $(FLOW_DIR)/metal_route.def $(FLOW_DIR)/changed_nets.txt $@
-
-$(FLOW_DIR)/metal_splice.odb: $(FLOW_DIR)/metal_splice.def eco/metal_load.tcl $(SRAM_LEF)
-	$(call run_metal_step,eco/metal_load.tcl)
-
-$(STAMPS)/15_finish: $(FLOW_DIR)/metal_splice.odb eco/metal_finish.tcl $(FLOW_COMMON) $(BACKEND_COMMON) \
-    flow/write_views.tcl FORCE
-	$(refresh)
-
-$(FLOW_DIR)/15_finish.odb: $(STAMPS)/15_finish
-	@echo "Final database of the metal revision"
-	$(call run_metal_step,eco/metal_finish.tcl)
-	grep -E "^(Nets over|setup_wns|hold_wns|slew_over)" $(FLOW_DIR)/metal_finish.log
-
 endif
 
 ROUTED := $(FLOW_DIR)/15_finish.odb
@@ -581,8 +530,8 @@ check-gate-idle: bench-prepare
 	$(call run_gate_idle,16)
 
 # Checks of the grade's own clock gates and of the spare cells, which run in
-# the build folder of the grade or of the derivative
-ifeq ($(filter $(LEVEL),$(GRADE) $(COMPACT)),)
+# the build folder of the grade, its metal revision or the derivative
+ifeq ($(filter $(LEVEL),$(GRADE) $(METAL) $(COMPACT)),)
 sram-gate sram-gate-fault spare-cells spare-cells-fault spare-cells-routed spares-drc spares-picture:
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) $@
 else
@@ -805,8 +754,8 @@ ci-meco-bench:
 ci-meco-mutants:
 	$(MAKE) --no-print-directory LEVEL=$(METAL) regs-mutants regs-mutants-top
 
-# Its layout is an edit of the grade's routed database, which CI does not
-# build, so its constraints are held to its limits on its synthesized netlist.
+# CI does not place its layout, so its constraints are held to its limits on
+# its synthesized netlist.
 ci-meco:
 	$(MAKE) --no-print-directory LEVEL=$(METAL) early-synth early-synth-fault
 
@@ -1145,138 +1094,8 @@ compare-release:
 	test -d "$(RELEASE_BUILD)" || { echo "give RELEASE_BUILD, the build folder of release $(RELEASE)"; exit 1; }
 	python3 scripts/compare_release.py $(RELEASE_BUILD) $(BUILD) --release $(RELEASE)
 
-# Metal revision: start database and masks
-# The grade rebuilt from this checkout is the metal revision's start database.
-# It must equal release 1.3's grade, whose build a clean checkout does not
-# hold, so it is compared with committed digests of that build's netlists,
-# routed DEF sections and GDS layers.
-.PHONY: grade-digests grade-start grade-start-fault masks masks-fault
-
-GRADE_DIGESTS := eco/$(GRADE)_release13.digests
-GRADE_RELEASE := 87c8310
-START_PASS := build/$(GRADE)/grade-start.pass
-
-# Write the digests from release 1.3's build: make grade-digests GRADE_RELEASE_BUILD=DIR
-grade-digests: scripts/grade_digests.py
-	test -d "$(GRADE_RELEASE_BUILD)" || { echo "give GRADE_RELEASE_BUILD, the $(GRADE) build folder of release 1.3"; exit 1; }
-	python3 scripts/grade_digests.py write $(GRADE_RELEASE_BUILD) $(GRADE_DIGESTS) \
-	    --comment "make grade-digests on the $(GRADE) build folder of release 1.3 ($(GRADE_RELEASE))"
-
-# Masks of GDS $(2) against GDS $(1), into log $(3)
-MASK_LAYERS := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
-
-define compare_masks
-	python3 scripts/compare_masks.py $(1) $(2) --layers $(MASK_LAYERS) --threads 4 > $(3) 2>&1
-endef
-
-ifeq ($(LEVEL),$(GRADE))
-
-$(START_PASS): $(SYNTH_NETLIST) $(ROUTED) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds $(GRADE_DIGESTS) \
-    scripts/grade_digests.py
-	rm -f $@
-	python3 scripts/grade_digests.py compare $(BUILD) $(GRADE_DIGESTS) | tee $(BUILD)/grade-start.log
-	touch $@
-
-grade-start: $(START_PASS)
-
-# Show that the comparison fails on a copy with one cell moved in the DEF, a
-# poly rectangle added to the GDS and the hand-off netlist missing
-START_FAULT_DIR := $(BUILD)/grade-start-fault
-
-grade-start-fault: $(SYNTH_NETLIST) $(ROUTED) $(VIEWS_DIR)/$(TOP).gds $(GRADE_DIGESTS) scripts/grade_digests.py \
-    eco/fault_move.py tests/masks/add_shapes.py
-	rm -rf $(START_FAULT_DIR) && mkdir -p $(START_FAULT_DIR)/synth $(START_FAULT_DIR)/flow $(START_FAULT_DIR)/views
-	ln -s $(abspath $(SYNTH_NETLIST)) $(START_FAULT_DIR)/synth/
-	python3 eco/fault_move.py $(ROUTED_DEF) $(START_FAULT_DIR)/flow/15_finish.def
-	python3 tests/masks/add_shapes.py $(VIEWS_DIR)/$(TOP).gds $(START_FAULT_DIR)/views/$(TOP).gds 66/20:2,2,3,3
-	! python3 scripts/grade_digests.py compare $(START_FAULT_DIR) $(GRADE_DIGESTS) > $(START_FAULT_DIR)/compare.log 2>&1
-	grep "^FAIL read netlist views/$(TOP).v" $(START_FAULT_DIR)/compare.log
-	grep "^FAIL def flow/15_finish.def COMPONENTS: different" $(START_FAULT_DIR)/compare.log
-	grep "^FAIL gds views/$(TOP).gds 66/20: different" $(START_FAULT_DIR)/compare.log
-	test $$(grep -c "^FAIL" $(START_FAULT_DIR)/compare.log) -eq 5
-	grep "^FAIL start database" $(START_FAULT_DIR)/compare.log
-	rm -f $(START_FAULT_DIR)/flow/15_finish.def $(START_FAULT_DIR)/views/$(TOP).gds
-
-# Show that the mask comparison fails on the grade's GDS with a poly rectangle
-# added, lists a met3 rectangle as a change that a metal revision may make, and
-# fails on a missing file
-MASKS_FAULT_DIR := build/$(METAL)/masks-fault
-
-masks-fault: $(VIEWS_DIR)/$(TOP).gds scripts/compare_masks.py tests/masks/add_shapes.py
-	rm -rf $(MASKS_FAULT_DIR) && mkdir -p $(MASKS_FAULT_DIR)
-	python3 tests/masks/add_shapes.py $< $(MASKS_FAULT_DIR)/$(TOP).gds 66/20:2,2,3,3 70/20:2,5,3,6
-	! $(call compare_masks,$<,$(MASKS_FAULT_DIR)/$(TOP).gds,$(MASKS_FAULT_DIR)/masks.log)
-	grep "^FAIL 66/20 poly.drawing: changed, XOR 1.0000 um2 in 1 polygons" $(MASKS_FAULT_DIR)/masks.log
-	grep "^PASS 70/20 met3.drawing: changed, XOR 1.0000 um2 in 1 polygons" $(MASKS_FAULT_DIR)/masks.log
-	test $$(grep -c "^FAIL" $(MASKS_FAULT_DIR)/masks.log) -eq 2
-	grep "^FAIL masks: 1 layers" $(MASKS_FAULT_DIR)/masks.log
-	! $(call compare_masks,$<,$(MASKS_FAULT_DIR)/missing.gds,$(MASKS_FAULT_DIR)/missing.log)
-	grep "^FAIL read: .*/missing.gds: no such file" $(MASKS_FAULT_DIR)/missing.log
-	rm -f $(MASKS_FAULT_DIR)/$(TOP).gds
-
-else
-grade-start grade-start-fault masks-fault:
-	$(MAKE) --no-print-directory LEVEL=$(GRADE) $@
-endif
-
-# The metal revision's masks against the grade's
+# Metal revision: early and whole sign-off
 ifeq ($(LEVEL),$(METAL))
-
-$(START_PASS): FORCE
-	$(MAKE) --no-print-directory LEVEL=$(GRADE) grade-start
-
-$(BUILD)/masks.pass: $(VIEWS_DIR)/$(TOP).gds $(START_PASS) scripts/compare_masks.py
-	rm -f $@
-	@echo "Masks of $(VIEWS_DIR)/$(TOP).gds against build/$(GRADE)/views/$(TOP).gds"
-	$(call compare_masks,build/$(GRADE)/views/$(TOP).gds,$(VIEWS_DIR)/$(TOP).gds,$(BUILD)/masks.log) \
-	    || { cat $(BUILD)/masks.log; exit 1; }
-	grep -E "^(FAIL|PASS masks|Changed|    )" $(BUILD)/masks.log
-	touch $@
-
-masks: $(BUILD)/masks.pass
-
-else
-masks:
-	$(MAKE) --no-print-directory LEVEL=$(METAL) masks
-endif
-
-# Metal revision: spare table, touched list and whole sign-off
-ifeq ($(LEVEL),$(METAL))
-
-# Used spare cells with their functions, nets, distances and loads at ss
-runs/$(METAL)-spares.csv: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef eco/metal_patch.tcl eco/metal_spares.py
-	python3 eco/metal_spares.py table eco/metal_patch.tcl $(ROUTED_DEF) $(VIEWS_DIR)/$(TOP)_slow.spef \
-	    --liberty $(SLOW_LIB) --out $@ | tee $(BUILD)/spares-table.log
-
-metal-spares: runs/$(METAL)-spares.csv
-
-# Positions and the groups within reach, read from the grade's routed layout
-metal-budget: eco/metal_spares.py
-	python3 eco/metal_spares.py budget build/$(GRADE)/flow/15_finish.def --liberty $(SLOW_LIB)
-
-# Nets and spare cells touched, with figures before (the grade) and after, at ss and ff
-METAL_FIGURES := $(addprefix $(BUILD)/figures_,before_slow.txt before_fast.txt after_slow.txt after_fast.txt)
-
-$(BUILD)/figures_before_%.txt: $(FLOW_DIR)/changed_nets.txt eco/metal_figures.tcl eco/metal_patch.tcl flow/load_corner.tcl
-	$(call metal_figures,build/$(GRADE)/flow/15_finish.odb,build/$(GRADE)/views/$(TOP)_$*.spef,$*,$@)
-
-$(BUILD)/figures_after_%.txt: $(ROUTED) $(VIEWS_DIR)/$(TOP)_%.spef eco/metal_figures.tcl eco/metal_patch.tcl \
-    flow/load_corner.tcl
-	$(call metal_figures,$(ROUTED),$(VIEWS_DIR)/$(TOP)_$*.spef,$*,$@)
-
-runs/$(METAL)-touched.csv: $(METAL_FIGURES) eco/metal_touched.py
-	python3 eco/metal_touched.py $(METAL_FIGURES) $@
-
-metal-touched: runs/$(METAL)-touched.csv
-
-# Port slack and clock arrival of the level against the grade's, from a fresh read-back of
-# both levels' views; a report that judges nothing. The read-back needs each level's whole
-# sign-off of its current layout, as make signoff leaves it, and fails without.
-metal-ports: scripts/compare_ports.py
-	$(MAKE) --no-print-directory LEVEL=$(GRADE) read-views-level
-	$(MAKE) --no-print-directory read-views-level
-	python3 scripts/compare_ports.py --modes "$(READ_MODES)" --corners "$(READ_CORNERS)" \
-	    build/$(GRADE)/read-views/$(GRADE) $(READ_DIR)/$(LEVEL)
 
 # Early sign-off of the constraints on the synthesized netlist, which CI does not place
 # The netlist has no scan swap or stitching yet, so the scan-port exceptions
@@ -1308,15 +1127,15 @@ early-synth-fault: $(BUILD)/early-synth.pass
 	! { $(call early_open_items,$(BUILD)/early-synth-fault.log); }
 
 # Whole sign-off of the metal revision, with its own checks and the read-back
-signoff-meco: $(VIEWS) $(BUILD)/masks.pass masks-fault $(BUILD)/equivalence.pass $(BUILD)/check-routed.pass \
-    check-routed-fault $(BUILD)/pins.pass $(BUILD)/abstract.pass compare-abstract-fault $(BUILD)/supply-join.pass \
-    supply-join-fault scan-shift scan-shift-fault four-state check-gate-known check-gate-known-fault regs-bench \
-    regs-bench-fault runs/$(METAL)-spares.csv runs/$(METAL)-touched.csv
+signoff-meco: $(VIEWS) $(BUILD)/equivalence.pass $(BUILD)/check-routed.pass check-routed-fault scan-shift scan-shift-fault \
+    bench-sim four-state check-gate-idle sram-gate sram-gate-fault check-gate-known check-gate-known-fault regs-bench \
+    regs-bench-fault check-floorplan spare-cells-routed spares-drc $(BUILD)/pins.pass $(BUILD)/abstract.pass \
+    compare-abstract-fault $(BUILD)/supply-join.pass supply-join-fault
 	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory read-views-level
+	$(MAKE) --no-print-directory read-views-level power-breakdown
 
 else
-metal-spares metal-budget metal-touched metal-ports early-synth early-synth-fault signoff-meco:
+early-synth early-synth-fault signoff-meco:
 	$(MAKE) --no-print-directory LEVEL=$(METAL) $@
 endif
 

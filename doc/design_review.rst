@@ -359,9 +359,11 @@ release record named below is the run record "Release 1.4".
        two cells a counter and about 15 to 30 cells in all. The patch is mapped by hand against
        each group's mix from the flip-flops' positions in the routed grade, with at least 20% of
        each cell type within reach left unused.
-     - spare-assignment table ``runs/sylph_rpe_100_meco-spares.csv`` with distances and loads (run
-       record "Metal-only change: patch and spare budget"), the sign-off's electrical check on
-       ``sylph_rpe_100_meco``
+     - on the metal-only revision of release 1.5 (commit 1f36069): the spare-assignment table
+       ``runs/sylph_rpe_100_meco-spares.csv`` with distances and loads (run record "Metal-only
+       change: patch and spare budget") and its electrical check. On the new layout the hold at
+       0x8000 is synthesized with the rest of the logic and no spare cell is used, and the level's
+       whole sign-off (equivalence, electrical check) and ``make regs-bench`` cover it
    * - M2
      - The frozen check has one ``except`` list for every item, and a register's names include the
        nets that it drives. A spare NAND whose inputs leave its group's tie net changes that tie
@@ -373,7 +375,9 @@ release record named below is the run record "Release 1.4".
        read-data register bits 0, 1 and 4, with no broader wildcard. The equivalence proof covers
        the exempted source registers (Sylph-RPE specification, section Metal revision of the 100
        MHz grade).
-     - the sign-off's frozen check on ``sylph_rpe_100_meco``, with every ``except`` pattern matched
+     - the sign-off's frozen check, with every ``except`` pattern matched, on the metal-only
+       revision of release 1.5 (commit 1f36069). The row does not apply to the new layout, whose
+       ``[frozen]`` table keeps only ports, pins, pin order and outline and has no ``except`` list
    * - M3
      - A used spare's pin gets its first connection through an ``L1M1_PR`` via, which carries a
        0.17 x 0.17 um li1 pad. The frozen check records a via on every layer that it spans, so
@@ -384,20 +388,26 @@ release record named below is the run record "Release 1.4".
        layer's merged, flattened region against the grade's, which must show li1 and every layer
        below mcon unchanged.
      - GDS mask comparison against the grade (``make masks``), seen to fail on a GDS with a changed
-       base layer (``make masks-fault``)
+       base layer (``make masks-fault``), on the metal-only revision of release 1.5 (commit
+       1f36069). The row does not apply to the new layout, which freezes no layer and needs a full
+       mask set, and whose DRC and LVS the level's whole sign-off checks
    * - M4
      - The plan gave 70 fF for ``nand2_1`` at 1.0 ns of transition, where the Liberty at ss gives
        63 fF.
      - minor
      - The figure is corrected. The NAND's reach of about 250 um on met3 still holds.
-     - the sign-off's electrical check on ``sylph_rpe_100_meco``
+     - the sign-off's electrical check on the metal-only revision of release 1.5 (commit 1f36069).
+       The row does not apply to the new layout, which uses no spare cell
    * - M5
      - The plan left the spare flip-flops unused because of the clock tree, but they already hang
        on ``core_clk`` leaves, so using one would leave the tree as it is.
      - minor
      - The reasons are corrected: the spare flip-flops are off the scan chains and have their reset
        tied. The change needs no flip-flop.
-     - the frozen check's clock-tree item, the scan-shift run on the level's netlist
+     - the frozen check's clock-tree item on the metal-only revision of release 1.5 (commit
+       1f36069). On the new layout, which uses no spare flip-flop and has a clock tree of its own,
+       the scan-shift run on the level's netlist, the floorplan check's chain and spare flip-flop
+       items and the routed check's tree slew cover it
    * - M6
      - Driving RING_ERR with the testbench's malformed-packet sequence costs about 152 ring cycles a
        packet, 398 ms for 65,536 packets. The sign-off runs each test on the netlists from several
@@ -413,7 +423,10 @@ release record named below is the run record "Release 1.4".
        script that writes them, and the rebuilt grade is compared with those before it becomes the
        start database.
      - ``make grade-start`` against the committed digests, seen to fail by
-       ``make grade-start-fault``, and the release run from a fresh clone in the release record
+       ``make grade-start-fault``, and the release run from a fresh clone in the release record, on
+       the metal-only revision of release 1.5 (commit 1f36069). The row does not apply to the new
+       layout, which does not start from the grade's routed database. Its frozen check reads the
+       grade that the same checkout builds, in the level's whole sign-off
 
 Compact derivative
 ------------------

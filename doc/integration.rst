@@ -496,48 +496,30 @@ new revision of the grade and needs its own sign-off.
 Metal revision of the 100 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds ``sylph_rpe_100_meco``, a revision of the grade that changes only its metal layers,
-on 15 of the spare cells. Software sees three changes (Sylph-RPE interface, section Metal revision of
-the 100 MHz grade). The five error counters count to 0x8000 and hold there until a core reset, STATUS
-bit 4 reads 1 while any of them holds 0x8000, and ID reads 0x52504502, so its low byte tells the
-revisions apart. PROFILES and RECORDS still wrap. Every other register, the ring protocol, the
-resets, the throughput and the latency are the grade's.
+Release 1.4 adds ``sylph_rpe_100_meco``, a revision of the grade with a change in its register
+file. It is laid out anew from its own RTL with the grade's settings, pin table, power grid and
+constraints (Sylph-RPE specification, section Metal revision of the 100 MHz grade). Software sees
+three changes (Sylph-RPE interface, section Metal revision of the 100 MHz grade). The five error
+counters count to 0x8000 and hold there until a core reset, STATUS bit 4 reads 1 while any of them
+holds 0x8000, and ID reads 0x52504502, so its low byte tells the revisions apart. PROFILES and
+RECORDS still wrap. Every other register, the ring protocol, the resets, the throughput and the
+latency are the grade's.
 
-For the chip nothing changes at the pins. The abstract equals the grade's (outline, 159 signal pins
-and both supply pins, ``make LEVEL=sylph_rpe_100_meco compare-abstract``), so the revision takes the
-grade's slot with the same floorplan, grid and clock tree. No cell was added, moved or resized and
-the clock tree's cells and wires are the grade's, so the port registers and the port budgets are the
-grade's, and the revision's sign-off meets the same targets. At the ports the timing moves by a few
-picoseconds only. On the build of release 1.4's release run (run record "Release 1.4"), ``make
-LEVEL=sylph_rpe_100_meco metal-ports`` read both levels' views back and compared them, port by port:
+You place the revision in the grade's slot without changing the chip's floorplan, grid or clock
+tree. Its abstract must equal the grade's in outline, 159 signal pins and both supply pins, shape by shape
+(``make LEVEL=sylph_rpe_100_meco compare-abstract``), and its sign-off's frozen check holds its
+ports, pins, pin order and outline to the grade's routed layout. The antenna figures of its pins
+come from its drivers and are reported, not compared. The port budgets are the grade's, and the
+revision's sign-off holds it to them.
 
-.. list-table::
-   :header-rows: 1
+Inside the block the cells, the clock tree and the wires differ from the grade's, so its port timing
+and clock arrival differ too. Time the chip with the revision's views in
+``build/sylph_rpe_100_meco/views``, balance your tree to the clock arrival that they give, and plan
+the supply on the workload power of the revision's sign-off.
 
-   * - Change from the grade, flat layout
-     - ss_100C_1v60
-     - ff_n40C_1v95
-   * - Largest change of a port's setup slack
-     - -3.7 ps (``wear_valid``)
-     - -6.9 ps (``core_rst_n``, shift mode); -1.6 ps in the func mode
-   * - Largest change of a port's hold slack
-     - -4.3 ps (``scan_in[15]``, shift mode); -3.8 ps in the func mode (``wear_ready``)
-     - -1.8 ps
-   * - ``core_clk`` arrival at the registers, latest
-     - +2.3 ps
-     - +0.9 ps
-
-The hand-off views give the same changes within 0.1 ps. No cell or clock wire moved, so the changes
-come from the extracted capacitance of wires beside the 34 rerouted nets; they were not traced net
-by net. Every port still meets its budget in the revision's sign-off. Time the chip with the
-revision's own views in ``build/sylph_rpe_100_meco/views``, not the grade's. Plan the supply on the
-grade's figure.
-
-The masks that change from the grade's are mcon, met1, via, met2, via2 and met3, where the new
-connections run, and met4 and via3, where three rerouted nets lost their old met4 segments. li1,
-every layer below it, via4 and met5 are the grade's (``make LEVEL=sylph_rpe_100_meco masks``, run
-record "Metal-only change: routing and sign-off"). A wafer run of the revision therefore reuses the
-grade's base masks and needs new masks from mcon to met4.
+In release 1.5 and earlier the revision was a metal-only change on the grade's base masks. The
+current revision has a layout of its own, and every mask layer differs from release 1.5's, so a
+wafer run of it needs a full mask set, as the grade's does.
 
 Compact derivative
 ------------------

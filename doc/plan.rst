@@ -557,17 +557,21 @@ Their mix and positions are in section Floorplan.
 Metal revision of the 100 MHz grade
 -----------------------------------
 
-The grade's base layers were released with release 1.3. Release 1.4 adds a change of function that
-the chip's software needs, and the grade takes it in its metal layers alone, on the spare cells that
-release 1.3 placed (section Floorplan, Spare cells of the 100 MHz grade). The change is a level of
-its own, ``sylph_rpe_100_meco``, built on the grade's routed database. The base, its timing ECO and
-the grade stay buildable and byte-identical to release 1.3.
+Release 1.4 adds to the 100 MHz grade a change of function that the chip's software needs. The
+change is a level of its own, ``sylph_rpe_100_meco``, which the chip takes in the grade's slot. It
+is laid out anew from its own RTL with the grade's stages, layout settings
+(``flow/sylph_rpe_100.tcl``), pin table, power grid and constraints, in its own build folder
+``build/sylph_rpe_100_meco`` (``make metal``).
 
-The level is built as an ECO is. The grade's RTL and scripts stay as they are. The RTL change and
-the testbench change are patches in ``eco/`` that make applies to copies in the level's build
-folder, and the level's design file names those copies. The level has its own sign-off
-configuration, which includes the grade's locked limits unchanged and adds a ``[frozen]`` table and
-the level's own targets.
+The grade's RTL and scripts stay as they are. The RTL change and the testbench change are patches
+in ``eco/`` that make applies to copies in the level's build folder, and the level's design file
+names those copies. The level has its own sign-off configuration, which includes the grade's locked
+limits unchanged and adds a ``[frozen]`` table and the level's own targets.
+
+Up to release 1.5 (commit 1f36069) the revision was a metal-only change on 15 of the grade's spare
+cells, made on the grade's routed database. Its scripts stay in ``eco/`` and run at that commit
+(run records "Metal-only change: patch and spare budget" and "Metal-only change: routing and
+sign-off").
 
 Change of function
 ~~~~~~~~~~~~~~~~~~
@@ -576,142 +580,54 @@ The five error counters (DROPPED, ORDER_ERR, INCOMPLETE, OVERRUN and RING_ERR) c
 (0x8000) and hold there until a core reset, because each counter's bit 15 blocks its own event.
 PROFILES and RECORDS still wrap, because software takes their differences. STATUS bit 4 (count
 full) reads 1 while any of the five holds 0x8000. ID reads 0x52504502, and its low byte gives the
-revision. Everything else is as in release 1.3, including the resets, the ring protocol, the order
+revision. Everything else is as in the grade, including the resets, the ring protocol, the order
 of a read against an event in the same cycle, the throughput and the latency. The interface
 document gives the register behaviour and every case in which events meet on a counter (Sylph-RPE
 interface, section Metal revision of the 100 MHz grade).
 
 A wrapped error counter can read low after a burst and hide a fault, while a count that holds at
-0x8000 reads as 32,768 or more. Holding at 0xFFFF was rejected because it does not fit the spare
-cells (Design review, section Metal revision of the 100 MHz grade, row M1). It needs the AND of all
-16 bits of each counter, which the groups' two-input gates build from about 10 ``nand2_1`` and 5
-``nor2_1`` a counter. At two ``nand2_1`` a group the five counters would take about 25 groups. From
-the centre of the register ring's spare groups, 6 groups lie within 250 um and the 25th at 724 um. A
-372 um branch adds about 70 fF to a counter flip-flop, whose ``sdfrtp_1`` reaches 1.0 ns of
-transition at 77 fF, and a metal-only change cannot place a buffer beside it. Bit 15 alone takes one
-or two cells a counter.
+0x8000 reads as 32,768 or more. Holding at 0xFFFF was rejected for the metal-only change, because
+the AND of all 16 bits of each counter did not fit the spare cells within reach (Design review,
+section Metal revision of the 100 MHz grade, row M1). The revision keeps the hold at 0x8000,
+because software that reads ID 0x52504502 expects it.
 
-Patch on the spare cells
-~~~~~~~~~~~~~~~~~~~~~~~~
+Change in the register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The counters are plain 16-bit incrementers without an enable, in the register file near the ring
-node. Gating a counter's event with its bit 15 takes one or two cells (a ``mux2_1`` with one data
-input tied low, or an ``inv_2`` and an ``and2_1``), so the five take 5 to 10. STATUS bit 4 takes the
-OR of the five bits 15 into its read-data bit, and the ID changes its read-data bits 0 and 1. Each
-read-data bit needs its register's address decode, which may exist as a net or may cost a few
-cells. The patch is therefore about 15 to 30 cells in two to four groups.
+``eco/rpe_regs.patch`` and ``eco/rpe_pkg.patch`` change the register file and the package only.
+The counters are plain 16-bit incrementers without an enable. The patch gates each error
+counter's event with the inverse of its own bit 15, so a counter that reaches 0x8000 takes no
+further event. STATUS bit 4 reads the OR of the five bits 15, and ID changes in its read-data bits
+0 and 1. A core reset clears the counters and with them count full. Synthesis maps the change with
+the rest of the grade's logic.
 
-Transition sets the reach of each spare cell. At ss, 1.60 V and 100 C the Liberty gives 1.0 ns of
-output transition at these loads:
+Layout
+~~~~~~
 
-.. list-table::
-   :header-rows: 1
+1. The patched RTL is synthesized with the grade's synthesis settings.
+2. The level is placed by the grade's stages and settings, with the base's pin table
+   (``flow/pins.csv``) and the grade's power grid, and its placed netlist is proved equivalent to
+   the patched RTL. The early sign-off and the floorplan check run on the placed layout.
+3. Spare-cell groups of its own are added by the grade's method after global placement (section
+   Floorplan, Spare cells of the 100 MHz grade).
+   ``make LEVEL=sylph_rpe_100_meco spare-cells-routed`` lists them in
+   ``runs/sylph_rpe_100_meco-spare-cells.csv``.
+4. The clock trees are built, the level is routed and mended on the routed layout as the grade
+   is, and its hand-off views (GDS, LEF, Liberty, netlist, SPEF and standalone SDC) are written. The routed check, the pictures and the spare-cell
+   check on the routed layout follow.
 
-   * - Cell
-     - Load at 1.0 ns
-   * - ``nand2_1``
-     - 63 fF
-   * - ``nor2_1``
-     - 34 fF
-   * - ``a21oi_1``
-     - 29 fF
-   * - ``buf_2``
-     - 131 fF
-   * - ``sdfrtp_1`` (counter flip-flop)
-     - 77 fF
+Every mask layer of the level differs from release 1.5's, because the level has a netlist and
+layout of its own. A wafer run of the revision needs a full mask set, as the grade's does.
 
-At max RC met2 takes about 0.15 fF/um and met3 about 0.22 fF/um. With two or three pin loads a NAND
-output therefore reaches about 250 um, and a NOR, AOI or OAI output about 100 um. The patch is
-mapped by hand against each group's mix, onto the groups nearest the counters and the read-data
-registers, because synthesis does not use a tied AOI, OAI or multiplexer. The outputs of
-``nor2_1``, ``a21oi_1`` and ``o21ai_1`` stay inside their group, and a net longer than its driver's
-reach is driven through the group's ``buf_2`` or ``buf_8``. At least 20% of each cell type within
-reach is left unused for a later change. The added load on each counter's bit 15 and on each event
-net is timed as well.
-
-Before any edit the positions of the five counters' flip-flops and of the read-data registers are
-read from the routed grade, and the assignment is laid out with its distances and loads (run record
-"Metal-only change: patch and spare budget"). The mapping script names each spare cell used, its new
-function and its pin connections, writes the database edits, and writes the generated table
-``runs/sylph_rpe_100_meco-spares.csv`` (group, cell, function, nets, distance and load).
-
-The patch takes 15 spare cells in four groups, each within 100 um of the registers that it
-changes. Group ``spare_8_22``, west of the counters and beside their event inputs, holds the
-count-full logic,
-STATUS bit 4, bit 1 of ID and the gates of ORDER_ERR and INCOMPLETE. Each counter's bit 15 runs to
-one group only. Buffers in ``spare_8_22`` and ``spare_8_24`` carry the bits 15 of DROPPED, RING_ERR
-and OVERRUN on to the groups that block those events (``spare_10_22`` and ``spare_6_22``). OVERRUN is
-blocked on the active-low side of its event, and RING_ERR on the ring-reset term of its event. Bit 0
-of ID needs no cell: the ID term of its read value is tied off to a spare tie cell.
-
-Metal-only rules
-~~~~~~~~~~~~~~~~
-
-* No cell is added, removed, resized or moved, spare or not. Hold and transition are met by the
-  choice and wiring of spares, never by inserting or sizing cells in repair.
-* An antenna violation is fixed by a change of layer near the gate, never by a diode, because a
-  diode is a new cell.
-* No spare flip-flop is used. The spare flip-flops are off the scan chains and have their reset
-  tied, so one would add a register that scan cannot reach and a reset branch. The change needs
-  none.
-* Every input of a used spare cell is on a real net or on its group's tie cell. A cell whose
-  function the patch takes over keeps its inputs connected and its output open.
-* Only the changed nets are routed. Every other net is held, because the router would otherwise
-  move neighbouring wires.
-
-The masks change only from mcon upwards:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Masks
-     - In the metal revision
-   * - every mask below mcon, li1 included
-     - as released
-   * - mcon, met1, via, met2, via2, met3
-     - may change
-   * - via3, met4
-     - may change, but the routing aims to leave them as released
-   * - via4, met5
-     - as released
-
-The run record "Metal-only change: routing and sign-off" lists the masks that changed and why.
+CI does not place the level. It runs the level's testbench, its register file testbench, the
+register file's mutants and the early sign-off on the synthesized netlist.
 
 Frozen check
 ~~~~~~~~~~~~
 
-The ``[frozen]`` table starts from the rebuilt grade's routed database. It keeps ports, clock tree,
-logic, base layers, pins, pin order and outline, and freezes the layers met1 to met5, so that every
-net outside the change keeps its wires. Its one ``except`` list applies to every item, and a
-register's names include the nets that it drives. Every new net therefore takes one prefix, and the
-list names that prefix, the tie nets of the used groups, the event and bit-15 nets by their exact
-names, the five counters' registers and the read-data register bits 0, 1 and 4, each with its
-reason. No broader wildcard is used, and every pattern must match. An entry for an event net also
-takes the register that drives it out of the logic comparison, so the equivalence proof covers
-those registers.
-
-li1 is left out of the frozen layers. Each new connection to a cell pin lands through an
-``L1M1_PR`` via whose 0.17 x 0.17 um li1 pad lies inside the pin, so the database sees new li1
-shapes although the li1 mask is the same. The masks are compared on the GDS instead, as the XOR of
-each layer's merged, flattened region against the grade's. The comparison must show li1 and every
-layer below mcon unchanged, and it lists the layers that changed.
-
-Flow
-~~~~
-
-1. The Makefile rebuilds the grade from committed files and compares its netlist, DEF sections and
-   GDS layers with digests of release 1.3's grade, which are committed with the script that wrote
-   them (``make grade-start``). The rebuilt grade is the start database, so a clean checkout can
-   build the level.
-2. The patched RTL is synthesized with the grade's settings, as the reference for equivalence.
-3. The mapping script edits the database and writes the spare table.
-4. The changed nets are routed with every other net held, and antennas are repaired by layer.
-5. The level is signed off, its hand-off views (GDS, LEF, Liberty, netlist, SPEF and standalone
-   SDC) are written and read back within 10 ps at ss and ff in both modes, and its GDS masks are
-   compared with the grade's (``make masks``).
-
-A list of every spare cell and net that the change touched gives setup, hold and transition before
-and after, as the timing ECO's list does.
+The ``[frozen]`` table takes the grade's routed DEF as its start and keeps only ports, pins, pin
+order and outline, so that the revision fits the grade's slot and abstract. Cells, nets, clock
+tree and every routing layer are the revision's own and are not compared with the grade.
 
 Verification
 ~~~~~~~~~~~~
@@ -726,12 +642,15 @@ drives each event input directly on the patched RTL. It shows all five error cou
 in mid-count. The mutants of the changed module run against both testbenches.
 
 The sign-off's equivalence proof holds the database to the patched RTL, and its frozen check holds
-it to the start database. The project's own checks run on the level as on the grade, and each is
-seen to fail once on a bad input: the GDS mask comparison (on a GDS with a changed base layer), the
-routed check (hold share, tree slew, port registers, no pin over 1.0 ns, no endpoint under 60 ps of
-hold), the pins against the pin table, the abstract against the grade's, the supply join, the scan
-shift through every chain of the level's netlist, the four-state and gate-known checks, and the
-read-back of the views.
+the ports, pins, pin order and outline to the grade's routed layout. ``make signoff-meco`` runs the
+project's own checks on the level as on the grade: the routed check, the scan shift through every
+chain of the level's netlist, every testbench run in the simulator, the four-state and clock-gate
+checks, the SRAM wrapper's testbench, the register file testbench, the floorplan check, the spare
+cells on the routed layout and the DRC of one group, the pins against the pin table, the abstract
+against the grade's (``make LEVEL=sylph_rpe_100_meco compare-abstract``), the supply join, the
+read-back of the views and the power breakdown. The routed check, the scan shift, the SRAM wrapper,
+the gate-known check, the register file testbench, the spare group's DRC, the abstract comparison
+and the supply join are each seen to fail once on a bad input in the same run.
 
 Targets of the metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -778,21 +697,30 @@ The level keeps the grade's locked limits unchanged and adds targets of its own.
    * - Die
      - the grade's, 3,247 x 2,172 um
      - grade's limits
-   * - Frozen against the rebuilt grade
-     - ports, clock tree, logic, base layers, pins, pin order and outline kept, layers met1 to met5
-       without li1, only the listed exceptions
+   * - Frozen against the grade's routed layout
+     - ports, pins, pin order and outline kept
      - level's own
+   * - Floorplan and scan
+     - the grade's settings, as the floorplan check holds them
+     - level's own, floorplan check
    * - Hold buffers
      - under 8% of cell area
      - level's own
    * - Port registers
      - within 300 ps of their clock's mean arrival
      - level's own
+   * - Spare cells
+     - the grade's groups and lattice, every tie cell with a free site on both sides, none removed
+       or resized by repair
+     - level's own
    * - Abstract
      - equal to the grade's
      - level's own
-   * - GDS masks below mcon
-     - equal to the grade's
+   * - Supply join
+     - every strap joined at both edges in a chip floorplan at the grade's slot
+     - level's own
+   * - Hand-off views
+     - read back within 10 ps of the sign-off
      - level's own
 
 Compact derivative

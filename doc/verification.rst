@@ -180,16 +180,16 @@ reaching the macro in scan mode.
 Metal revision of the grade
 ---------------------------
 
-The metal revision ``sylph_rpe_100_meco`` runs the same testbench with two patches in ``eco/``, which
-make applies to copies in ``build/sylph_rpe_100_meco/tb``. ``eco/rpe_tb_pkg.patch`` expects ID
+The metal revision ``sylph_rpe_100_meco`` runs the same testbench with two patches in ``eco/``,
+which make applies to copies in ``build/sylph_rpe_100_meco/tb``. ``eco/rpe_tb_pkg.patch`` expects ID
 0x52504502. ``eco/sylph_rpe_tb.patch`` adds two tests, chained onto existing runs so that the
-design file keeps twelve runs: ``+then=ring_err_hold`` after ``+test=reset_both +seed=5`` and
-``+then=order_hold`` after ``+test=reset_both +seed=6``. Each takes its counter to 0x7FFF with STATUS
-bit 4 low, then to 0x8000 with bit 4 high, and keeps it there under further events: ORDER_ERR under
-2,000 more dropped points, RING_ERR under 1,000 more header-only packets and one long malformed
-packet. A ring reset leaves the counter and bit 4 as they are, and a core reset clears them. RING_ERR
-is driven with header-only packets, 32,767 of them in 262,152 core cycles (2.62 ms), so that a run on
-the netlist stays inside the sign-off's time limit.
+level's design file has as many runs as the grade's: ``+then=ring_err_hold`` after
+``+test=reset_both +seed=5`` and ``+then=order_hold`` after ``+test=reset_both +seed=6``. Each takes
+its counter to 0x7FFF with STATUS bit 4 low, then to 0x8000 with bit 4 high, and keeps it there
+under further events: ORDER_ERR under 2,000 more dropped points, RING_ERR under 1,000 more
+header-only packets and one long malformed packet. A ring reset leaves the counter and bit 4 as they
+are, and a core reset clears them. RING_ERR is driven with header-only packets, 32,767 of them in
+262,152 core cycles (2.62 ms), so that a run on the netlist stays inside the sign-off's time limit.
 
 The register file has a testbench of its own, ``eco/rpe_regs_tb.sv``, which drives every event input
 directly on the patched RTL through a wrapper with a packed table port (``eco/rpe_regs_unit.sv``).
@@ -206,6 +206,19 @@ outputs show. Each was applied by hand to a copy of the register file and fails 
 but no make target repeats that. Two survivors of that draw lie outside the register file, in the
 unchanged top (``mem_p1_en[5]`` stuck at 1 and the search buffer's select stuck at 1), and are not
 caught by either testbench.
+
+The level is laid out from its own netlist as the grade is, so the checks of the next section run
+on its own netlist and layout with ``LEVEL=sylph_rpe_100_meco``. ``make signoff-meco`` runs the
+routed check, the scan shift, every testbench run in the simulator, the four-state, clock-gate and
+gate-known checks, the SRAM wrapper's testbench, the floorplan check, the spare-cell check on the
+routed layout, ``make spares-drc``, the pins, the supply join, the read-back of the views and the
+power breakdown, together with the register file testbench above. Its abstract is compared with
+the grade's, not the base's (``make LEVEL=sylph_rpe_100_meco compare-abstract``), and
+``make LEVEL=sylph_rpe_100_meco compare-abstract-fault`` moves ``wear_valid`` by 3 um in a copy of
+it, which must fail. The routed check, the scan shift, the SRAM wrapper, the gate-known check, the
+register file testbench, the spare group's DRC and the supply join also run their failing cases on
+the level. The floorplan check, the pins, the spare-cell list, the read-back and the power
+breakdown have no failing case in the level's sign-off. Theirs run at the other levels.
 
 Checks of the netlist and layout
 --------------------------------
@@ -262,13 +275,14 @@ The sign-off command checks the routed block. The project's own checks cover wha
 
 The scan shift, four-state, clock-gate, floorplan and routed checks also run for the 100 MHz grade
 with ``LEVEL=sylph_rpe_100``, on its own netlist and layout, and their failing demonstrations run on
-the base. The SRAM wrapper, gate-known and spare-cell checks belong to the grade alone, and their
-failing demonstrations run on it: ``make sram-gate-fault`` ties both gate enables of a copy of the
-wrapper high, ``make check-gate-known-fault`` removes the reset of the refiner's gate enable in one
-copy and selects the profile buffers' port 0 during the reset in another (the testbench passes on
-both), and ``make spares-drc`` also places a group whose tie cell abuts an ``o21ai_0`` and an
-``and3_1``, which must break ``npc.2`` and fail the free-site count. Each has a target with the suffix ``-fault`` that runs it on a damaged copy and expects it
-to fail,
-except the four-state and clock-gate checks, whose failing runs are described above and in the run
-records. The floorplan check has a second one, ``make check-floorplan-chain-fault``, with a scan
-chain moved to end on a reset synchronizer's first stage.
+the base. The SRAM wrapper and gate-known checks belong to the grade and its metal revision, and the
+spare-cell checks to those two and the compact derivative. Their failing demonstrations are these:
+``make sram-gate-fault`` ties both gate enables of a copy of the wrapper high,
+``make check-gate-known-fault`` removes the reset of the refiner's gate enable in one copy and
+selects the profile buffers' port 0 during the reset in another (the testbench passes on both), and
+``make spares-drc`` also places a group whose tie cell abuts an ``o21ai_0`` and an ``and3_1``, which
+must break ``npc.2`` and fail the free-site count. Each has a target with the suffix ``-fault`` that
+runs it on a damaged copy and expects it to fail, except the four-state and clock-gate checks, whose
+failing runs are described above and in the run records. The floorplan check has a second one,
+``make check-floorplan-chain-fault``, with a scan chain moved to end on a reset synchronizer's first
+stage.

@@ -6,6 +6,10 @@
 set slew_limit 1.0
 set slew_margin 20
 
+# Mend what repair on the global routes' estimate leaves, on the routed layout
+# with the hand-off extraction, before the final database (flow/14_route_eco.tcl)
+set route_eco 1
+
 # Spare cells
 # Groups stand on a 200 um lattice over the rows, and on a 100 um one where the
 # refiner, the resampler or the register ring has at least 90 registers in the

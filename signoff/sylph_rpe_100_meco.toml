@@ -6,25 +6,13 @@ synth = "build/sylph_rpe_100_meco/synth/sylph_rpe.v"
 def = "build/sylph_rpe_100_meco/flow/15_finish.def"
 gds = "build/sylph_rpe_100_meco/views/sylph_rpe.gds"
 
-# The grade's routed layout is the start, and only the change may differ
-# A register's names include the nets that it drives, so the counters' entries
-# also cover their bit-15 nets, and each entry for an event or read-data net
-# also exempts the register that drives it from the logic comparison, which the
-# equivalence proof then covers.
+# The grade's routed layout is the start
+# The revision is laid out anew from its own RTL, and the chip takes it in the
+# grade's slot, so its ports, pin shapes, pin order and outline stay the grade's.
 [frozen]
 start = "build/sylph_rpe_100/flow/15_finish.def"
-keep = ["ports", "clock_tree", "logic", "base_layers", "pins", "pin_order", "outline"]
-layers = ["met1", "met2", "met3", "met4", "met5"]
-except = [
-    "meco_*",
-    "spare_6_22_low", "spare_8_22_low", "spare_8_22_high", "spare_8_24_low", "spare_10_22_low",
-    "u_buffer_ctrl.dropped", "net2139", "net2972", "net4949", "net2021",
-    "u_regs.dropped[15]", "u_regs.order_err[15]", "u_regs.incomplete[15]", "u_regs.overrun[15]", "u_regs.ring_err[15]",
-    "u_regs.dropped[*]", "u_regs.order_err[*]", "u_regs.incomplete[*]", "u_regs.overrun[*]", "u_regs.ring_err[*]",
-    "u_regs.read_word[0]", "u_regs.read_word[1]", "u_regs.read_word[4]",
-    "net6905", "_039419_", "_030933_", "_030939_",
-]
-reason = "metal-only functional change on the spare cells: the new nets (meco_*), the tie nets of the four groups used, the five error counters with their event and bit-15 nets, and the read-data bits 0, 1 and 4 with the nets that now pass through a spare cell on their way to them (ID and STATUS decodes and the read values of those bits)"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a new layout of the revision's RTL in the grade's slot: the chip's abstract, pins and outline must stay the grade's"
 
 # Modes, each with the grade's constraints
 [[mode]]
