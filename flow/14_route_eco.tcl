@@ -14,8 +14,9 @@ puts "Pins over the transition limit before repair: [sta::max_slew_violation_cou
 puts [format "Before repair: setup WNS %.3f ns at slow, hold WNS %.3f ns at fast" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
-# Note every start cell, its master and place
 set block [ord::get_db_block]
+
+# Note every start cell, its master and place
 set start_cells [dict create]
 foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -41,6 +42,86 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
+}
+
+# Free the antenna diodes beside a spare tie cell
+# The router places its diodes without the tie cell's padding, and a cell in
+# the site next to conb_1 can break the poly spacing rule, so each such diode
+# is placed again with the new cells and its net is routed afresh.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ties [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" && [string match spare_* [$inst getName]]} {
+        set box [$inst getBBox]
+        dict lappend ties [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set freed_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
+    set box [$inst getBBox]
+    if {![dict exists $ties [$box yMin]]} continue
+    foreach span [dict get $ties [$box yMin]] {
+        lassign $span tie_start tie_end
+        if {[$box xMax] > $tie_start - $site_width && [$box xMin] < $tie_end + $site_width} {
+            $inst setPlacementStatus PLACED
+            lappend freed_nets [[[$inst findITerm DIODE] getNet] getName]
+        }
+    }
+}
+puts "Antenna diodes freed beside spare tie cells: [llength $freed_nets]"
+
+# Delay the clock leaves of the spare flip-flops that arrive early
+# The tree hangs each spare group's two flip-flops on a small leaf of its own,
+# and on the routed wires such a leaf can arrive about 0.3 ns before the mean
+# of core_clk, outside the routed check's window. A clock buffer goes in front
+# of the flip-flops of every leaf that arrives more than spare_clock_early
+# before the mean, of the size that brings the leaf nearest the mean. The spare
+# flip-flops have no data path, so no timing path changes.
+set balanced_nets {}
+set spare_clock_early 0.20
+set arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[get_property [$pin instance] ref_name] eq $sram_master} continue
+    lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+}
+set mean [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals { lindex $arrival 0 }]] / [llength $arrivals]}]
+set early_leaves [dict create]
+foreach arrival $arrivals {
+    lassign $arrival latency pin
+    if {$latency < $mean - $spare_clock_early && [string match spare_*_flop* [get_full_name [$pin instance]]]} {
+        dict lappend early_leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+puts [format "Spare clock leaves more than %.3f ns before the mean of %.3f ns: %d" $spare_clock_early $mean \
+    [dict size $early_leaves]]
+set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+set index 0
+dict for {net_name pins} $early_leaves {
+    set before [expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}]
+    unset_dont_touch [get_nets $net_name]
+    set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pins \
+        -buffer_name clkdelay_spare_$index -net_name clkdelay_spare_$index]
+    set inst [sta::sta_to_db_inst $buffer]
+    set leaf [[$inst findITerm X] getNet]
+    $leaf setSigType CLOCK
+    lappend balanced_nets $net_name [$leaf getName]
+
+    # Take the size that lands nearest the mean
+    set best {}
+    foreach cell $delay_cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        set after [expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}]
+        if {$best eq {} || abs($after - $mean) < abs([lindex $best 1] - $mean)} {
+            set best [list $cell $after]
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    set_dont_touch [get_nets [list $net_name [$leaf getName]]]
+    set_dont_touch $buffer
+    puts [format "Spare clock leaf %s: %d flip-flops from %.3f to %.3f ns behind %s" $net_name [llength $pins] \
+        $before [lindex $best 1] [lindex $best 0]]
+    incr index
 }
 
 # Mend transition and capacitance on the routed wires, then hold
@@ -78,6 +159,9 @@ foreach inst [$block getInsts] {
             dict set changed_nets [$net getName] 1
         }
     }
+}
+foreach name [concat $balanced_nets $freed_nets] {
+    dict set changed_nets $name 1
 }
 puts "Cells added, resized or moved: $changed_cells, nets to route again: [dict size $changed_nets]"
 
