@@ -510,5 +510,5 @@ derivative: floorplan trial".
        about 60,660 x 2.71 / 4.66 = 35,300 of them, about 0.045 mm2.
      - minor
      - The figure is corrected. The starting utilization stays about 62%.
-     - ``make LEVEL=sylph_rpe_compact outline`` (34,746 taps, 62.12%), the floorplan check's
+     - ``make LEVEL=sylph_rpe_compact outline`` (34,645 taps, 62.09%), the floorplan check's
        utilization item

@@ -547,7 +547,7 @@ Slot of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block is a rectangle of 3,040 x 1,680 um. Its core measures 3,019.44 x 1,656.48 um and starts
-at (10.12, 10.88) um, and the floorplan netlist fills 62.12% of it
+at (10.12, 10.88) um, and the floorplan netlist fills 62.09% of it
 (``make LEVEL=sylph_rpe_compact outline``). The SRAMs stand in the base's rows of four, the south row at y = 81.06 to 497.60 um and
 the north row at y = 1,178.16 to 1,594.70 um. The logic runs west to east in the band between them.
 Place the block in orientation N and do not rotate or mirror it, for the reasons given for the base

@@ -303,9 +303,8 @@ Registers
 
 Registers are 32 bits wide in space 0. Unused bits read as zero, writes to read-only registers are
 ignored, and an address with no register gets status bad address. The table gives the registers of
-the base, its timing ECO and the 100 MHz grade as released up to release 1.3. The metal revision of
-the 100 MHz grade changes ID, STATUS and the five error counters, as given in section Metal
-revision of the 100 MHz grade.
+the base, its timing ECO and the 100 MHz grade. The metal revision of the 100 MHz grade changes ID,
+STATUS and the five error counters, as given in section Metal revision of the 100 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -522,18 +521,21 @@ Where requests meet
 Metal revision of the 100 MHz grade
 -----------------------------------
 
-Release 1.4 adds a metal revision of the 100 MHz grade, the level ``sylph_rpe_100_meco``. It
-changes the error counters, STATUS and ID, and nothing else. The ports, their timing, the stripe
-link, the wear stream, the ring protocol, the resets, the throughput and the latency are those of
-the grade as released. The base, its timing ECO and the grade as released keep the behaviour given
-in the sections above, and release 1.4 delivers them unchanged.
+The metal revision of the 100 MHz grade is the level ``sylph_rpe_100_meco``, first delivered in
+release 1.4. It changes the error counters, STATUS and ID, and nothing else. The ports, their
+timing, the stripe link, the wear stream, the ring protocol, the resets, the throughput and the
+latency are those of the grade, and the base, its timing ECO and the grade keep the behaviour given
+in the sections above. The end of the refine at the wear port (section Registers, STATUS bit 3)
+changed the netlist and layout of every level. The metal revision is laid out anew from its own
+RTL, as the grade is, and needs a full mask set (Sylph-RPE specification, section Metal revision of
+the 100 MHz grade).
 
 .. list-table::
    :header-rows: 1
 
    * - Register
-     - Base, timing ECO and grade as released (release 1.3 and earlier)
-     - Metal revision of the grade (release 1.4)
+     - Base, timing ECO and 100 MHz grade
+     - Metal revision of the 100 MHz grade
    * - ID (0x000)
      - 0x52504501
      - 0x52504502
@@ -559,7 +561,7 @@ every revision.
    * - ID bits 7:0
      - Revision
    * - 0x01
-     - base, timing ECO and 100 MHz grade as released
+     - base, timing ECO and 100 MHz grade
    * - 0x02
      - metal revision of the 100 MHz grade
 
@@ -589,10 +591,9 @@ afterwards.
 
 A wrapped error counter can read low after a burst of errors and hide a fault, for example 3 after
 65,539 points dropped for column order. A counter that holds at 0x8000 cannot hide one, because
-0x8000 reads as 32,768 or more. The counters hold at 0x8000 rather than at 0xFFFF because holding at
-0xFFFF needs a detect of all 16 bits of each counter, and the spare cells within reach of the
-counters cannot build that in the metal layers alone (Sylph-RPE specification, section Metal
-revision of the 100 MHz grade). Bit 15 alone needs one or two cells a counter.
+0x8000 reads as 32,768 or more. The hold at 0x8000 rather than at 0xFFFF was chosen for the
+metal-only change of release 1.4, and the revision keeps it because software that reads ID
+0x52504502 expects it (Sylph-RPE specification, section Metal revision of the 100 MHz grade).
 
 Where events meet on a counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

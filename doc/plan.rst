@@ -5,8 +5,8 @@ Sylph-RPE is the rail-profile engine of the track-inspection camera. It takes on
 profile of 2,048 points and turns it into a fitted rail pose and 256 wear distances. A new profile
 arrives every 25 us (40,000 profiles/s), and the engine keeps up with that rate indefinitely.
 
-The engine is one flat sky130hd block, ``sylph_rpe``, clocked at 90 MHz. It holds 68,589 standard
-cells after synthesis, 15,279 of them flip-flops, with LANES = 4, and eight
+The engine is one flat sky130hd block, ``sylph_rpe``, clocked at 90 MHz. It holds 68,527 standard
+cells after synthesis, 15,278 of them flip-flops, with LANES = 4, and eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The Sylph-RPE partition hand-off sheet estimated
 about 36,000 cells. The refiner's multipliers and the resampler's segment FIFO take most of the
 difference, as the section Units explains. What is seen at its ports and
@@ -104,40 +104,40 @@ Units
    * - Stripe receiver
      - ``rpe_stripe_rx``
      - port registers, credit return, column order check, profile boundaries
-     - 210
+     - 216
    * - Calibration mapper
      - ``rpe_cal_mapper``
      - cell index and fraction, four node reads, bilinear y and z
-     - 4,624
+     - 4,643
    * - Resampler
      - ``rpe_resampler``
      - segment length, arc length, interpolation, chord angle, curvature, buffer writes
-     - 25,395
+     - 25,330
    * - Buffer control
      - ``rpe_buffer_ctrl``
      - buffer ownership, search and refine scheduling, drop decision
-     - 701
+     - 702
    * - Correlation search
      - ``rpe_corr_search``, ``rpe_corr_lane`` x LANES
      - signature window, lanes, best offset, mean angle difference
-     - 4,331
+     - 4,353
    * - Gauss-Newton refiner
      - ``rpe_gn_refiner``, ``rpe_gn_solver``
      - pose transform, distance-grid lookup, normal equation, 3x3 solve, final pass
-     - 24,246
+     - 24,285
    * - Wear output
      - ``rpe_wear_tx``
      - output register and valid/ready port
-     - 207
+     - 206
    * - Register ring
      - ``rpe_ring_node``, ``rpe_ring_cdc``, ``rpe_regs``
      - ring packets, clock-domain crossing, registers and table access
-     - 7,442
+     - 7,387
 
 The counts come from ``make unit-cells`` on the synthesized netlist. A register belongs to the unit
 that its name gives, and a logic cell to the unit whose registers alone it feeds. The rest of the
-68,589 standard cells are the SRAM wrappers' read capture (985), the profile-buffer read selection
-at the top (204), logic that feeds several units (212) or only ports (24), and the clock gates and
+68,527 standard cells are the SRAM wrappers' read capture (989), the profile-buffer read selection
+at the top (202), logic that feeds several units (182) or only ports (24), and the clock gates and
 reset synchronizers (8). The resampler and the refiner are each about twice the first estimate. The
 resampler keeps every point's coordinates in its length pipeline and holds a 32-segment FIFO of
 start point, end point, length and offset, and the refiner needs about 24 multipliers working on one
@@ -474,9 +474,8 @@ Power recovery and spare cells in the 100 MHz grade
 
 Release 1.3 lowers the grade's power on the workload to at most 146 mW, 15% below release 1.2's
 172.2 mW, and adds spare cells before its base layers are released. Function, throughput, latency,
-die, pins, straps and every timing target stay as in release 1.2. The 90 MHz base and its timing
-ECO are in production and keep release 1.1's RTL, constraints and layout, so every change below
-belongs to the grade alone.
+die, pins, straps and every timing target stay as in release 1.2. Every change below belongs to
+the grade alone.
 
 The run record "Grade power: breakdown of release 1.2" shows where the power went. Each SRAM clock
 pin takes 13.81 pJ on every edge, selected or not, which is 2.76 mW a port at 100 MHz and 44.2 mW for
@@ -736,8 +735,7 @@ carries spare cells from the start.
 
 The derivative has its own design file, constraints, layout settings, pin table, build folder,
 views and run records, and its outline is a target of its own. The base keeps its slot and its 45%
-starting utilization. The base, its timing ECO, the grade and the metal revision stay as in
-release 1.4.
+starting utilization.
 
 Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -754,22 +752,22 @@ the floorplan netlist after the scan swap:
      - Instances
      - Area
    * - Standard cells with scan flops
-     - 68,589
-     - 787,170 um2
+     - 68,527
+     - 786,073 um2
    * - Tap cells
-     - 34,746
-     - 43,474 um2
+     - 34,645
+     - 43,348 um2
    * - SRAMs
      - 8
      - 2,276,308 um2
    * - Floorplan netlist
      -
-     - 3,106,952 um2
+     - 3,105,728 um2
 
-The floorplan netlist fills 62.12% of the core as laid out, against 45% in the base. Tap cells
+The floorplan netlist fills 62.09% of the core as laid out, against 45% in the base. Tap cells
 stand only in the open rows, so their number follows the rows left beside the macros and not the
 core. The base has about 60,660 taps (0.076 mm2) over 4.66 mm2 of open rows, and the derivative
-has 34,746 over about 2.7 mm2. Repair, the clock trees and the spare cells add to the figure in the
+has 34,645 over about 2.7 mm2. Repair, the clock trees and the spare cells add to the figure in the
 layout. The routed layout fills 64.3% of the core (whole sign-off of the derivative, run record
 "Compact derivative: closure").
 

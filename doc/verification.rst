@@ -59,6 +59,15 @@ Bench runs
    * - ``+test=backpressure``
      - ``wear_ready`` random in every cycle, then held low for three lines so that profiles are
        dropped, then the recovery
+   * - ``+test=wear_hold_status``
+     - one profile at a time with CONTROL.run cleared after its last point, and ``wear_ready`` held
+       low after 257, 258, 255 and 253 words of its record. Fifty cycles into each stall STATUS must
+       read 0x09 and a calibration read and a distance write must get status busy, and after the
+       release STATUS must read 0 with both tables as loaded.
+   * - ``+test=wear_hold_stream``
+     - nine profiles at the 2,250-cycle cadence, with the record of profile 1 held after 257 words
+       across three column 0s. The search must keep profile 2 and profiles 3 to 5 must be discarded
+       and counted in DROPPED, so that records 0, 1, 2, 6, 7 and 8 arrive in order.
    * - ``+test=edges``
      - every case of ``tests/cases`` but the workload and grid_low, each from a core reset: missing
        and duplicated columns, long segments cut at the close, few points, grid edges and targets
@@ -115,10 +124,11 @@ phases.
 
 The sign-off command accepts at most twelve runs, so ``+then=NAME`` starts a second test in the same
 simulation once the first has finished, from its own power-up. ``design.json`` runs
-``reply_forward`` after ``ring``, ``spacing_write`` after the second ``backpressure`` run,
-``grid_low`` after ``late``, ``ring_release`` after ``reset_ring``, and ``reset_request`` after both
-``reset_cdc`` runs, so that its sweep meets both drifts of the ring clock. Each can also be run
-alone with ``+test=NAME``.
+``reply_forward`` after ``ring``, ``wear_hold_stream`` after the first ``backpressure`` run,
+``spacing_write`` after the second, ``wear_hold_status`` after ``edges``, ``grid_low`` after
+``late``, ``ring_release`` after ``reset_ring``, and ``reset_request`` after both ``reset_cdc``
+runs, so that its sweep meets both drifts of the ring clock. Each can also be run alone with
+``+test=NAME``.
 
 Running the testbench
 ---------------------
@@ -150,9 +160,10 @@ line's column 2047 to 16 cycles before the next column 0. With a margin of 0 cyc
 fails, because both stages start 13 cycles before each column 0, which shows that the check can
 fire.
 
-The testbench does not check which profile the engine drops under back-pressure, only that the
-DROPPED and RECORDS counters agree with the records that arrive. The short profiles of the ``late``
-run have no expected words, so only their structure and flags are checked.
+In the ``backpressure`` run the testbench does not check which profile the engine drops, only that
+the DROPPED and RECORDS counters agree with the records that arrive. Only ``wear_hold_stream``
+checks which profiles are discarded. The short profiles of the ``late`` run have no expected
+words, so only their structure and flags are checked.
 
 Unit testbenches
 ----------------

@@ -249,7 +249,20 @@ Reference model
 
 ``model/buffer_ctrl.py`` steps the same registers cycle by cycle. ``simulate`` runs it against
 scripted inputs and returns the output events, and ``schedule`` gives the outcome of each profile
-of a stream. ``model/test_buffer_ctrl.py`` checks the rotation in a steady stream, a next column 0
-that comes 1,000 cycles late, a short profile that closes 500 cycles into a search, a refine held by
-``wear_ready``, profiles faster than the line rate and random streams, and writes the vectors that
-the unit testbench ``tb/unit/buffer_ctrl_tb.sv`` compares with the RTL event by event.
+of a stream. The model raises ``refine_done`` in the cycle after the port takes the record's last
+word, and times that take from the refiner's handover with any ``wear_ready`` stalls at the port
+(``model/wear_tx.py``).
+
+``model/test_buffer_ctrl.py`` checks the rotation in a steady stream, a next column 0 that comes
+1,000 cycles late, a short profile that closes 500 cycles into a search, profiles faster than the
+line rate and random streams with stalls at the port. It also holds a record at the port from word
+257 across three column 0s (``test_held_record``), and places the last take in the cycle before
+the ``fill_open`` of a column 0 and in that cycle itself (``test_freed_after_last_take``). In the
+first case the ``fill_open`` finds the buffer free, and in the second one more profile is lost.
+
+The same script writes the vectors that the unit testbench ``tb/unit/buffer_ctrl_tb.sv`` compares
+with the RTL event by event. Random vectors stall some records at the port, ``--case held`` holds a
+record at word 257 for four lines, and ``--case edge`` puts its last take in the cycle before a
+``fill_open``. The testbench drives ``refine_done`` in the cycle after each take and checks that the
+refine state lasts until ``refine_done`` and ends in the next cycle, unless a handoff starts the
+next refine there.

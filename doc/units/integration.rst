@@ -251,4 +251,5 @@ The testbenches of this section run in the simulator and in Verilator from the r
      - packets, forwarding, malformed packets, both resets in each cycle of a transfer, also with
        the random-resolution synchronizer ``tb/unit/models/rpe_sync.sv``
    * - ``tb/unit/wear_tx_tb.sv``
-     - one word a cycle, every word once and in order with random ``wear_ready``
+     - one word a cycle, every word once and in order with random ``wear_ready``, and
+       ``record_sent`` in exactly the cycle after each record's last take

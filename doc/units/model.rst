@@ -39,8 +39,11 @@ points is shorter, and the rotation depends on when each refine ends.
    * - buffer rotation
      - ``buffer_ctrl.schedule``
      - the open and close cycles of every profile at the receiver's outputs (two cycles after the
-       capture), the search time, and each refine time from ``gn_refiner.done_cycle``. It returns
-       which profiles are dropped and when each is searched and refined.
+       capture), the search time, and the edge at which each refine hands over its last record word
+       (``gn_refiner.last_word_edge``). From that edge ``wear_tx.last_take`` in
+       ``model/wear_tx.py`` gives the cycle in which the port takes the last word, and the refine
+       ends in the next cycle. It returns which profiles are dropped, when each is searched and
+       refined, and that last take.
    * - refiner
      - ``gn_refiner.refine``
      - the point words, ``n_valid``, ``o_star``, ``theta0``, the sequence and the flags known so far
@@ -51,9 +54,9 @@ differ. Profiles are numbered in the order they open, dropped profiles included,
 
 The model is exact to the record words of every profile that is not dropped and to the drop
 decisions, provided ``wear_ready`` is held high. It also counts the register counters by the rules in
-the section Files below. It does not place record words on
-particular cycles. For each record it gives the cycle of the profile's last accepted point and a
-deadline for the record's last word:
+the section Files below. Of the record words it places only the last one on its cycle. For each
+record it gives the cycle of the profile's last accepted point, the cycle in which the port takes
+the record's last word (``last_take``) and a deadline for that word:
 
 * the last accepted point + 4,750 cycles, the latency that the requirements allow, or
 * for a profile that had to wait for the search, its search start + 2,250 + 2,048 + 16 cycles, if

@@ -71,4 +71,15 @@ Testbench
 ``tb/unit/wear_tx_tb.sv`` sends a counting sequence with ``wear_ready`` high, random, and rarely
 high, and with the refiner's words offered at random. It checks one word a cycle with
 ``wear_ready`` high, every word exactly once and in order, the record count, and ``wear_valid`` low
-from the moment the port reset asserts.
+from the moment the port reset asserts. ``record_sent`` must be high in the cycle after each
+record's last take and low in every other cycle, in each of these patterns.
+
+Reference model
+---------------
+
+``takes`` in ``model/wear_tx.py`` gives the cycle in which the port takes each word of a record,
+from the cycle of the refiner's last handover and the cycles for which ``wear_ready`` is held low
+while a given word waits. Buffer control's model uses it to time ``record_sent``.
+``model/test_wear_tx.py`` checks one take a cycle with ``wear_ready`` high, stalls at word 257 and
+at earlier words (where the refiner stalls as well once the skid register is full), several stalls
+in one record, and the two cycles from the last handover to ``record_sent``.
