@@ -16,21 +16,40 @@ if {[file size $out_dir/$stage.check_setup.rpt] > 0} {
 # stages (seen on the ring reset synchronizer), which puts logic inside the
 # synchronizer. Later repairs keep the flag, since it is stored on the net.
 set block [ord::get_db_block]
-set synchronizer_nets 0
+set synchronizer_pairs {}
 foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     foreach pattern $scan_first_stage_patterns {
         if {[string match $pattern $name]} {
-            [[$inst findITerm Q] getNet] setDoNotTouch 1
-            incr synchronizer_nets
+            set net [[$inst findITerm Q] getNet]
+            $net setDoNotTouch 1
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "D"} {
+                    lappend synchronizer_pairs $inst [$iterm getInst]
+                }
+            }
         }
     }
 }
-puts "Synchronizer nets kept unbuffered: $synchronizer_nets"
+puts "Synchronizer nets kept unbuffered: [expr {[llength $synchronizer_pairs] / 2}]"
 
 # Where the level asks for it, placement also spreads cells by the global routes' congestion
 set routability [expr {[info exists place_routability] && $place_routability ? "-routability_driven" : ""}]
 global_placement -timing_driven {*}$routability -density $place_density
+
+# Place each synchronizer's second stage beside its first
+# The placer pulls a second stage toward its fan-out, which left 264 um of
+# unbuffered wire between the ring reset synchronizer's stages and an antenna
+# fault on it. Detailed placement legalizes the pair where it now stands.
+set farthest 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach {first second} $synchronizer_pairs {
+    lassign [$first getLocation] x y
+    lassign [$second getLocation] second_x second_y
+    set farthest [expr {max($farthest, (abs($second_x - $x) + abs($second_y - $y)) / double($dbu))}]
+    $second setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
+}
+puts [format "Synchronizer second stages moved beside their first, farthest from %.1f um" $farthest]
 
 # Count the refiner's cells that stayed in their region, then drop the region
 # Repair and clock buffers join no group, so the region serves global
