@@ -83,7 +83,7 @@ endif
 .PHONY: all synth floorplan outline place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault picture ci-flow tool-versions \
     model-tests bench mutants bench-prepare bench-sim four-state check-gate-idle ci \
     route views check-routed check-routed-fault groups scan-shift scan-shift-fault routed-picture signoff-route signoff \
-    eco eco-cells check-eco check-eco-fault signoff-eco read-views read-views-fault supply-join supply-join-fault \
+    eco eco-cells check-eco check-eco-fault signoff-eco signoff-base read-views read-views-fault supply-join supply-join-fault \
     groups-placed groups-base grade metal compare-release compare-abstract compare-abstract-fault read-views-level signoff-grade ci-grade \
     ci-grade-bench ci-grade-mutants ci-meco-bench ci-meco-mutants ci-meco regs-bench regs-bench-fault regs-mutants regs-mutants-top \
     sram-gate sram-gate-fault check-gate-known check-gate-known-fault power-breakdown power-breakdown-fault \
@@ -949,12 +949,15 @@ signoff-eco: $(ECO_VIEWS) $(BUILD)/check-eco.pass check-eco-fault $(BUILD)/scan-
 
 # Whole sign-off of both revisions, with the own checks that the command does not make, and the
 # read-back of the views against these sign-offs
-signoff: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault scan-shift scan-shift-fault bench-sim four-state \
+signoff-base: $(VIEWS) $(BUILD)/check-routed.pass check-routed-fault scan-shift scan-shift-fault bench-sim four-state \
     check-gate-idle $(BUILD)/pins.pass pins-fault $(ECO_VIEWS) $(BUILD)/check-eco.pass check-eco-fault \
     $(BUILD)/scan-shift-eco.pass runs/eco-cells.csv $(BUILD)/supply-join.pass supply-join-fault
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	signoff run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff_eco $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory read-views read-views-fault
+
+# Whole sign-off of every level
+signoff: signoff-base
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) signoff-grade
 	$(MAKE) --no-print-directory LEVEL=$(METAL) signoff-meco
 	$(MAKE) --no-print-directory LEVEL=$(COMPACT) signoff-compact
