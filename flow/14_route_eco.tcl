@@ -76,10 +76,14 @@ puts "Antenna diodes freed beside spare tie cells: [llength $freed_nets]"
 # and on the routed wires such a leaf can arrive about 0.3 ns before the mean
 # of core_clk, outside the routed check's window. A clock buffer goes in front
 # of the flip-flops of every leaf that arrives more than spare_clock_early
-# before the mean, of the size that brings the leaf nearest the mean. The spare
-# flip-flops have no data path, so no timing path changes.
+# before the mean, of the size that brings the leaf nearest the mean while
+# the clock pins keep the trees' 0.20 ns slew at ss, which holds sign-off's
+# 150 ps at tt. The buffer's own short net is timed without wire here, so the
+# sizes are held to 0.18 ns. The spare flip-flops have no data path, so no
+# timing path changes.
 set balanced_nets {}
 set spare_clock_early 0.20
+set spare_clock_slew 0.18
 set arrivals {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
     if {[get_property [$pin instance] ref_name] eq $sram_master} continue
@@ -95,7 +99,7 @@ foreach arrival $arrivals {
 }
 puts [format "Spare clock leaves more than %.3f ns before the mean of %.3f ns: %d" $spare_clock_early $mean \
     [dict size $early_leaves]]
-set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set index 0
 dict for {net_name pins} $early_leaves {
     set before [expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}]
@@ -107,20 +111,22 @@ dict for {net_name pins} $early_leaves {
     $leaf setSigType CLOCK
     lappend balanced_nets $net_name [$leaf getName]
 
-    # Take the size that lands nearest the mean
+    # Take the size that lands nearest the mean within the slew limit, else the strongest
     set best {}
     foreach cell $delay_cells {
         $inst swapMaster [[ord::get_db] findMaster $cell]
         set after [expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}]
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+        if {$slew > $spare_clock_slew && $cell ne [lindex $delay_cells end]} continue
         if {$best eq {} || abs($after - $mean) < abs([lindex $best 1] - $mean)} {
-            set best [list $cell $after]
+            set best [list $cell $after $slew]
         }
     }
     $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
     set_dont_touch [get_nets [list $net_name [$leaf getName]]]
     set_dont_touch $buffer
-    puts [format "Spare clock leaf %s: %d flip-flops from %.3f to %.3f ns behind %s" $net_name [llength $pins] \
-        $before [lindex $best 1] [lindex $best 0]]
+    puts [format "Spare clock leaf %s: %d flip-flops from %.3f to %.3f ns behind %s, slew %.3f ns" $net_name \
+        [llength $pins] $before [lindex $best 1] [lindex $best 0] [lindex $best 2]]
     incr index
 }
 
