@@ -72,11 +72,12 @@ foreach inst [$block getInsts] {
 puts "Antenna diodes freed beside spare tie cells: [llength $freed_nets]"
 
 # Delay the clock leaves of the spare flip-flops that arrive early
-# The tree hangs each spare group's two flip-flops on a small leaf of its own,
+# The tree hangs the spare groups' flip-flops on small leaves of their own,
 # and on the routed wires such a leaf can arrive about 0.3 ns before the mean
 # of core_clk, outside the routed check's window. A clock buffer goes in front
-# of the flip-flops of every leaf that arrives more than spare_clock_early
-# before the mean, of the size that brings the leaf nearest the mean while
+# of the flip-flops of each group on a leaf that arrives more than
+# spare_clock_early before the mean, placed in the group, so that its net
+# stays short, of the size that brings the group nearest the mean while
 # the clock pins keep the trees' 0.20 ns slew at ss, which holds sign-off's
 # 150 ps at tt. The buffer's own short net is timed without wire here, so the
 # sizes are held to 0.18 ns. The spare flip-flops have no data path, so no
@@ -93,18 +94,24 @@ set mean [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals { lindex $arrival 0 }
 set early_leaves [dict create]
 foreach arrival $arrivals {
     lassign $arrival latency pin
-    if {$latency < $mean - $spare_clock_early && [string match spare_*_flop* [get_full_name [$pin instance]]]} {
-        dict lappend early_leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    if {$latency < $mean - $spare_clock_early
+        && [regexp {^(spare_[0-9]+_[0-9]+)_flop} [get_full_name [$pin instance]] -> group]} {
+        dict lappend early_leaves [list [get_full_name [get_nets -of_objects $pin]] $group] $pin
     }
 }
 puts [format "Spare clock leaves more than %.3f ns before the mean of %.3f ns: %d" $spare_clock_early $mean \
     [dict size $early_leaves]]
 set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set index 0
-dict for {net_name pins} $early_leaves {
+set dbu [$block getDbUnitsPerMicron]
+dict for {leaf_group pins} $early_leaves {
+    lassign $leaf_group net_name group
     set before [expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}]
+    set flop [$block findInst [get_full_name [[lindex $pins 0] instance]]]
+    lassign [$flop getLocation] x y
     unset_dont_touch [get_nets $net_name]
     set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clkdelay_spare_$index -net_name clkdelay_spare_$index]
     set inst [sta::sta_to_db_inst $buffer]
     set leaf [[$inst findITerm X] getNet]
@@ -125,8 +132,8 @@ dict for {net_name pins} $early_leaves {
     $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
     set_dont_touch [get_nets [list $net_name [$leaf getName]]]
     set_dont_touch $buffer
-    puts [format "Spare clock leaf %s: %d flip-flops from %.3f to %.3f ns behind %s, slew %.3f ns" $net_name \
-        [llength $pins] $before [lindex $best 1] [lindex $best 0] [lindex $best 2]]
+    puts [format "Spare clock leaf %s, group %s: %d flip-flops from %.3f to %.3f ns behind %s, slew %.3f ns" \
+        $net_name $group [llength $pins] $before [lindex $best 1] [lindex $best 0] [lindex $best 2]]
     incr index
 }
 
