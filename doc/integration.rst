@@ -2,16 +2,21 @@ Sylph-RPE chip integration
 ==========================
 
 Sylph-RPE, the rail-profile engine of the camera ASIC, comes to the chip as one hard block,
-``sylph_rpe``. It is a flat sky130hd layout of about 68,600 standard cells and eight
+``sylph_rpe``. It is a flat sky130hd layout of about 68,500 standard cells and eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, clocked at 90 MHz, and it fills a slot beside the
 frame packer. What the block does at its ports is given in the interface document (Sylph-RPE
 interface). A compact derivative for a smaller slot, ``sylph_rpe_compact``, is described in section
 Compact derivative.
 
-Each figure here names the run it comes from. Both revisions and the 100 MHz grade were signed off
-on the layouts that the current checkout builds, in the ``make signoff`` of release 1.3, run in a
-fresh clone of commit 87c8310 (run record "Release 1.3"). Below, "whole sign-off of the base",
-"whole ECO sign-off" and "whole sign-off of the grade" name the three sign-offs of that run.
+Each figure here names the run it comes from. The outline, the pins, the supply straps and the
+abstract are those of every release. The timing, power and IR-drop figures below come from the
+``make signoff`` of release 1.3, run in a fresh clone of commit 87c8310 (run record "Release 1.3"),
+and from the compact derivative's closure, so they belong to the layouts of release 1.5 and earlier.
+Below, "whole sign-off of the base", "whole ECO sign-off" and "whole sign-off of the grade" name the
+three sign-offs of that run. The current checkout lays every level out again, because the refine
+now ends when the record's last word is taken at the wear port, and the sign-off figures of those
+layouts are in the results document (Sylph-RPE results). Time and plan the chip with the hand-off
+views and figures of the layout that you take, not with the figures of this document.
 
 The slot
 --------
@@ -689,8 +694,8 @@ nor the SRAM deselect under ``scan_mode`` (run record "Scan shift through every 
 ``make signoff`` of release 1.3 it ran on the routed netlists of both revisions and of the grade.
 The shift mode of each sign-off times the chains.
 
-The block holds about 1.9 times the estimated 36,000 cells, 68,589 after synthesis with 15,279
-flip-flops (whole sign-off of the base). The refiner needs about 24 multipliers to finish its five
+The block holds about 1.9 times the estimated 36,000 cells, 68,527 after synthesis with 15,278
+flip-flops (``make unit-cells``). The refiner needs about 24 multipliers to finish its five
 iterations within its 2,048-cycle stage, and the resampler keeps each point in its length pipeline
 and a 32-segment FIFO. The outline was sized from the measured netlist, so the slot holds it, but
 the power is about twice the estimate, as given under Supply.

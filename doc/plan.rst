@@ -905,11 +905,19 @@ flip-flop can stand behind a clock gate whose branch arrives after the mean cloc
 the scan inputs are timed. Repair aims 20% below the 1.0 ns transition limit.
 
 Repair before routing works on the global routes' estimate, which can miss a net that the router
-leads round a macro and that antenna repair loads with diodes. The derivative therefore has one
-more stage, ``flow/14_route_eco.tcl``, on the routed layout. It times the layout with the same
-extraction as the hand-off views, keeps the clock trees and every placed cell where they are,
-repairs transition, capacitance and hold, places only the new and resized cells, and routes again
-only the nets whose pins changed. The final database is made from its result.
+leads round a macro and that antenna repair loads with diodes. The derivative, the grade and the
+grade's metal revision therefore have one more stage, ``flow/14_route_eco.tcl``, on the routed
+layout. It times the layout with the same extraction as the hand-off views, keeps the clock trees
+and every placed cell where they are, repairs transition, capacitance and hold, places only the new
+and resized cells, and routes again only the nets whose pins changed. The final database is made
+from its result.
+
+The same stage puts a clock buffer in front of the spare flip-flops of each spare group whose leaf
+arrives more than 0.20 ns before the mean of ``core_clk`` at ss, because the routed wires can leave
+those small leaves about 0.3 ns early, outside the 300 ps window that the routed check holds every
+register to. The buffer stands in the group, and its size is the one that brings the group nearest
+the mean with the clock pins at 0.18 ns or less at ss. It also moves any antenna diode that the
+router placed beside a spare tie cell, which must keep a free site on both sides.
 
 Synthesis reads the same RTL, and its netlist is byte-identical to the base's.
 ``make synth-shared`` compares the two netlists, and CI runs it.
