@@ -455,5 +455,8 @@ and ``sylph_rpe_compact-spares.png`` show its placed and routed layouts and its 
 ``metal-patch.rst`` and ``metal-signoff.rst`` record the grade's metal revision of release 1.4, with
 its spare budget and mappings, its routing with every other net held, its masks and its sign-off.
 ``sylph_rpe_100_meco-spares.csv`` and ``sylph_rpe_100_meco-touched.csv``, which ``make metal-spares``
-and ``make metal-touched`` write, list the spare cells that it used and every net and cell that it
-touched.
+and ``make metal-touched`` wrote at commit 1f36069, list the spare cells that it used and every net
+and cell that it touched. ``refine-end-layouts.rst`` records the new layouts of every level after the
+refine-end mend and their sign-offs, with the metal revision laid out from its own RTL, and
+``sylph_rpe_100_meco-placed.png``, ``sylph_rpe_100_meco-routed.png``, ``sylph_rpe_100_meco-spares.png``
+and ``sylph_rpe_100_meco-spare-cells.csv`` show its layout and list its spare groups.
