@@ -388,6 +388,26 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 0
      - 0
      - 3.20 mm2 (46.2%), compact 3.22 mm2 (64.3%)
+   * - ``refine-end-layouts.rst``, first layouts after the refine-end mend, routed check
+     - 0f7a941 with 56b008c, LANES=4, every level
+     - detailed route; the grade's routed check failed (0.330 ns from the mean, 4 pins over 1.0 ns),
+       the metal revision's (0.323 ns), the base's floorplan check (chain 23)
+     - base +0.336 ns
+     - 0
+     - base +0.022 ns with 60 ps
+     - 0
+     - 0
+     - not recorded
+   * - ``refine-end-layouts.rst``, whole sign-offs by level target, ``excerpts/refine-end-signoff.txt``
+     - 1a29340, LANES=4, every level
+     - whole sign-off, SIGNOFF PASS for the base, the ECO and the grade; the compact derivative's
+       and the metal revision's not run on this commit
+     - +0.442 ns (base and ECO), +0.267 ns (grade)
+     - 0
+     - +0.040 ns (base, 40 ps), +0.023 ns (ECO), +0.055 ns (grade, 60 ps)
+     - 0
+     - 0
+     - base 46.1% of the core, grade 46.8%
 
 Cell counts after synthesis:
 
@@ -436,6 +456,12 @@ Cell counts after synthesis:
      - 15,279
      - 626
      - 0.698 mm2
+   * - 0f7a941 (refine end at the wear port)
+     - 4
+     - 68,535
+     - 15,278
+     - 483
+     - 0.690 mm2
 
 Every cell count includes the two clock gates, two tie cells and the eight SRAMs. ``make picture``
 writes the layout picture of the latest run, ``placed.png``. ``flow-checks.rst`` shows the flow's own
