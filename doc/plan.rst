@@ -768,8 +768,8 @@ The floorplan netlist fills 62.09% of the core as laid out, against 45% in the b
 stand only in the open rows, so their number follows the rows left beside the macros and not the
 core. The base has about 60,660 taps (0.076 mm2) over 4.66 mm2 of open rows, and the derivative
 has 34,645 over about 2.7 mm2. Repair, the clock trees and the spare cells add to the figure in the
-layout. The routed layout fills 64.3% of the core (whole sign-off of the derivative, run record
-"Compact derivative: closure").
+layout. The routed layout fills 64.3% of the core (whole sign-off of the derivative on 1a29340, run
+record "Refine end at the port: new layouts of every level").
 
 Macro orientation
 ~~~~~~~~~~~~~~~~~

@@ -10,8 +10,8 @@ figure.
 Commit 0f7a941 ends the refine stage when the record's last word is taken at the wear port. This
 changed the netlist of every level, so every level was laid out again from synthesis: the timing
 ECO ran again on the new base, and the metal revision was laid out anew from its own RTL (run
-record "Refine end at the port: new layouts of every level"). The five levels were then signed off
-one after another in the project's build on commit 1a29340, each by its whole sign-off target with
+record "Refine end at the port: new layouts of every level"). Four levels were then signed off one
+after another in the project's build on commit 1a29340, each by its whole sign-off target with
 ``SIGNOFF_FLAGS=--record``, in this order:
 
 .. code-block:: text
@@ -19,15 +19,17 @@ one after another in the project's build on commit 1a29340, each by its whole si
     make signoff-base SIGNOFF_FLAGS=--record
     make LEVEL=sylph_rpe_100 signoff-grade SIGNOFF_FLAGS=--record
     make LEVEL=sylph_rpe_compact signoff-compact SIGNOFF_FLAGS=--record
-    make LEVEL=sylph_rpe_100_meco signoff-meco SIGNOFF_FLAGS=--record
+
+The metal revision's, ``make LEVEL=sylph_rpe_100_meco signoff-meco``, was to follow and did not run
+on this commit.
 
 ``make signoff-base`` signs off the base and then the ECO, and every target runs the level's own
 checks ahead of the sign-off and the read-back of its hand-off views after it. ``--record`` wrote
 each level's figures into ``runs/signoff.csv`` as its sign-off ended. The tables call this run
-"whole sign-off (1a29340)" and name an own check by its make target. The base, the ECO and the
-grade gave ``SIGNOFF PASS``, but ``make signoff-grade`` failed afterwards in the read-back of the
-grade's views. The sign-offs of the compact derivative and the metal revision had not finished when
-this document was written, and their sections say what is known. The figures of the earlier
+"whole sign-off (1a29340)" and name an own check by its make target. The base, the ECO, the
+grade and the compact derivative gave ``SIGNOFF PASS``, but ``make signoff-grade`` failed afterwards
+in the read-back of the grade's views. The metal revision is not signed off on this commit, and its
+section says what is known. The figures of the earlier
 releases are in their run records ("Release 1.3", "Release 1.4" and "Release 1.5").
 
 Paths that touch the SRAMs are timed with typical-only views, and the SRAMs' power is only what
@@ -377,9 +379,8 @@ the register file testbench, the floorplan check, the spare cells on the routed 
 of one group, the pins, the abstract against the grade's and the supply join. The whole sign-off,
 the read-back of the views and the power breakdown follow.
 
-The level's whole sign-off did not finish in this run. ``make LEVEL=sylph_rpe_100_meco
-signoff-meco`` runs after the grade and the compact derivative, and it had not reached the
-sign-off when this document was written, so the level is not signed off on commit 1a29340. The
+The level's whole sign-off did not run on commit 1a29340, because the four sign-offs before it
+took the time there was, so the level is not signed off on the mended RTL. The
 figures below come from the own checks on the level's routed layout that the build holds, made by
 the layout stages (run record "Refine end at the port: new layouts of every level"). Every row
 without a figure was not measured in this run.
@@ -398,7 +399,7 @@ without a figure was not measured in this run.
    * - Frozen against the grade's routed layout
      - ports, pins, pin order and outline kept
      - not measured in this run
-     - whole sign-off of the level, not finished
+     - whole sign-off of the level, not run on this commit
    * - Setup at ss_100C_1v60, every mode
      - met at 10.0 ns with 0.33 ns
      - +0.073 ns (func), +10.48 ns (shift) with the hand-off parasitics
@@ -442,27 +443,27 @@ without a figure was not measured in this run.
    * - Static IR drop, power on the workload
      - within 3% a rail, at most 146 mW
      - not measured in this run
-     - whole sign-off and ``make power-breakdown``, not finished
+     - whole sign-off and ``make power-breakdown``, not run on this commit
    * - Throughput, latency
      - at least 44,000 profiles/s, at most 4,750 cycles
      - not measured in this run
-     - whole sign-off of the level, not finished
+     - whole sign-off of the level, not run on this commit
    * - DRC, LVS, antennas, routing
      - clean, met1 to met4
      - not measured in this run
-     - whole sign-off of the level, not finished
+     - whole sign-off of the level, not run on this commit
    * - Testbench runs, register file testbench, scan shift, four-state and gate checks
      - pass
      - not measured in this run
-     - ``make signoff-meco``, not finished
+     - ``make signoff-meco``, not run on this commit
    * - Abstract, pins, supply join
      - the grade's, every strap joined
      - not measured in this run
-     - ``make signoff-meco``, not finished
+     - ``make signoff-meco``, not run on this commit
    * - Hand-off views read back
      - within 10 ps of the sign-off, ss and ff, both modes
      - not measured in this run
-     - ``make LEVEL=sylph_rpe_100_meco read-views-level``, not finished
+     - ``make LEVEL=sylph_rpe_100_meco read-views-level``, not run on this commit
 
 Compact derivative
 ------------------
@@ -472,12 +473,10 @@ out in a slot of 3,040 x 1,680 um with 60 ps of hold uncertainty and a maximum t
 (Sylph-RPE specification, section Compact derivative, and run record "Compact derivative:
 closure").
 
-The level's whole sign-off did not finish in this run. ``make LEVEL=sylph_rpe_compact
-signoff-compact`` runs after the grade, and its sign-off was still running when this document was
-written, so the level is not signed off on commit 1a29340. The figures below come from the own
-checks on the routed layout that the build holds, which was made before commits 0c236ee and
-1a29340 changed the routed repair stage. Every row without a figure was not measured in this run.
-Release 1.5 signed off the level on the RTL before the mend (run record "Release 1.5").
+The whole sign-off of the derivative, ``make LEVEL=sylph_rpe_compact signoff-compact
+SIGNOFF_FLAGS=--record`` on commit 1a29340, gives ``SIGNOFF PASS`` with 29 checks passed. Its routed
+repair stage ran again on that commit and left the final database as it was. Release 1.5 signed off
+the level on the RTL before the mend (run record "Release 1.5").
 
 .. list-table:: Compact derivative: targets against measured results
    :header-rows: 1
@@ -488,53 +487,58 @@ Release 1.5 signed off the level on the RTL before the mend (run record "Release
      - Run (commit)
    * - Setup at ss_100C_1v60, ``func`` and ``shift``, 0.33 ns uncertainty
      - met at 11.111 ns and 40 ns
-     - +0.631 ns (func), +10.17 ns (shift) with the hand-off parasitics
-     - ``make LEVEL=sylph_rpe_compact check-routed`` (layout before 0c236ee)
+     - +0.631 ns (func), +10.171 ns (shift)
+     - whole sign-off of the derivative (1a29340)
    * - Hold with 60 ps uncertainty, ff_n40C_1v95 and ss_100C_1v60
      - met
      - +0.058 ns at ff, +0.285 ns at ss (func and shift)
-     - ``make LEVEL=sylph_rpe_compact check-routed`` (layout before 0c236ee)
+     - whole sign-off of the derivative (1a29340)
    * - Maximum transition
      - 1.0 ns
-     - no pin over 1.0 ns with the hand-off parasitics
-     - ``make LEVEL=sylph_rpe_compact check-routed`` (layout before 0c236ee)
-   * - Port registers
-     - within 300 ps of their clock's mean arrival
-     - every ``core_clk`` register within 0.106 ns of the mean at ss and 0.045 ns at ff
-     - ``make LEVEL=sylph_rpe_compact check-routed`` (layout before 0c236ee)
-   * - Clock-tree slew at every pin
-     - 1.0 ns
-     - worst 0.349 ns at ss, 0.168 ns at ff
-     - ``make LEVEL=sylph_rpe_compact check-routed`` (layout before 0c236ee)
+     - met, worst 0.728 ns at ss (``u_cal_even.u_macro/addr1[8]``)
+     - whole sign-off of the derivative (1a29340)
+   * - Registers against the mean clock arrival
+     - within 300 ps
+     - every ``core_clk`` register within 0.106 ns of the mean at ss
+     - ``make LEVEL=sylph_rpe_compact check-routed`` (1a29340)
    * - Hold buffers
      - under 8% of cell area
      - 0.06% (86 cells)
-     - ``make LEVEL=sylph_rpe_compact check-routed`` (layout before 0c236ee)
+     - ``make LEVEL=sylph_rpe_compact check-routed`` (1a29340)
    * - Spare cells
      - 1.5% to 2.5% of the cell area
-     - 121 groups (2,057 cells), 1.79%, every tie cell with a free site on both sides
-     - ``make LEVEL=sylph_rpe_compact spare-cells-routed`` (layout before 0c236ee)
+     - 121 groups (2,057 cells), every tie cell with a free site on both sides
+     - ``make LEVEL=sylph_rpe_compact spare-cells-routed`` and ``spares-drc`` (1a29340)
    * - Cells after synthesis
      - at most 72,000
      - 68,527, the base's netlist
-     - whole sign-off of the base (1a29340)
-   * - Static IR drop, power on the workload
-     - within 3%, 6 mW an SRAM; reported, not bound
-     - not measured in this run
-     - whole sign-off and ``make power-breakdown``, not finished
-   * - Throughput, latency, testbench runs, scan shift
-     - at most 2,250 cycles a profile and 4,750 cycles, all pass
-     - not measured in this run
-     - ``make signoff-compact``, not finished
+     - whole sign-off of the derivative (1a29340)
+   * - Static IR drop of the block's own grid
+     - within 3% a rail, 6 mW an SRAM
+     - 0.074% (1.34 mV), fed at the block's met5 straps
+     - whole sign-off of the derivative (1a29340)
+   * - Power on the workload
+     - none set
+     - 161.4 mW, of it 88.0 mW in the SRAMs
+     - whole sign-off of the derivative (1a29340)
+   * - Throughput and latency
+     - at most 2,250 cycles a profile and 4,750 cycles
+     - 2,250 and 4,439
+     - bench ``+test=workload`` in the whole sign-off of the derivative (1a29340)
+   * - Die and utilization
+     - at most 3,040 x 1,680 um, 58% to 66% at the floorplan
+     - 3,040 x 1,680 um, 63.7% placed and 64.3% routed
+     - ``make LEVEL=sylph_rpe_compact check-floorplan``, whole sign-off (1a29340)
+   * - SRAM orientation, pins, chains, supply join
+     - R0, MX, MY or R180, the base's sides and order, every strap joined
+     - as specified, with the floorplan check's two failing cases; 24 chains shifted; 60 of 60
+       straps joined at each edge
+     - ``make LEVEL=sylph_rpe_compact check-floorplan``, ``scan-shift``, ``supply-join`` (1a29340)
    * - Routing, DRC, LVS, antennas
      - met1 to met4, clean
-     - not measured in this run
-     - whole sign-off of the level, not finished
-   * - Die, SRAM orientation, pins, chains, supply join
-     - at most 3,040 x 1,680 um, the base's sides and order, every strap joined
-     - not measured in this run
-     - ``make signoff-compact``, not finished
+     - clean
+     - whole sign-off of the derivative (1a29340)
    * - Views read back
      - within 10 ps of the sign-off, ss and ff, both modes
-     - not measured in this run
-     - ``make LEVEL=sylph_rpe_compact read-views-level``, not finished
+     - within 3.2 ps
+     - ``make LEVEL=sylph_rpe_compact read-views-level`` (1a29340)

@@ -115,9 +115,9 @@ Sign-offs
 
 Each level's whole sign-off ran by its own target in the project's build on commit 1a29340, one
 after another, with ``SIGNOFF_FLAGS=--record``: ``make signoff-base`` (the base, the ECO and the
-read-back of both revisions' views), then ``make LEVEL=sylph_rpe_100 signoff-grade``, ``make
-LEVEL=sylph_rpe_100_meco signoff-meco`` and ``make LEVEL=sylph_rpe_compact signoff-compact``. No
-``make signoff`` from a clean checkout was run on this commit. The verdict lines are in
+read-back of both revisions' views), then ``make LEVEL=sylph_rpe_100 signoff-grade`` and ``make
+LEVEL=sylph_rpe_compact signoff-compact``. The metal revision's ``make LEVEL=sylph_rpe_100_meco
+signoff-meco`` did not run, and no ``make signoff`` from a clean checkout was run on this commit. The verdict lines are in
 ``runs/excerpts/refine-end-signoff.txt``.
 
 .. code-block:: text
@@ -125,6 +125,7 @@ LEVEL=sylph_rpe_100_meco signoff-meco`` and ``make LEVEL=sylph_rpe_compact signo
     SIGNOFF PASS sylph_rpe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS sylph_rpe_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS sylph_rpe_100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS sylph_rpe_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The base and the ECO against their release 1.5 figures (which are release 1.3's), from the
 sign-off's items, worst over both modes:
@@ -219,13 +220,19 @@ ended with that error after its sign-off had passed. The power breakdown, which 
 after the read-back, then ran by its own target on the same sign-off: 122.5 mW, of it 56.8 mW in the
 SRAMs. Why the fresh session differs by 17 fs at that endpoint was not found.
 
+The compact derivative's whole sign-off passed with every own check of ``make signoff-compact``
+and its failing cases, and its views read back within 3.2 ps. Its routed repair stage ran again on
+1a29340 and left its final database as it was. Against release 1.5: setup +0.631 / +10.171 ns
+(+0.606 / +10.657 ns), hold +0.058 / +0.285 ns at ff and ss with 60 ps (+0.074 / +0.385 ns),
+worst transition 0.728 ns (0.784 ns), 86 hold buffers (168), IR drop 0.074% (0.074%), power
+161.4 mW (163.2 mW), 64.3% of the core routed (64.3%).
+
 What was not run
 ----------------
 
-The whole sign-offs of the compact derivative and of the metal revision did not run on commit
-1a29340 before this record was written, because each level's sign-off took 40 to 50 minutes and
-they ran one at a time. Their layouts are those of the table above, built by the committed stages,
-and each passed its routed check, floorplan check, spare-cell check and equivalence proof, and the
-metal revision's testbench and register-file mutants passed in CI on 5cda9da. Until their whole
-sign-offs run, those two levels are not signed off on the mended RTL. ``make signoff`` from a clean
-checkout was not run on this commit.
+The whole sign-off of the metal revision did not run on commit 1a29340, because each level's
+sign-off took 30 to 50 minutes and they ran one at a time. Its layout is the one in the table
+above, built by the committed stages, and it passed its routed check, floorplan check, spare-cell
+check and equivalence proof, and its testbench and register-file mutants passed in CI on 5cda9da.
+Until its whole sign-off runs, the metal revision is not signed off on the mended RTL. ``make
+signoff`` from a clean checkout was not run on this commit.

@@ -400,14 +400,14 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - not recorded
    * - ``refine-end-layouts.rst``, whole sign-offs by level target, ``excerpts/refine-end-signoff.txt``
      - 1a29340, LANES=4, every level
-     - whole sign-off, SIGNOFF PASS for the base, the ECO and the grade; the compact derivative's
-       and the metal revision's not run on this commit
-     - +0.442 ns (base and ECO), +0.267 ns (grade)
+     - whole sign-off, SIGNOFF PASS for the base, the ECO, the grade and the compact derivative; the
+       metal revision's not run on this commit
+     - +0.442 ns (base and ECO), +0.267 ns (grade), +0.631 ns (compact)
      - 0
-     - +0.040 ns (base, 40 ps), +0.023 ns (ECO), +0.055 ns (grade, 60 ps)
+     - +0.040 ns (base, 40 ps), +0.023 ns (ECO), +0.055 ns (grade), +0.058 ns (compact, 60 ps)
      - 0
      - 0
-     - base 46.1% of the core, grade 46.8%
+     - base 46.1% of the core, grade 46.8%, compact 64.3%
 
 Cell counts after synthesis:
 

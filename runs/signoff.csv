@@ -48,19 +48,19 @@ sylph_rpe_100_meco,timed_endpoints,78372
 sylph_rpe_100_meco,wire_length_um,4.24353e+06
 sylph_rpe_compact,bench_latency_cycles,4439
 sylph_rpe_compact,bench_profile_cycles,2250
-sylph_rpe_compact,cell_area_um2,897377
+sylph_rpe_compact,cell_area_um2,894593
 sylph_rpe_compact,core_area_um2,5.00164e+06
 sylph_rpe_compact,die_area_um2,5.1072e+06
-sylph_rpe_compact,excepted_endpoints,33748
+sylph_rpe_compact,excepted_endpoints,33662
 sylph_rpe_compact,exceptions,17
-sylph_rpe_compact,hold_slack_ns,0.07425
+sylph_rpe_compact,hold_slack_ns,0.057868
 sylph_rpe_compact,max_delays_ns,51.111
 sylph_rpe_compact,period_ns,11.111
-sylph_rpe_compact,power_mw,163.213
-sylph_rpe_compact,setup_slack_ns,0.606416
-sylph_rpe_compact,synth_cells,68589
-sylph_rpe_compact,timed_endpoints,78984
-sylph_rpe_compact,wire_length_um,4.40276e+06
+sylph_rpe_compact,power_mw,161.392
+sylph_rpe_compact,setup_slack_ns,0.630978
+sylph_rpe_compact,synth_cells,68527
+sylph_rpe_compact,timed_endpoints,78935
+sylph_rpe_compact,wire_length_um,4.38673e+06
 sylph_rpe_eco,bench_latency_cycles,4439
 sylph_rpe_eco,bench_profile_cycles,2250
 sylph_rpe_eco,cell_area_um2,845900
