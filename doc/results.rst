@@ -380,7 +380,11 @@ of one group, the pins, the abstract against the grade's and the supply join. Th
 the read-back of the views and the power breakdown follow.
 
 The level's whole sign-off did not run on commit 1a29340, because the four sign-offs before it
-took the time there was, so the level is not signed off on the mended RTL. The
+took the time there was, so the level is not signed off on the mended RTL. A partial sign-off,
+``signoff run signoff/sylph_rpe_100_meco.toml --only timing,frozen``, passed its 9 checks on the
+same layout: setup +0.071 ns (func) and +10.484 ns (shift) at ss, hold +0.064 ns at ff and
++0.341 ns at ss with 60 ps, worst transition 0.729 ns at ss, clock pins at most 129.0 ps at tt, and
+ports, pins, pin order and outline unchanged against the grade's routed layout. The
 figures below come from the own checks on the level's routed layout that the build holds, made by
 the layout stages (run record "Refine end at the port: new layouts of every level"). Every row
 without a figure was not measured in this run.

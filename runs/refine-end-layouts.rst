@@ -234,5 +234,9 @@ The whole sign-off of the metal revision did not run on commit 1a29340, because 
 sign-off took 30 to 50 minutes and they ran one at a time. Its layout is the one in the table
 above, built by the committed stages, and it passed its routed check, floorplan check, spare-cell
 check and equivalence proof, and its testbench and register-file mutants passed in CI on 5cda9da.
-Until its whole sign-off runs, the metal revision is not signed off on the mended RTL. ``make
+A partial sign-off of its timing and frozen groups, ``signoff run signoff/sylph_rpe_100_meco.toml
+--only timing,frozen``, ran on the same layout and passed its 9 checks: setup +0.071 / +10.484 ns at
+ss, hold +0.064 / +0.341 ns at ff and ss with 60 ps, worst transition 0.729 ns, clock pins at
+most 129.0 ps at tt, and ports, pins, pin order and outline unchanged against the grade. Until its
+whole sign-off runs, the metal revision is not signed off on the mended RTL. ``make
 signoff`` from a clean checkout was not run on this commit.
