@@ -304,17 +304,18 @@ check-routed: $(BUILD)/check-routed.pass
 # Show that the routed check fails on a weakened clock branch, cells renamed as
 # hold buffers and weakened repair buffers, and that the weak branch breaks the
 # tree's slew at the next level
-# The branch's cell is taken to the smallest of its kind, whichever size the
-# tree builder chose.
+# Every third-level branch that the tree builder named _0 is taken to the
+# smallest cell of its kind, whichever size it chose, because a tree can have a
+# branch that drives a single buffer on a short wire.
 check-routed-fault: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef
-	sed -E -e '/^    - clkbuf_3_0_0_core_clk /s/sky130_fd_sc_hd__(clk)?inv_[0-9]+ /sky130_fd_sc_hd__clkinv_1 /' \
-	    -e '/^    - clkbuf_3_0_0_core_clk /s/sky130_fd_sc_hd__(clk)?buf_[0-9]+ /sky130_fd_sc_hd__clkbuf_1 /' \
+	sed -E -e '/^    - clkbuf_3_[0-9]+_0_core_clk /s/sky130_fd_sc_hd__(clk)?inv_[0-9]+ /sky130_fd_sc_hd__clkinv_1 /' \
+	    -e '/^    - clkbuf_3_[0-9]+_0_core_clk /s/sky130_fd_sc_hd__(clk)?buf_[0-9]+ /sky130_fd_sc_hd__clkbuf_1 /' \
 	    -e 's/ _0([0-9]+)_ / hold_0\1_ /g' \
 	    -e '/^    - (rebuffer|load_slew|output|input|antbuf)/s/sky130_fd_sc_hd__buf_[0-9]+ /sky130_fd_sc_hd__buf_1 /' \
 	    $(ROUTED_DEF) > $(FLOW_DIR)/fault_routed.def
 	! $(call check_routed,$(SDC)_func.sdc,slow,$(FLOW_DIR)/fault_routed.def,$(BUILD)/check-routed-fault.log,$(ROUTED_SPEF))
 	grep -E "^FAIL (hold_share|clock/core_clk/slow/registers|eco_load)" $(BUILD)/check-routed-fault.log
-	grep -E "^FAIL clock_tree_slew: .* at clkbuf_4_[0-9]+_0_core_clk/A" $(BUILD)/check-routed-fault.log
+	grep -E "^FAIL clock_tree_slew: .* at clkbuf_4_[0-9]+_(0|_f)_core_clk/A" $(BUILD)/check-routed-fault.log
 
 # Worst setup path at ss and hold path at ff of each interface group
 groups: $(ROUTED) $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef flow/report_groups.tcl flow/judge.tcl \
