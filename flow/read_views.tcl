@@ -56,6 +56,21 @@ proc port_slack {object side} {
     return $slack
 }
 
+# Slack of the worst timed path to a port or pin, or INF where none meets it
+# The pin's own slack property can differ from the worst reported path by a
+# few femtoseconds where an input delay counts from a reference pin, and the
+# sign-off lists the reported paths.
+proc path_slack {object side} {
+    set slack INF
+    foreach path [find_timing_paths -to $object -path_delay $side -group_path_count 100 -endpoint_path_count 1] {
+        set value [get_property $path slack]
+        if {$slack eq "INF" || $value < $slack} {
+            set slack $value
+        }
+    }
+    return $slack
+}
+
 proc signed {value} {
     if {$value eq "INF"} {
         return INF
@@ -217,7 +232,7 @@ if {$kind eq "reference"} {
             lappend unmatched $end
             continue
         }
-        set slack [port_slack $object $side]
+        set slack [path_slack $object $side]
         if {$slack eq "INF"} {
             lappend unmatched $end
             continue
