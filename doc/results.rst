@@ -10,27 +10,27 @@ figure.
 Commit 0f7a941 ends the refine stage when the record's last word is taken at the wear port. This
 changed the netlist of every level, so every level was laid out again from synthesis: the timing
 ECO ran again on the new base, and the metal revision was laid out anew from its own RTL (run
-record "Refine end at the port: new layouts of every level"). Four levels were then signed off one
-after another in the project's build on commit 1a29340, each by its whole sign-off target with
-``SIGNOFF_FLAGS=--record``, in this order:
+record "Refine end at the port: new layouts of every level"). Every level was then signed off in
+the project's build by its whole sign-off target with ``SIGNOFF_FLAGS=--record``, one after another,
+the first four on commit 1a29340 and the metal revision on commit 6902950, whose only change to the
+build since 1a29340 is the routed check's failing case:
 
 .. code-block:: text
 
     make signoff-base SIGNOFF_FLAGS=--record
     make LEVEL=sylph_rpe_100 signoff-grade SIGNOFF_FLAGS=--record
     make LEVEL=sylph_rpe_compact signoff-compact SIGNOFF_FLAGS=--record
-
-The metal revision's, ``make LEVEL=sylph_rpe_100_meco signoff-meco``, was to follow and did not run
-on this commit.
+    make LEVEL=sylph_rpe_100_meco signoff-meco SIGNOFF_FLAGS=--record
 
 ``make signoff-base`` signs off the base and then the ECO, and every target runs the level's own
 checks ahead of the sign-off and the read-back of its hand-off views after it. ``--record`` wrote
-each level's figures into ``runs/signoff.csv`` as its sign-off ended. The tables call this run
-"whole sign-off (1a29340)" and name an own check by its make target. The base, the ECO, the
-grade and the compact derivative gave ``SIGNOFF PASS``, but ``make signoff-grade`` failed afterwards
-in the read-back of the grade's views. The metal revision is not signed off on this commit, and its
-section says what is known. The figures of the earlier
-releases are in their run records ("Release 1.3", "Release 1.4" and "Release 1.5").
+each level's figures into ``runs/signoff.csv`` as its sign-off ended. Every level gave ``SIGNOFF
+PASS``. The read-back of the grade's views failed one item of its reference comparison on
+1a29340, and commit 0701445 mended the comparison; the read-back of every level then passed on the
+same sign-off folders (run record "Metal revision's sign-off after the refine-end mend"). The
+tables call these runs "whole sign-off (1a29340)" and "whole sign-off (6902950)" and name an own
+check by its make target. The figures of the earlier releases are in their run records ("Release
+1.3", "Release 1.4" and "Release 1.5").
 
 Paths that touch the SRAMs are timed with typical-only views, and the SRAMs' power is only what
 their Liberty states, so the timing of those paths, the power and the IR drop are estimates at
@@ -129,7 +129,7 @@ a review finding or a failing test. The whole sign-off gives:
    * - Hand-off views read back
      - within 10 ps of the sign-off, ss and ff, both modes
      - within 2.9 ps at every port (155 in ``func``, 156 in ``shift``)
-     - ``make read-views`` in ``make signoff-base`` (1a29340)
+     - ``make read-views`` in ``make signoff-base`` (1a29340), again with the read-back of 0701445
 
 The block is about 1.9 times the cell estimate. The refiner needs about 24 multipliers working on
 one target a cycle to finish five iterations and the final pass inside its 2,048-cycle slot, and the
@@ -210,7 +210,7 @@ gives:
    * - Hand-off views read back
      - within 10 ps of the sign-off, ss and ff, both modes
      - within 2.9 ps at every port (155 in ``func``, 156 in ``shift``)
-     - ``make read-views`` in ``make signoff-base`` (1a29340)
+     - ``make read-views`` in ``make signoff-base`` (1a29340), again with the read-back of 0701445
 
 100 MHz grade
 -------------
@@ -234,19 +234,15 @@ The whole sign-off gives:
 
     SIGNOFF PASS sylph_rpe_100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-``make LEVEL=sylph_rpe_100 signoff-grade`` nevertheless failed after the sign-off, in the read-back
-of the views. Every port of the block read back within 1.2 ps of the sign-off in both modes at ss
-and ff, but the reference session, which times the netlist with the sign-off's own parasitics,
-failed its port item in ``shift`` at ff:
-
-.. code-block:: text
-
-    FAIL reference/ports: 32796 endpoints of sign-off paths from or to a port, 0 not found (),
-         largest difference +0.000017 ns (max at u_corr_search.next_window[3][22]$_DFFE_PP_/SCE)
-
-The item allows 0.00001 ns, and the limit was left as it is. Because the read-back failed, make
-stopped there, and the power breakdown was then run by its own target, ``make LEVEL=sylph_rpe_100
-power-breakdown power-breakdown-fault``, on the same sign-off folder.
+``make LEVEL=sylph_rpe_100 signoff-grade`` failed after the sign-off, in the read-back of the views.
+The reference session, which times the netlist with the sign-off's own parasitics and constraints,
+read one endpoint in ``shift`` at ff 0.000017 ns from the sign-off's slack, against the item's
+0.00001 ns. That session took the pin's slack property, which differs from the worst reported path
+by a few femtoseconds where an input delay counts from a reference pin. The comparison now takes the
+worst reported path of each endpoint, as the sign-off lists them, and ``make LEVEL=sylph_rpe_100
+read-views-level`` then passed on the same sign-off folder, every endpoint within 0.000002 ns. The
+power breakdown, which the target runs after the read-back, ran by its own target, ``make
+LEVEL=sylph_rpe_100 power-breakdown power-breakdown-fault``.
 
 .. list-table:: 100 MHz grade: targets against measured results
    :header-rows: 1
@@ -355,9 +351,9 @@ power-breakdown power-breakdown-fault``, on the same sign-off folder.
      - whole grade sign-off (1a29340)
    * - Hand-off views read back
      - within 10 ps of the sign-off, ss and ff, both modes
-     - every port within 1.2 ps; the reference session's port item failed in ``shift`` at ff
-       (+0.000017 ns, allowed 0.00001 ns)
-     - ``make read-views-level`` of the grade (1a29340), failed
+     - every port within 1.2 ps
+     - ``make read-views-level`` of the grade with the read-back of 0701445, on the sign-off of
+       1a29340
 
 Metal revision
 --------------
@@ -377,17 +373,12 @@ routed check and its failing case, the scan shift and its failing case, every te
 simulator, the four-state and clock-gate checks, the SRAM wrapper's testbench, the gate-known check,
 the register file testbench, the floorplan check, the spare cells on the routed layout and the DRC
 of one group, the pins, the abstract against the grade's and the supply join. The whole sign-off,
-the read-back of the views and the power breakdown follow.
+the read-back of the views and the power breakdown follow. It ran on commit 6902950 on the layout
+that the stages of 1a29340 built, and gives:
 
-The level's whole sign-off did not run on commit 1a29340, because the four sign-offs before it
-took the time there was, so the level is not signed off on the mended RTL. A partial sign-off,
-``signoff run signoff/sylph_rpe_100_meco.toml --only timing,frozen``, passed its 9 checks on the
-same layout: setup +0.071 ns (func) and +10.484 ns (shift) at ss, hold +0.064 ns at ff and
-+0.341 ns at ss with 60 ps, worst transition 0.729 ns at ss, clock pins at most 129.0 ps at tt, and
-ports, pins, pin order and outline unchanged against the grade's routed layout. The
-figures below come from the own checks on the level's routed layout that the build holds, made by
-the layout stages (run record "Refine end at the port: new layouts of every level"). Every row
-without a figure was not measured in this run.
+.. code-block:: text
+
+    SIGNOFF PASS sylph_rpe_100_meco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 .. list-table:: Metal revision: targets against measured results
    :header-rows: 1
@@ -398,28 +389,43 @@ without a figure was not measured in this run.
      - Run (commit)
    * - Function
      - error counters hold at 0x8000, STATUS bit 4 count full, ID 0x52504502
-     - not measured in this run
-     - last passed on the metal-only revision (release 1.5, 1f36069)
+     - the patched testbench's 12 runs pass on the patched RTL and 24 of 24 gate-level runs pass;
+       the register file's testbench passes and fails on its faulty copy
+     - whole sign-off (6902950), ``make regs-bench regs-bench-fault`` in ``make signoff-meco``
+   * - Equivalence
+     - the netlists equal the patched RTL
+     - proved
+     - whole sign-off (6902950), ``make equivalence`` (1a29340)
    * - Frozen against the grade's routed layout
      - ports, pins, pin order and outline kept
-     - not measured in this run
-     - whole sign-off of the level, not run on this commit
+     - 4 of 4 items, 0 changes
+     - whole sign-off (6902950)
+   * - Throughput, latency
+     - at least 44,000 profiles/s, at most 4,750 cycles
+     - 2,250 cycles, 44,444 profiles/s; 4,439 cycles
+     - bench ``+test=workload`` in the whole sign-off (6902950)
    * - Setup at ss_100C_1v60, every mode
      - met at 10.0 ns with 0.33 ns
-     - +0.073 ns (func), +10.48 ns (shift) with the hand-off parasitics
-     - ``make LEVEL=sylph_rpe_100_meco check-routed`` (1a29340)
+     - +0.071 ns (func, ``stripe_row[5]``), +10.48 ns (shift)
+     - whole sign-off (6902950)
    * - Hold with 60 ps uncertainty, ss and ff
      - met
-     - +0.064 ns at ff (func and shift), +0.326 ns (func) and +0.341 ns (shift) at ss
-     - ``make LEVEL=sylph_rpe_100_meco check-routed`` (1a29340)
+     - +0.064 ns at ff (func and shift), +0.326 ns (func) and +0.368 ns (shift) at ss
+     - whole sign-off (6902950)
    * - Maximum transition
      - 1.0 ns
-     - no pin over 1.0 ns with the hand-off parasitics
-     - ``make LEVEL=sylph_rpe_100_meco check-routed`` (1a29340)
-   * - Port registers
-     - within 300 ps of their clock's mean arrival
-     - every ``core_clk`` register within 0.254 ns of the mean at ss and 0.093 ns at ff
-     - ``make LEVEL=sylph_rpe_100_meco check-routed`` (1a29340)
+     - worst 0.729 ns at ss (``u_prof2.u_macro/addr0[2]``)
+     - whole sign-off (6902950)
+   * - Port budgets
+     - the grade's
+     - stripe inputs +0.071 ns, ``stripe_credit`` +1.093 ns, ``wear_ready`` +0.702 ns, wear
+       outputs +2.502 ns, ring +17.810 ns at least, at ss in ``func``
+     - sign-off figures in ``make read-views-level`` (6902950)
+   * - Clock tree
+     - port registers within 300 ps of the mean arrival, clock pins at most 150 ps at tt
+     - 0.420 ns skew, 4.12 ns mean insertion at ss, 129.0 ps slew at tt; every ``core_clk``
+       register within 0.254 ns of the mean at ss
+     - whole sign-off (6902950), ``make check-routed`` (1a29340)
    * - Clock-tree slew, every pin of both trees
      - 1.0 ns
      - worst 0.430 ns at ss, 0.186 ns at ff
@@ -432,42 +438,55 @@ without a figure was not measured in this run.
      - the grade's groups and lattice, every tie cell with a free site on both sides, none removed
        or resized by repair
      - 137 groups of 17 cells (2,329 cells), every tie cell with a free site on both sides, 77
-       cells moved by repair by at most 5.06 um; listed in ``runs/sylph_rpe_100_meco-spare-cells.csv``
-     - ``make LEVEL=sylph_rpe_100_meco spare-cells-routed`` (1a29340)
+       cells moved by repair by at most 5.06 um; listed in ``runs/sylph_rpe_100_meco-spare-cells.csv``;
+       one group's DRC clean and its faulty copy failing
+     - ``make spare-cells-routed``, ``make spares-drc`` in ``make signoff-meco`` (6902950)
    * - Floorplan and scan
      - the grade's settings
      - outline 3,226.4 x 2,148.8 um, 46.0% of the core, 8 SRAMs legal, all 15,278 scan flip-flops
-       in chains and 274 spare flip-flops outside them
-     - ``make LEVEL=sylph_rpe_100_meco check-floorplan`` (1a29340)
+       in 24 chains and 274 spare flip-flops outside them; every chain shifts
+     - ``make LEVEL=sylph_rpe_100_meco check-floorplan`` (1a29340), ``make scan-shift
+       scan-shift-fault`` in ``make signoff-meco`` (6902950)
    * - Cells after synthesis of the patched RTL
      - at most 72,000
-     - 65,802
-     - synthesis in the level's build (run record "Refine end at the port: new layouts of every
-       level")
-   * - Static IR drop, power on the workload
-     - within 3% a rail, at most 146 mW
-     - not measured in this run
-     - whole sign-off and ``make power-breakdown``, not run on this commit
-   * - Throughput, latency
-     - at least 44,000 profiles/s, at most 4,750 cycles
-     - not measured in this run
-     - whole sign-off of the level, not run on this commit
-   * - DRC, LVS, antennas, routing
-     - clean, met1 to met4
-     - not measured in this run
-     - whole sign-off of the level, not run on this commit
-   * - Testbench runs, register file testbench, scan shift, four-state and gate checks
-     - pass
-     - not measured in this run
-     - ``make signoff-meco``, not run on this commit
+     - 65,802 (15,278 flip-flops)
+     - whole sign-off (6902950)
+   * - Static IR drop
+     - within 3% a rail, 6 mW an SRAM
+     - 0.048% (0.86 mV), fed at the block's met5 straps
+     - whole sign-off (6902950)
+   * - Power on the workload at 100 MHz
+     - at most 146 mW
+     - 120.3 mW, of it 56.8 mW in the SRAMs
+     - whole sign-off (6902950), ``make power-breakdown``
+   * - Routing
+     - met1 to met4
+     - met1 to met4, no wire above met4, 0 router violations
+     - whole sign-off (6902950)
+   * - Testbench, coverage, mutants, gate-level runs
+     - the locked release 1.1 testbench passes
+     - 12 of 12 runs, 99.8% lines and 99.3% branches, 30 of 30 and 18 of 20 mutants, 24 of 24
+       gate-level runs
+     - whole sign-off (6902950)
+   * - Four-state, clock-gate and gate-known checks
+     - no unknown control output, gates idle in blanking, gates and SRAMs known
+     - passed; the failing cases of the SRAM wrapper's testbench and of the gate-known check fail
+     - ``make four-state check-gate-idle sram-gate check-gate-known`` in ``make signoff-meco``
+       (6902950)
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - whole sign-off (6902950)
    * - Abstract, pins, supply join
      - the grade's, every strap joined
-     - not measured in this run
-     - ``make signoff-meco``, not run on this commit
+     - abstract equal to the grade's (159 signal pins, 0 changed), every pin at its row of the pin
+       table, 79 of 79 straps joined
+     - ``make compare-abstract``, ``make check-pins``, ``make supply-join`` in ``make signoff-meco``
+       (6902950)
    * - Hand-off views read back
      - within 10 ps of the sign-off, ss and ff, both modes
-     - not measured in this run
-     - ``make LEVEL=sylph_rpe_100_meco read-views-level``, not run on this commit
+     - within 1.5 ps at every port
+     - ``make LEVEL=sylph_rpe_100_meco read-views-level`` (6902950, read-back of 0701445)
 
 Compact derivative
 ------------------
@@ -545,4 +564,5 @@ the level on the RTL before the mend (run record "Release 1.5").
    * - Views read back
      - within 10 ps of the sign-off, ss and ff, both modes
      - within 3.2 ps
-     - ``make LEVEL=sylph_rpe_compact read-views-level`` (1a29340)
+     - ``make LEVEL=sylph_rpe_compact read-views-level`` (1a29340), again with the read-back of
+       0701445

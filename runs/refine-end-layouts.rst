@@ -218,7 +218,8 @@ The item allows 0.00001 ns, in ``shift`` at ff. Every port of the grade's views 
 1.2 ps of the sign-off. The limit was not changed, and ``make LEVEL=sylph_rpe_100 signoff-grade``
 ended with that error after its sign-off had passed. The power breakdown, which the target runs
 after the read-back, then ran by its own target on the same sign-off: 122.5 mW, of it 56.8 mW in the
-SRAMs. Why the fresh session differs by 17 fs at that endpoint was not found.
+SRAMs. Why the fresh session differs by 17 fs at that endpoint was not found in this run; run record
+"Metal revision's sign-off after the refine-end mend" gives the cause and the mend.
 
 The compact derivative's whole sign-off passed with every own check of ``make signoff-compact``
 and its failing cases, and its views read back within 3.2 ps. Its routed repair stage ran again on
@@ -239,4 +240,5 @@ A partial sign-off of its timing and frozen groups, ``signoff run signoff/sylph_
 ss, hold +0.064 / +0.341 ns at ff and ss with 60 ps, worst transition 0.729 ns, clock pins at
 most 129.0 ps at tt, and ports, pins, pin order and outline unchanged against the grade. Until its
 whole sign-off runs, the metal revision is not signed off on the mended RTL. ``make
-signoff`` from a clean checkout was not run on this commit.
+signoff`` from a clean checkout was not run on this commit. The metal revision's whole sign-off ran
+afterwards on the same layout (run record "Metal revision's sign-off after the refine-end mend").

@@ -408,6 +408,17 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 0
      - 0
      - base 46.1% of the core, grade 46.8%, compact 64.3%
+   * - ``refine-end-meco-signoff.rst``, the metal revision's whole sign-off,
+       ``excerpts/refine-end-signoff.txt``
+     - layout of 1a29340, sign-off on 6902950, metal revision
+     - whole sign-off, SIGNOFF PASS; the first attempt on 0c6be40 stopped in the routed check's
+       failing case
+     - +0.071 ns
+     - 0
+     - +0.064 ns (60 ps)
+     - 0
+     - 0
+     - 46.9% of the core
 
 Cell counts after synthesis:
 
@@ -485,4 +496,6 @@ and ``make metal-touched`` wrote at commit 1f36069, list the spare cells that it
 and cell that it touched. ``refine-end-layouts.rst`` records the new layouts of every level after the
 refine-end mend and their sign-offs, with the metal revision laid out from its own RTL, and
 ``sylph_rpe_100_meco-placed.png``, ``sylph_rpe_100_meco-routed.png``, ``sylph_rpe_100_meco-spares.png``
-and ``sylph_rpe_100_meco-spare-cells.csv`` show its layout and list its spare groups.
+and ``sylph_rpe_100_meco-spare-cells.csv`` show its layout and list its spare groups. ``refine-end-meco-signoff.rst`` records the
+metal revision's sign-off on that layout, the routed check's new failing case and the read-back's
+mended reference comparison.

@@ -32,20 +32,20 @@ sylph_rpe_100,timed_endpoints,78384
 sylph_rpe_100,wire_length_um,4.23822e+06
 sylph_rpe_100_meco,bench_latency_cycles,4439
 sylph_rpe_100_meco,bench_profile_cycles,2250
-sylph_rpe_100_meco,cell_area_um2,879510
+sylph_rpe_100_meco,cell_area_um2,896547
 sylph_rpe_100_meco,core_area_um2,6.93297e+06
 sylph_rpe_100_meco,die_area_um2,7.05248e+06
-sylph_rpe_100_meco,excepted_endpoints,33838
+sylph_rpe_100_meco,excepted_endpoints,33880
 sylph_rpe_100_meco,exceptions,17
-sylph_rpe_100_meco,hold_slack_ns,0.040578
+sylph_rpe_100_meco,hold_slack_ns,0.063911
 sylph_rpe_100_meco,max_delays_ns,50
 sylph_rpe_100_meco,period_ns,10
-sylph_rpe_100_meco,power_mw,122.743
+sylph_rpe_100_meco,power_mw,120.292
 sylph_rpe_100_meco,profile_rate_hz,44444.4
-sylph_rpe_100_meco,setup_slack_ns,0.390401
-sylph_rpe_100_meco,synth_cells,65693
-sylph_rpe_100_meco,timed_endpoints,78372
-sylph_rpe_100_meco,wire_length_um,4.24353e+06
+sylph_rpe_100_meco,setup_slack_ns,0.071484
+sylph_rpe_100_meco,synth_cells,65802
+sylph_rpe_100_meco,timed_endpoints,78387
+sylph_rpe_100_meco,wire_length_um,4.33883e+06
 sylph_rpe_compact,bench_latency_cycles,4439
 sylph_rpe_compact,bench_profile_cycles,2250
 sylph_rpe_compact,cell_area_um2,894593
