@@ -29,7 +29,9 @@ PASS``. The read-back of the grade's views failed one item of its reference comp
 1a29340, and commit 0701445 mended the comparison; the read-back of every level then passed on the
 same sign-off folders (run record "Metal revision's sign-off after the refine-end mend"). The
 tables call these runs "whole sign-off (1a29340)" and "whole sign-off (6902950)" and name an own
-check by its make target. The figures of the earlier releases are in their run records ("Release
+check by its make target. The release run of commit 5f56fa4, ``make signoff SIGNOFF_FLAGS=--record`` in
+a fresh clone, then rebuilt every level's layout and views byte for byte and gave ``SIGNOFF PASS``
+at all five levels (run record "Release 1.6"). The figures of the earlier releases are in their run records ("Release
 1.3", "Release 1.4" and "Release 1.5").
 
 Paths that touch the SRAMs are timed with typical-only views, and the SRAMs' power is only what

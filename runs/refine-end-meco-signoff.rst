@@ -144,4 +144,5 @@ What was not run
 their own targets in the project's build, the base, the ECO, the grade and the compact derivative
 on 1a29340 and the metal revision on 6902950. The metal revision's read-back and power breakdown
 ran inside its target, with the read-back script of 0701445, which was committed while its sign-off
-ran.
+ran. The release run of commit 5f56fa4 then ran ``make signoff`` in a fresh clone (run record
+"Release 1.6").

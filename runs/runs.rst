@@ -419,6 +419,17 @@ to the RTL freeze and 3.226 x 2.149 mm from it on.
      - 0
      - 0
      - 46.9% of the core
+   * - ``release-1.6.rst``, release 1.6, fresh clone beside the checkout, ``excerpts/release-1.6.txt``
+     - 5f56fa4, LANES=4, grade, metal revision, compact derivative
+     - whole sign-off of all five levels, SIGNOFF PASS, read-back of the views; every layout and view
+       the same as the project build's
+     - +0.442 ns (grade +0.267 ns, metal revision +0.071 ns, compact +0.631 ns)
+     - 0
+     - +0.040 ns (40 ps); ECO +0.023 ns, grade +0.055 ns, metal revision +0.064 ns, compact +0.058 ns
+       (60 ps)
+     - 0
+     - 0
+     - base 46.1% of the core, grade 46.8%, metal revision 46.9%, compact 64.3%
 
 Cell counts after synthesis:
 
@@ -498,4 +509,5 @@ refine-end mend and their sign-offs, with the metal revision laid out from its o
 ``sylph_rpe_100_meco-placed.png``, ``sylph_rpe_100_meco-routed.png``, ``sylph_rpe_100_meco-spares.png``
 and ``sylph_rpe_100_meco-spare-cells.csv`` show its layout and list its spare groups. ``refine-end-meco-signoff.rst`` records the
 metal revision's sign-off on that layout, the routed check's new failing case and the read-back's
-mended reference comparison.
+mended reference comparison. ``release-1.6.rst`` records the release run of all five levels on
+the mended RTL.
