@@ -1000,9 +1000,13 @@ read-views: $(VIEWS) $(ECO_VIEWS) $(READ_FILES)
 	$(call read_views,$(ECO),$(ECO).def,$(ECO_SIGNOFF_DIR),$(READ_DIR)/eco); \
 	test $$status -eq 0
 
-# Show that the read-back fails on a netlist without its parasitics, and on
+# Show that the read-back fails on a netlist without its parasitics, on
 # constraints that read the environment and source the sign-off's helper, which
-# the views do not hold
+# the views do not hold, and on a sign-off listing that puts the setup slack
+# of its first port endpoint 1 ps below what the layout gives
+SLOW_CORNER_DIR := $(SIGNOFF_DIR)/timing/func/$(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(SLOW_LIB)))
+FAULT_SIGNOFF := $(READ_DIR)/fault/signoff
+
 read-views-fault: $(VIEWS) $(READ_FILES)
 	rm -rf $(READ_DIR)/fault && mkdir -p $(READ_DIR)/fault
 	ln -s $(abspath $(VIEWS_DIR)/$(TOP).v) $(READ_DIR)/fault/$(TOP).v
@@ -1015,6 +1019,16 @@ read-views-fault: $(VIEWS) $(READ_FILES)
 	    sta -no_init -no_splash -threads 8 -exit flow/read_views.tcl > $(READ_DIR)/fault/block-source.log 2>&1
 	grep "^FAIL sdc: constraints/$(TOP)_func.sdc reads the environment" $(READ_DIR)/fault/block-source.log
 	grep "^FAIL sdc: .* sources /opt/signoff/sdc.tcl, which the views do not hold" $(READ_DIR)/fault/block-source.log
+	mkdir -p $(FAULT_SIGNOFF)/timing/func/$(notdir $(SLOW_CORNER_DIR))
+	ln -s $(abspath $(SIGNOFF_DIR))/parasitics $(FAULT_SIGNOFF)/parasitics
+	ln -s $(abspath $(SLOW_CORNER_DIR))/effective.sdc $(FAULT_SIGNOFF)/timing/func/$(notdir $(SLOW_CORNER_DIR))/
+	awk -F '\t' -v OFS='\t' 'NR == FNR { if (end == "" && $$1 == "slack" && $$2 == "max" && ($$6 !~ /\// || $$7 !~ /\//)) end = $$6; next } \
+	    $$1 == "slack" && $$2 == "max" && $$6 == end { $$5 = sprintf("%.6f", $$5 - 0.001) } { print }' \
+	    $(SLOW_CORNER_DIR)/sta.tsv $(SLOW_CORNER_DIR)/sta.tsv > $(FAULT_SIGNOFF)/timing/func/$(notdir $(SLOW_CORNER_DIR))/sta.tsv
+	! READ_KIND=reference READ_MODE=func READ_CORNER=slow READ_VIEW=$(VIEWS_DIR)/$(TOP) \
+	    READ_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc READ_LAYOUT=$(ROUTED_DEF) READ_SIGNOFF=$(FAULT_SIGNOFF) READ_OUT=$(READ_DIR)/fault \
+	    sta -no_init -no_splash -threads 8 -exit flow/read_views.tcl > $(READ_DIR)/fault/reference-slow.log 2>&1
+	grep -E "^FAIL reference/ports: .* largest difference \+0\.00(09|10)[0-9]{2} ns" $(READ_DIR)/fault/reference-slow.log
 
 # Power breakdown of a sign-off's workload: groups, units, SRAM ports and register banks
 POWER_DIR ?= $(BUILD)/power
