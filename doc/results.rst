@@ -236,15 +236,10 @@ The whole sign-off gives:
 
     SIGNOFF PASS sylph_rpe_100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-``make LEVEL=sylph_rpe_100 signoff-grade`` failed after the sign-off, in the read-back of the views.
-The reference session, which times the netlist with the sign-off's own parasitics and constraints,
-read one endpoint in ``shift`` at ff 0.000017 ns from the sign-off's slack, against the item's
-0.00001 ns. That session took the pin's slack property, which differs from the worst reported path
-by a few femtoseconds where an input delay counts from a reference pin. The comparison now takes the
-worst reported path of each endpoint, as the sign-off lists them, and ``make LEVEL=sylph_rpe_100
-read-views-level`` then passed on the same sign-off folder, every endpoint within 0.000002 ns. The
-power breakdown, which the target runs after the read-back, ran by its own target, ``make
-LEVEL=sylph_rpe_100 power-breakdown power-breakdown-fault``.
+``make LEVEL=sylph_rpe_100 signoff-grade`` stopped after the sign-off in the read-back's reference
+item (0.000017 ns against 0.00001 ns in ``shift`` at ff). With the comparison of commit 0701445,
+``make LEVEL=sylph_rpe_100 read-views-level`` passed on the same sign-off folder, and the power
+breakdown ran by its own target, ``make LEVEL=sylph_rpe_100 power-breakdown power-breakdown-fault``.
 
 .. list-table:: 100 MHz grade: targets against measured results
    :header-rows: 1

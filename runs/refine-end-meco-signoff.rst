@@ -132,6 +132,11 @@ The read-back of every level then ran again on the same sign-off folders:
      - 0.000002 ns
      - 1.5 ps
 
+Commit 7adcc3b adds a failing case for the item to ``make read-views-fault``: the reference session
+gets a copy of the sign-off listing with every setup line of its first port endpoint 1 ps lower, and
+must fail there. It failed as it must for the base (+0.001001 ns at ``scan_out[3]``), the grade
+(+0.001000 ns at ``scan_out[17]``) and the compact derivative (+0.001000 ns at ``scan_out[21]``).
+
 With that, ``signoff/pending`` lost its rows for the grade's read-back and for the metal revision's
 whole sign-off, and keeps the ``tool:`` row of the metal revision's early sign-off. That early
 sign-off ran again on the synthesized netlist after the change and fails the same four scan-port
